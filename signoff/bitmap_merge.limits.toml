@@ -1,0 +1,27 @@
+# Bitmap merge partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+# Clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.100]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 0.8 }
