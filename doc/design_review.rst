@@ -1,0 +1,85 @@
+===============================
+chesterlite-scan design review
+===============================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements before design work began, by working
+concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found
+then. Rows S1 to S5 come from the review of the changes that followed. Every fix is part of
+the Specification and the Interface specification. The last column names the bench run
+(+test=NAME), the model run by make model (Protocol models) or the flow run that checks the
+case. The findings are given in the following table.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5, 37, 8, 30, 20
+
+   R1, "Long runs of skipped row groups fill all 32 slots while a fetched page of the oldest one
+   still decodes. A younger slot frees first, the ring hands the busy slot to a new row group,
+   and the old page's last write lands in it.", high, "Slots free strictly in ring order, each
+   only once it has been sent and drained.", "skips; slot_protocol model"
+   R2, "At 8 bits with a 40-cycle answer the refill of a buffer takes 74 cycles against 64 of
+   decode, so lanes idle and 32 rows per cycle is not sustained.", high, "Peak and sustained
+   rate stated apart, with the sustained rate as a function of the answer time.", "width8;
+   workload"
+   R3, "With one enabled column and table entry 0 set, a dropped page gave eight all-ones beats
+   instead of a skip. With two columns and one dropped, a skip went out where eight zero beats
+   were due.", medium, "Skip only when every enabled column is dropped. A START with entry 0 set
+   is refused and flagged.", "skips"
+   R4, "A 1-bit page is read in two cycles, page-done leaves early, and the next dispatch
+   overwrites the width, column and slot of the page still being decoded.", medium, "The
+   unpacker copies the page's description when it reads the first word.", "pages;
+   scheduler_pipeline model"
+   R5, "Headers sent column by column fill every slot with row groups that cannot complete, and
+   the engine deadlocks. A late header breaks row-group order.", medium, "Header order is part
+   of the interface. A higher row group closes the open one, and its missing columns are dropped
+   with the error flag set.", "errors; slot_protocol model"
+   R6, "A core reset in mid-traffic reissues a tag while the buffer manager still answers the
+   old fetch, and the stale beats land in the new page with no error.", high, "After a core
+   reset page data is dropped, and no fetch is issued, until page_tvalid has been low for the
+   quiet time.", "core_reset"
+   R7, "An AHB write in the first cycle after hresetn completes OKAY but is lost behind a reset
+   synchronizer. During hresetn a low hreadyout stalls the whole AHB bus.", high, "hresetn is
+   used directly as a synchronous reset. During it hreadyout is 1, hresp is OKAY, and an access
+   has no effect and reads 0.", "fabric_reset"
+   R8, "A width of 0 or above 32, or a tlast one beat early or late, makes a page never end,
+   wrap its buffer or spill into the next page with the same tag.", high, "The width field holds
+   w - 1. A page ends at tlast or its 2w-th beat, a mismatch is flagged, surplus beats are
+   dropped and unwritten rows are not selected.", "pages"
+   R9, "A header right after a core reset meets ranges never loaded, or pages decode while the
+   broadcast is still running. hresetn in a start handshake leaves a mixed
+   copy.", medium, "hdr_tready stays low until the configuration is loaded and broadcast. Writes
+   and START while busy are refused and flagged. The hclk side holds the configuration through
+   the handshake.", "registers; fabric_reset; four-state check after reset"
+   R10, "A registered skid stage behind the merge's registered port loses one beat and repeats
+   another when bmp_tready falls inside a row group.", high, "Every valid and ready link across
+   a partition boundary uses credits, with the receiving buffer sized to the round
+   trip.", "random, seeds 1 and 2"
+   R11, "A clock trunk of twice the minimum wire width breaks the kit's M4.W.3 to M7.W.3 rules,
+   which stock blocks do not break.", high, "Double spacing at minimum width.", "top-level
+   sign-off DRC"
+   R12, "The late change's 550 ps and 500 ps port budgets were claimed met by wire length alone,
+   and the margin was never measured.", medium, "Port registers balanced to the mean clock
+   arrival. The base layout is timed with the late budgets and pin sites from the first
+   clock-tree run.", "flow reports at the clock-tree and route stages of the base top"
+   R13, "The first regions hold only a few percent more cells than the estimates at 50%, while
+   the cell limits allow twice the estimates.", medium, "VALUES_PER_CYCLE and the regions are
+   set from trial synthesis, and the outline joins the limits at RTL freeze.", "trial synthesis
+   record; utilization check"
+   S1, "If hdr_tready stays high between queries, a second query's header that arrives before
+   its START reaches the core is filtered with the first query's ranges.", high, "ROW_GROUPS
+   closes the header input after the last row group, and a START is taken only when
+   idle.", "registers; slot_protocol model"
+   S2, "A header missing from the last row group leaves it open for ever, so the query never
+   ends.", high, "The CLOSE command closes the open row group and the input.", "errors;
+   slot_protocol model"
+   S3, "The surplus beats of an overlong page arrive after its buffer was released and are
+   written into the next page with the same tag.", high, "The tag and its buffer stay reserved
+   until the page's tlast.", "pages; slot_protocol model"
+   S4, "hresetn during a START lets the core copy a configuration that the reset has partly
+   changed.", high, "The configuration holding registers take no reset from hresetn, and writes
+   are blocked while it is low.", "fabric_reset"
+   S5, "A truncated page's row group leaves without its error flag.", medium, "A page-error bit
+   on the lane-to-merge link sets the row group's error flag.", "pages"

@@ -1,0 +1,148 @@
+==================================
+chesterlite-scan integration notes
+==================================
+
+1 The block
+===========
+
+chesterlite-scan is the zone-map scan scheduler and bitmap merge of the SSD controller. It is
+a hard block of 720 x 120 um in the ASAP7 kit, placed with its long north edge towards the
+DRAM buffer manager and its south edge towards the flash channel controllers. It holds four
+lane partitions and one merge partition under its own top level. Its function, ports and
+registers are given in the Specification and the Interface specification.
+
+2 Ports and edges
+=================
+
+Every top-level port is registered inside the block. The pin sites and port budgets of the
+base revision are given in the following table. Each interface's budget applies to all of
+its signals in both directions, and counts from the mean clock arrival at the block's port
+registers.
+
+=====================  =========  =====================================  ==============
+Interface              Edge       Site                                   Budget
+=====================  =========  =====================================  ==============
+hdr\_ (128-bit in)     North      West end, above the top west region    400 ps
+fetch\_ (64-bit out)   North      West end, beside the header pins       450 ps
+page\_ (256-bit in)    North      Centred on x = 320 um                  450 ps
+bmp\_ (64-bit out)     East       Centred on y = 60 um                   400 ps
+AHB-Lite, hresetn      West       Near the middle                        1.1 ns
+clk, hclk, rst_n       West       clk at y = 60 um                       rst_n async
+scan_en, test_mode     West                                              test modes
+scan_in, scan_out      South      x 40 to 576 um                         test modes
+=====================  =========  =====================================  ==============
+
+Every input is timed as driven by BUFx4_ASAP7_75t_R and every output as loading 10 fF. In the
+test modes every port has 40% of the 10 ns period on each side. The east fifth of the south
+edge holds no pin in the base revision, so that the bitmap bus can move there (section 8).
+
+3 Clocks and resets
+===================
+
+clk runs at 1.0 GHz and hclk at 400 MHz, asynchronous to each other. The scan shift runs at
+100 MHz on both. The block's own clock trees are built and balanced inside it, and the chip's
+tree drives one clk pin and one hclk pin on the west edge.
+
+rst_n is asynchronous and is synchronized inside the block. hresetn must be released in step
+with hclk, as the AHB system does, because it is used without a synchronizer. Each reset can
+be applied alone or with the other, at any time, for at least the minimum lengths given in
+the Interface specification, section 6.4.
+While the core is in reset every stream tready and tvalid of the block is low. While the
+fabric is in reset the AHB-Lite port answers every access with no wait state and OKAY, and
+the access has no effect.
+
+4 What the buffer manager must guarantee
+========================================
+
+The block relies on the buffer manager for the following rules, which the Interface
+specification states in full.
+
+* Every page ends with page_tlast on its last beat. A missing or early tlast is flagged as an
+  error, and the page's tag stays in use until its tlast arrives.
+* Beats of one page arrive in order, tagged with the page_tid of its fetch. Pages may
+  interleave.
+* Every page ends within the limit of the Interface specification, section 6.4, counted
+  from its fetch transfer. After a core reset the block drops page data until page_tvalid
+  has been low for the quiet time, and this limit makes sure that no old beat can follow.
+* After a core reset the buffer manager may keep answering old fetches. Those beats are
+  dropped, and fetches resume only after the quiet time.
+* The sustained rate depends on the answer time, from a fetch's presentation to its page's
+  first beat. The rate for each width and answer time is given in the Specification,
+  section 7.3. At 8-bit pages an answer time above 30 cycles costs rate.
+* Headers of a row group arrive together, one per enabled column, and row groups arrive in
+  increasing order. Headers that break these rules are rejected and counted.
+* Headers of the next query may be presented at any time. They are accepted only after the
+  current query's input has closed and the next START has been loaded.
+
+5 Software sequence
+===================
+
+A query is run by the following steps.
+
+1. Read STATUS until BUSY is 0. After any reset this also waits for the core's state to reach
+   the fabric side.
+2. Write COLUMN_ENABLE, COMBINE_TABLE (entry 0 must be 0), RANGE_ENABLE, ROW_GROUPS and the
+   RANGE_LOW and RANGE_HIGH of every enabled range. The configuration registers have no reset
+   value and keep their contents between queries, so only changed values need rewriting.
+3. Write START (CONTROL bit 0). Read STATUS and check that START_REFUSED is 0.
+4. Let the buffer manager send the headers. When the query's headers are fewer than
+   ROW_GROUPS row groups, or the last row group may miss a header, write CLOSE (CONTROL bit 1)
+   after the last header has been sent.
+5. Read STATUS until BUSY is 0, then read the error bits and the counters. Clear
+   START_REFUSED and WRITE_IGNORED by writing 1 to them.
+
+A configuration write or START while BUSY is 1 is ignored and flagged, and the running query
+is not disturbed. After a fabric reset during a query, software writes CLOSE again if the
+query needs one and BUSY still reads 1.
+
+6 Power and test
+================
+
+The block's supply pins are M7 straps over the whole die. The block takes 3% static IR drop
+per rail from those pins (1.5% in the top level and 1.5% in each partition), so the chip grid
+must deliver the nominal supply at the M7 straps. Macro power is 23.4 mW, and the logic's
+power follows the workload's activity. Full scan uses 24 chains, four per partition and four
+in the top's own logic, with scan_en as the shift enable and the clock gates' test enable. In
+test_mode the rst_n synchronizer is bypassed, so rst_n acts directly in capture.
+
+7 Views handed off
+==================
+
+The Makefile builds the views in the following table for each revision. Timing that rests on
+the SRAM macros uses their typical-only Liberty views derated by 10%, and is an estimate.
+
+==========  ==========================================================================
+View        Contents
+==========  ==========================================================================
+LEF         Outline, pins, supply straps and routing blockages up to M7
+Liberty     Timing model of the block for each mode (func, capture, shift) at the SS
+            and FF corners
+Netlist     Verilog of the placed and routed block, with the scan chains stitched
+SPEF        Extracted parasitics of the top level and each partition, per corner
+SDC         Constraints by mode, with every timing exception and its reason
+GDS         The block merged with the kit's cells and macros
+==========  ==========================================================================
+
+8 The late change
+=================
+
+A later chip floorplan places the compaction engine south of the block's east end and
+lengthens the buffer manager's routes. Two revisions are therefore delivered, and the chip
+team uses the one that matches the approved neighbour budgets. Their differences are given
+in the following table.
+
+=======================  ============================  ================================
+Item                     Base revision                 Late change
+=======================  ============================  ================================
+bmp\_ pins               East edge, centred y = 60 um  South edge, east fifth, centred
+                                                       x = 648 um
+page\_ input budget      450 ps                        550 ps
+bmp\_ output budget      400 ps                        500 ps
+Other pins and budgets   As in section 2               Unchanged
+Clock trees              Built                         Frozen
+Cells changed            None                          At most 3% of any database's
+=======================  ============================  ================================
+
+The late change is a script applied to the routed databases of the base revision. It is
+proved equivalent to the unchanged RTL, and it has its own sign-off with the same limits.
+Both revisions come with the full set of views of section 7.

@@ -1,0 +1,613 @@
+==============================
+chesterlite-scan specification
+==============================
+
+1 The design
+============
+
+chesterlite-scan filters the column pages of a table inside a computational-storage SSD
+controller, between the DRAM buffer manager (north) and the flash channel controllers
+(south). Software programs a query through AHB-Lite registers: up to four value ranges for
+each of four columns, a mask of the columns in use, and a 16-entry table that combines the
+columns' row bits into one selection bit per row.
+
+The buffer manager sends one header per page of a column, with the page's row group, column,
+packed width, zone map (least and greatest value) and address. The block tests the zone map
+against the column's ranges, drops the pages that cannot hold a matching row and requests
+the others with a 64-bit fetch. Pages return on a 256-bit stream in any page order. Four
+lanes unpack the values (1 to 32 bits wide), compare each with the ranges and pack one bit
+per row. The merge partition holds the column bitmaps of up to 32 row groups, combines them
+row by row and sends each row group on a 64-bit stream in row-group order, as eight beats of
+64 rows, or as one skip record when every enabled column was dropped.
+
+The block is built in the ASAP7 kit for 1.0 GHz at the slow corner, with about 110,000
+placed cells and 18 SRAM macros in a top level (zone_scan), four lane partitions (scan_lane)
+and one merge partition (bitmap_merge). Everything seen at the ports and registers is
+specified in the Interface specification, to which this document refers by section.
+
+1.1 A query
+-----------
+
+A query runs through the following steps in normal operation. Their rules as seen at the
+ports are in the Interface specification, section 4 (Function).
+
+1. Software writes the configuration registers and START. The configuration is copied into
+   the core clock domain and broadcast to the lanes and the merge, and hdr_tready rises.
+2. The first header of a row group takes the next of 32 reorder slots. A page that can
+   match takes a free lane buffer in the same cycle and leaves as a tagged fetch request.
+   A page that cannot match marks its column as dropped.
+3. A lane decodes a returned page from one buffer while its other buffer fills, and sends
+   the page's 512 row bits to the merge as 16 half-words.
+4. Once a row group is closed and all its pages are written, the merge combines its
+   columns, sends it and frees the slot.
+5. The ROW_GROUPS count or a CLOSE command closes the last row group. The query ends when
+   that row group has left, and software reads the status and counters.
+
+2 Units and pipeline
+====================
+
+Every partition input is registered at the partition edge and every partition output is
+driven by a flop. Every macro output is registered before any wide logic, because the
+macros' clock-to-output time is 218 ps. The units are listed in the following table.
+
+=================  ============  =====  ===============================================
+Unit               Level         Clock  Function
+=================  ============  =====  ===============================================
+ahb_registers      zone_scan     hclk   Registers, START and CLOSE, status copies
+config_bridge      zone_scan     both   Start handshake, shadow copy, broadcast
+reset_control      zone_scan     clk    rst_n synchronizer, test bypass, pipeline
+header_fifo        zone_scan     clk    64 headers in two 64x64 two-port macros
+scan_scheduler     zone_scan     clk    Zone-map test, slot and buffer allocation
+page_spine         zone_scan     clk    Page pin registers, tag decode, lane branches
+bitmap_output      zone_scan     clk    Output FIFO in front of the bmp\_ pins
+page_buffer        scan_lane     clk    Two 64x256 macros used as a ping-pong pair
+value_unpacker     scan_lane     clk    VALUES_PER_CYCLE values of w bits per cycle
+range_compare      scan_lane     clk    Four-range test of each value
+bitmap_packer      scan_lane     clk    Row bits into 32-bit half-words
+lane_link          scan_lane     clk    Credit link to the merge, page-done
+bank_arbiter       bitmap_merge  clk    Link buffers, round-robin write per bank
+row_group_tracker  bitmap_merge  clk    Per-slot descriptor and column state
+bitmap_combine     bitmap_merge  clk    Table lookup, population count, beats
+=================  ============  =====  ===============================================
+
+2.1 Top level
+-------------
+
+ahb_registers holds the configuration, the command bits and the status. The address is
+registered at the end of the address phase, the read data is selected from the registers in
+the data phase, and a write lands at the end of its data phase. The configuration holding
+registers carry no reset, so that a fabric reset can never change what the core is copying
+(section 5.2).
+
+config_bridge runs the four-phase start handshake of section 5.1. On the start it loads the
+core's shadow registers from the holding registers in one cycle, clears the query's counters
+and flags, and then broadcasts 34 configuration words to the lanes and the merge on a 32-bit
+bus, one word per cycle (range words 0 to 31, the range enables in word 32, and the column
+enables with the table in word 33). hdr_tready rises after the last word has reached every
+partition.
+
+reset_control holds the rst_n synchronizer, its test-mode bypass and the reset pipeline
+(section 4.2). header_fifo stores 64 headers, bits 63:0 in one macro and bits 127:64 in the
+other, with a bypass when it is empty.
+
+scan_scheduler takes one header per cycle in four steps: read of the FIFO head, the range
+test (for each of four ranges, low <= max and min <= high), the order check with slot and
+buffer allocation, and the fetch and dispatch registers. Slot allocation uses a ring pointer
+over 32 slots and a credit count. Buffer selection is a find-first over eight busy flags, in
+the same cycle as the slot. The scheduler closes row groups, sends their descriptors to the
+merge, and counts headers and pages.
+
+page_spine registers page data within 30 um of the page pins, decodes page_tid, and carries
+each beat east and west to the four lanes through registered branches. It also holds the
+quiet-time counter of section 8. bitmap_output is a FIFO of OUTPUT_CREDITS = 8 entries
+placed in the east channel. It returns one credit to the merge for every beat that leaves at
+bmp\_.
+
+2.2 Lane
+--------
+
+page_buffer holds two 64x256 single-port macros. Each holds one page of 512 values (2w beats
+of 256 bits). A buffer is FREE, FILLING from its dispatch until the page ends, and then
+ENDED until it is released. One buffer fills while the other is read, so a macro is never
+read and written in the same cycle.
+
+value_unpacker issues reads of the ENDED buffer, registers the macro output into a two-word
+window, aligns the window in a coarse and a fine shift, and extracts VALUES_PER_CYCLE values
+of w bits, zero-extended to 32 bits. A value may straddle two words. The page's width,
+column and slot are copied into the unpacker when its first word is read, so a new dispatch
+can rewrite the buffer's description right after page-done. The read of a page's last word
+waits for its tlast, so that the page's error state is final before its last half-word
+leaves.
+
+range_compare tests every value against the four ranges of its column (four low and four
+high comparisons per value), from the lane's own copy of all ranges. bitmap_packer packs the
+row bits least significant first into 32-bit half-words. lane_link sends each half-word with
+its slot, column, word and half, and marks the 16th with link_last and, if the page was in
+error, link_error. It sends only with a credit. page-done leaves the lane when the last word
+has been read and the page's tlast has been accepted.
+
+2.3 Merge
+---------
+
+The merge holds eight 128x64 two-port banks. A half-word of column c, word k and slot s is
+written to bank {c, k[0]} at address {s, k[2:1]} with the bank's bit mask, so the four
+columns of one word are read in one cycle. bank_arbiter keeps a buffer of LINK_CREDITS = 4
+entries for each link and grants each bank to one link per cycle in round-robin order.
+row_group_tracker keeps, per slot, the descriptor (row group, live columns, header error),
+one complete bit per column and a page-error bit. bitmap_combine works on the head slot
+only. Once its descriptor has arrived and every live column is complete, it reads word k
+from the four banks, applies the table, counts the ones and sends the beat. It then frees
+the slot, which returns a credit to the scheduler. Slots free strictly in ring order.
+
+2.4 Links between partitions
+----------------------------
+
+Both ends of every partition link are registered, and the top adds channel stages where a
+run is longer than one cycle allows, so a valid and ready handshake would take several
+cycles to turn round. The links that can back up (lane to merge, merge to bitmap_output) use
+credits, with the receiving buffer sized to the round trip. The others never back up. Each
+channel stage counts against the latency budgets of section 7.
+
+3 Size
+======
+
+VALUES_PER_CYCLE is the number of values each lane decodes per cycle. It is a constant of
+the common package (zone_scan_pkg), because sign-off allows no parameter override at an
+instance. The RTL works for every value from 4 to 8. It is planned at 8 and is set from
+trial synthesis. The peak rate is 4 x VALUES_PER_CYCLE rows per cycle for widths up to 8
+bits. The estimates and cell limits of each level are given in the following table. Each
+limit is twice the estimate, because synthesis settings alone move the count by half.
+
+=========================  =========  ===============  ==========  ===============
+Level                      Instances  Estimated cells  Cell limit  Macros
+=========================  =========  ===============  ==========  ===============
+scan_lane                  4          20,000 each      40,000      2 x 64x256
+bitmap_merge               1          18,000           36,000      8 x 128x64
+zone_scan, own logic       1          12,000           24,000      2 x 64x64
+Total                                 110,000                      18
+=========================  =========  ===============  ==========  ===============
+
+The unpacker, comparators and packer grow roughly with VALUES_PER_CYCLE and the rest of the
+lane does not, so a lane at 4 is expected at a little over half its estimate. The measured
+counts come from trial synthesis (section 12).
+
+The macros are the kit's, behind wrappers, as the following table shows. Their Liberty views
+are typical only. Sign-off derates them by 10%, and every figure that rests on them is an
+estimate.
+
+=============  ==================  ============  =====  ============  ==============
+Use            Kit macro           Size (um)     Count  Area (um2)    Wrapper
+=============  ==================  ============  =====  ============  ==============
+Header FIFO    fakeregfile_64x64   8.36 x 28.0   2      234.1 each    regfile_64x64
+Page buffer    fakeram7_64x256     33.25 x 46.8  8      1,556.1 each  sram_64x256
+Bitmap bank    fakeregfile_128x64  8.36 x 33.6   8      280.9 each    regfile_128x64
+=============  ==================  ============  =====  ============  ==============
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. Their periods and uncertainties are given in
+the following table.
+
+=====  ====  ===========  ================  ==============  ============================
+Clock  Port  Func period  Test period       Setup uncert.   Hold uncert.
+=====  ====  ===========  ================  ==============  ============================
+clk    clk   1.0 ns       10 ns             30 ps (100 ps)  8 ps
+hclk   hclk  2.5 ns       10 ns             75 ps (100 ps)  8 ps
+=====  ====  ===========  ================  ==============  ============================
+
+The values in parentheses apply in the test modes. The block is timed at SS, 0.63 V, 100 C
+with 5% OCV for setup, and also at FF for hold. Two ports set the three modes: func (scan_en
+0, test_mode 0), capture (0 and 1, synchronizer bypassed) and shift (1 and 1, scan shift at
+100 MHz with the clock gates open).
+
+4.2 Core reset
+--------------
+
+rst_n is asynchronous and active low. It passes a two-flop synchronizer (plain flops behind
+the synchronizer wrapper) and then a register pipeline of the same depth (RESET_STAGES) to
+every unit, so that every unit leaves reset on the same edge. It is used as a synchronous
+active-high reset (core_reset), because ASAP7 has no scan flop with an asynchronous reset.
+In test_mode the port drives the pipeline directly. Control registers are reset. Datapath
+registers, macros and the shadow configuration are not.
+
+A core reset alone aborts the query. The core drops its acknowledge at once, clears its
+slots, buffers, credits, FIFO pointers, counters and flags, and lowers every tready and
+tvalid of the streams. The fabric side keeps its state. After the release the core waits out
+the quiet time of section 8 before it takes a start.
+
+4.3 Fabric reset and both resets
+--------------------------------
+
+hresetn is released by the AHB system in step with hclk, so it is timed as an AHB input (1.1
+ns) and used directly as the hclk domain's synchronous reset, with no synchronizer. The
+block leaves fabric reset on the same edge as the AHB manager. hresetn resets the start and
+close requests, the flags, the status copies and the address-phase registers. It leaves the
+configuration holding registers alone and blocks writes while it is low. A fabric reset
+alone leaves the core running.
+
+With both resets the core aborts and the fabric side resets, in any order of assertion and
+release. BUSY reaches hclk through the acknowledge synchronizer, so it can read 1 for a
+short time after hresetn ends if the core's reset has not yet been seen. The port behaviour
+of every case is given in the Interface specification, section 6 (Resets).
+
+4.4 Minimum reset lengths
+-------------------------
+
+A reset must hold long enough to pass its synchronizer, to reach every register, and to
+clear every handshake in flight. The core reset's minimum follows from the terms in the
+following table.
+
+=================================================================  ======
+Term (clk cycles)                                                  Cycles
+=================================================================  ======
+Synchronizer, each asynchronous edge resolves on one of two edges  1
+Distribution pipeline of equal depth, so no unit loses a cycle     0
+Longest credit loop to empty (bitmap_output, OUTPUT_CREDITS)       8
+Required                                                           9
+Stated minimum                                                     16
+=================================================================  ======
+
+Channel stages and credit returns are emptied by running the clock while their sources are
+held in reset, whether or not a stage has a reset of its own. The longest loop, from the
+merge to bitmap_output and back, is eight cycles. The start handshake adds no term, because
+the core cannot take a request until the quiet time has passed. The stated 16 cycles leave
+seven cycles of margin.
+
+The fabric reset's minimum follows from the start handshake. A START accepted on the edge
+before hresetn's first low edge leaves the request high for one hclk period (2.5 ns), which
+the core's synchronizer always catches. The core then takes the start with the held
+configuration, and the first access after the reset must already see BUSY = 1. The events
+are given in the following table, in hclk edges after the START (E0), for a reset that is
+low on edges E1 to En.
+
+==============================================================  ==============
+Event                                                           Latest edge
+==============================================================  ==============
+START accepted, request set                                     E0
+Request cleared by the first low edge                           E1
+ack set in the core (3 clk of synchronizer, 1 clk), 4 ns        before E2
+ack_sync set (two hclk stages, one more if metastable)          E4
+Address phase of the first access after the reset               E(n + 1)
+Required, E(n + 1) at or after E4                               n >= 3
+Stated minimum                                                  4 cycles
+==============================================================  ==============
+
+One cycle of margin covers an extra core cycle between the request and the acknowledge. The
+address-phase and request registers need only one low edge. Both minimums are stated, as
+port rules, in the Interface specification, section 6.4 (Minimum lengths and quiet time).
+
+5 Clock-domain crossings
+========================
+
+Every path between clk and hclk passes a two-flop synchronizer or is a qualified copy of
+data that is stable while it is read. The crossings are listed in the following table.
+
+======================  ============  ==============================================
+Signal                  Direction     Method
+======================  ============  ==============================================
+req                     hclk to clk   Synchronizer (req_sync)
+ack                     clk to hclk   Synchronizer (ack_sync)
+close_req               hclk to clk   Synchronizer (close_sync)
+Configuration           hclk to clk   Qualified copy, enabled by the start
+Counters, core flags    clk to hclk   Qualified copy, while BUSY = 0
+rst_n                   pin to clk    Synchronizer, bypassed in test_mode
+======================  ============  ==============================================
+
+5.1 Start and CLOSE
+-------------------
+
+An accepted START raises req. The core, idle and past its quiet time, sees req_sync high
+with ack low, copies the configuration into its shadow registers, clears the query's
+counters and flags and raises ack. The hclk side lowers req once it sees ack_sync. ack falls
+when the query has ended and req_sync is low. BUSY is req OR ack_sync, so it is continuous
+from the START to the end of the query. The hclk side holds the configuration from the START
+until the handshake completes, because writes are refused while BUSY is 1. The core takes
+the request as a level, not as an edge, so a request that survives a core reset is taken
+after the quiet time.
+
+A CLOSE written while BUSY is 1 sets close_req, which stays set until BUSY is 0. The core
+takes close_sync as a level once its header input is open, so a CLOSE written in the access
+right after START is held until the broadcast has ended and is never lost.
+
+5.2 Qualified copies
+--------------------
+
+The configuration is stable from one hclk period before req rises until ack_sync is seen,
+and the core copies it at least one clk period after req. The counters and core flags are
+stable from the end of a query to the next start, and the hclk side copies them only while
+BUSY is 0, at least two hclk periods after ack fell. STALE_BEATS is the exception, because
+it counts quiet-time beats while BUSY is 0, so it steps by at most one per cycle and crosses
+in Gray code. Each crossing path is held to one core period (1.0 ns) of delay, ignoring
+clock latency, which is far inside the time its data stay stable. That is the written reason
+for the exception. No blanket false path is used.
+
+6 Floorplan and clocking
+========================
+
+6.1 Area
+--------
+
+Areas are taken at 0.15 um2 per cell, scan flops included, and regions are sized for 50%
+utilization of cells and macros over the region. The derivation is given in the following
+table.
+
+============  =======  ==========  ==========  ===========  ==========  ===========
+Level         Cells    Cells um2   Macros um2  Need at 50%  Region um2  Utilization
+============  =======  ==========  ==========  ===========  ==========  ===========
+scan_lane     20,000   3,000       3,112       12,224       12,480      49.0%
+bitmap_merge  18,000   2,700       2,247       9,895        10,368      47.7%
+zone_scan     12,000   1,800       468         4,536        4,800       47.3%
+============  =======  ==========  ==========  ===========  ==========  ===========
+
+At 50% the first regions hold about 20,850 cells per lane and 19,580 in the merge, only a
+few percent above the estimates, so they are resized from the areas of trial synthesis
+(section 12). The top's channel stages and output FIFO sit in the channels.
+
+6.2 Outline and regions
+-----------------------
+
+The outline is 720 x 120 um (6:1, 86,400 um2), with the buffer manager to the north and the
+flash channels to the south. The regions are given in the following table, west to east.
+
+===================  =====================  ===========  ===========================
+Region               x (um)                 y (um)       Holds
+===================  =====================  ===========  ===========================
+Top west region      0 to 40                0 to 120     AHB, bridge, FIFO, scheduler
+u_lane0 to u_lane3   48 + 138 i, 130 wide   12 to 108    Lanes
+u_merge              600 to 708             12 to 108    Merge
+East channel         708 to 720             12 to 108    bitmap_output
+North channel        40 to 720              108 to 120   Spine, dispatch, config
+South channel        40 to 720              0 to 12      Links, done, clock trunk
+Vertical channels    Gaps, 8 wide           12 to 108    Partition separation
+===================  =====================  ===========  ===========================
+
+The regions (65,088 um2) and channels (21,312 um2) fill the outline, and cells and macros
+cover 37% of the die.
+
+Macro signal pins lie on the west edge on M4, so macros are placed R0 (pins west) or MY
+(pins east), facing their logic. In each lane the page buffers sit in the north-west (MY)
+and north-east (R0) corners, with 63.5 um between them for the unpacker. In the merge the
+banks sit in mirrored pairs along the north and south edges, each facing a logic column,
+with the links entering the west edge and the output leaving the east edge. The header FIFO
+macros sit in the north-west corner, next to the header pins.
+
+6.3 Channels
+------------
+
+The north, south and east channels are 12 um wide and the vertical ones 8 um, inside the 12
+um limit. A 12 um channel offers 250 tracks on M4 (0.048 um pitch) and 187 on M6 (0.064 um
+pitch), 437 in all, with M2 left to the channel's own cells. Over a partition the top can
+use only M7, which runs north to south, so every east-west run stays in a channel. The
+widest cross-sections are given in the following table.
+
+=======================  ==============================================  =====  =====
+Channel, position        Signals                                         Wires  Share
+=======================  ==============================================  =====  =====
+North, x = 182 um        Page beat and tag 261, dispatch 42, config 39   342    78%
+South, west of u_merge   Links with credits 188, descriptors 28          216    49%
+=======================  ==============================================  =====  =====
+
+The lanes take page data, dispatch and configuration on their north edge, so the north
+channel is the fuller. Its share is counted on M4 and M6 alone, with M2 in reserve, and the
+first global route's overflow confirms it. The south channel also carries the clock trunk.
+The vertical channels carry no long run. They separate the partitions and take short hops to
+the north and south channels on M3 and M5.
+
+6.4 Pins
+--------
+
+Pins are placed at three tracks' pitch (0.144 um) on M5 along the north and south edges and
+on M4 along the west and east edges. The pin sites are given in the following table.
+
+====================  ====  =========  ============================  ========
+Interface             Pins  Edge       Site                          Span um
+====================  ====  =========  ============================  ========
+hdr\_ and fetch\_     196   North      Above the top west region     28.2
+page\_                262   North      Centred on x = 320            37.7
+bmp\_ (base)          92    East       Centred on y = 60             13.2
+bmp\_ (late change)   92    South      East fifth, centred x = 648   13.2
+AHB and hresetn       87    West       Beside the clock pins         12.5
+clk, hclk, rst_n      3     West       clk at y = 60
+scan_en, test_mode    2     West
+scan_in, scan_out     48    South      x 40 to 576                   6.9
+====================  ====  =========  ============================  ========
+
+The page pins sit above the channel between u_lane1 and u_lane2, which halves the spine to
+the far lane.
+
+6.5 Port budgets
+----------------
+
+The top's port budgets count from the mean clock arrival at its port registers. The time
+left inside the block at each top-level port is given in the following table.
+
+=====================  ======  ======  ===================  ==========
+Interface              Dir     Budget  Left inside (func)   Late change
+=====================  ======  ======  ===================  ==========
+hdr\_                  in      400 ps  570 ps
+page\_                 in      450 ps  520 ps               420 ps
+fetch\_                out     450 ps  520 ps
+bmp\_                  out     400 ps  570 ps               470 ps
+AHB, hresetn           both    1.1 ns  1.325 ns
+=====================  ======  ======  ===================  ==========
+
+Each partition port gets 0.4 ns on each side (clock to port in the driving partition, port
+to capture in the receiving one), and the channel gets the rest. The channel therefore has
+1.0 - 0.4 - 0.4 - 0.03 = 0.17 ns. A run that does not fit gets a channel stage (lane0 to
+the merge and lane3 to the scheduler are expected to).
+
+6.6 Power grid and IR drop
+--------------------------
+
+Partitions have M1 rails, M5 and M6 straps and supply pins on M6. The top adds M7 straps
+over the whole die, joined to the partitions' M6 straps, and its supply pins are those
+straps. Static IR drop must stay within 3% per rail, and the drops of the levels add, so
+the top and each partition get 1.5% (9.45 mV at 0.63 V). Macro power is 2.0 mW per
+64x256, 0.8 mW per 128x64 and 0.5 mW per 64x64 (4.0 mW per lane, 6.4 mW in the merge,
+1.0 mW in the top). The logic's share comes from the workload run's activity. IR figures
+rest on the typical-only macro views and are estimates.
+
+6.7 Clocks
+----------
+
+clk enters at the middle of the west edge and runs as a buffered trunk through the top west
+region into the south channel and east to the merge, about 710 um. The trunk is built by
+script with a non-default rule of double spacing at minimum width. Twice the minimum width
+would break the kit's M4.W.3 to M7.W.3 rules, which stock blocks do not break. Each
+partition takes clk at a pin at the middle of its south edge (x = 113, 251, 389, 527 and 654
+um). The tree builder balances below the trunk and uses the partitions' insertion delays
+from their timing views. The top's port registers are balanced to the mean arrival at the
+top's registers rather than given short branches. hclk has a local tree inside the top west
+region. Clock gates are ICGx1 cells behind the clock_gate wrapper, with the test enable on
+scan_en.
+
+7 Latency and throughput
+========================
+
+7.1 Latency bounds
+------------------
+
+A header reaches its fetch request within 7 cycles, from the clk edge that accepts it at
+hdr\_ to the edge at which its request is first presented at fetch\_, when a slot and a
+buffer are free, the header FIFO is empty and fetch_tready is high. The latency run reports
+header_to_fetch_cycles.
+
+A lane's page-done reaches the next dispatch within 6 cycles, from the edge at which
+done_valid leaves the lane to the edge at which the fetch that takes the freed buffer is
+presented, when a header that can match waits at the FIFO head. Up to two channel stages are
+allowed on the done path. The testbench cannot see the lane's port. For a 1-bit page (two
+beats) on an otherwise idle lane, done_valid leaves the lane exactly DONE_PIPE cycles
+(section 12) after the page's tlast is accepted at page\_. The latency run measures from
+that tlast edge to the fetch, subtracts DONE_PIPE and reports done_to_dispatch_cycles. An
+assertion in zone_scan checks the bound on every dispatch that follows a done.
+
+7.2 Peak rate
+-------------
+
+A lane switches buffers with no idle cycle, so four lanes decode 4 x VALUES_PER_CYCLE rows
+in every cycle while each has its next page ready. That is the peak (32 rows per cycle at
+8). Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. The
+workload run (widths 1 to 8, answers after 24 to 40 cycles) must reach 28,000 rows per 1,000
+cycles overall and 32,000 in its best window of 256 cycles.
+
+7.3 Sustained rate
+------------------
+
+With two buffers, a lane sustains the peak only if the refill of its freed buffer fits in
+one page's decode time. A is the answer time in cycles, from the presentation of a fetch at
+fetch\_ to its first beat at page\_, with the beats of one page back to back. The time per
+page of each lane (V = VALUES_PER_CYCLE) is then as follows.
+
+::
+
+   T(w, A) = max( 512 / V,  8 w,  F + A + 2 w + P )        F = 6,  P = 12
+   R(w, A) = 4 x 512 / T(w, A)   rows per cycle
+
+The first term is the decode of 512 values. The second is the data port, since four lanes
+need 2w beats each per page from one beat per cycle. The third is the refill. F is the bound
+of section 7.1 and P is the design's bound on the pipeline from a page's last beat at page\_
+through the buffer write and the first read to its first decoded values, less the lead of
+page-done before the other page's decode ends. When beats of several pages are interleaved,
+2w is replaced by the cycles that the page's beats take to arrive. The rates at V = 8 are
+given in the following table, in rows per cycle (T in parentheses).
+
+=====  =============  =============  =============
+Width  A = 24         A = 32         A = 40
+=====  =============  =============  =============
+1      32.0 (64)      32.0 (64)      32.0 (64)
+4      32.0 (64)      32.0 (64)      31.0 (66)
+7      32.0 (64)      32.0 (64)      28.4 (72)
+8      32.0 (64)      31.0 (66)      27.7 (74)
+=====  =============  =============  =============
+
+At V = 4 the decode term (128 cycles) dominates every entry, and the rate is 16 rows per
+cycle throughout. At w = 8 and A = 40 the rate is 2,048 / 74 = 27.68 rows per cycle, that is
+27,675 rows per 1,000 cycles. The width8 run answers every fetch after exactly 40 cycles and
+must reach that rate, measured from the first header accepted to the last bitmap beat. The
+run is long enough that its fill and drain cost less than 2%.
+
+8 Quiet time after core reset
+=============================
+
+After rst_n, pages of fetches issued before the reset can still arrive, and the tag of such
+a fetch may be reissued. The block therefore accepts and drops page data, and issues no
+fetch, until page_tvalid has been low for QUIET_CYCLES = 256 consecutive cycles. The count
+starts when the core leaves reset, and every cycle with page_tvalid high restarts it.
+
+The quiet time must be longer than any stretch of low page_tvalid that can still be followed
+by a stale beat. Such a beat belongs to a fetch transferred before the core entered reset,
+so before the first cycle that the count can include. Beats that wait for page_tready during
+the reset hold page_tvalid high, so the count cannot run past them. The buffer manager must
+therefore never leave page_tvalid low for 256 or more consecutive cycles while it still owes
+a beat of a fetch that it has received. A buffer manager that ends every page within 256
+cycles of its fetch meets that rule (Interface specification, section 6.4). Answers of up to
+40 cycles with pages of up to 64 beats end near 170 cycles even at half the port's rate. A
+start accepted during the quiet time is taken when it ends.
+
+9 Scan and test
+===============
+
+Every flop is a scan flop (SDFH). There are 24 chains of at most about 1,200 flops, four in
+each partition and four in the top's own logic, and each stays within its level. A load
+takes about 12 us at 100 MHz. The chains' ports are listed in the Interface specification,
+section 2 (Ports). The chains are stitched after placement, and scan_out is tied to 0 in the
+RTL. No chain ends on a synchronizer's first stage. In test_mode the rst_n synchronizer is
+bypassed by the port. Clock gates take their test enable from scan_en, so they are open
+through the shift. In the test modes every port has 40% of the 10 ns period on each side.
+The scan pins lie on the south edge outside its east fifth.
+
+10 Late change readiness
+========================
+
+After base sign-off the bitmap bus may move to the east fifth of the south edge (x from 576
+to 720 um), with the page data input budget tightened to 550 ps and the bitmap output budget
+to 500 ps. The clock trees are then frozen, and at most 3% of any database's cells may
+change. The design is prepared from the first floorplan, as follows.
+
+* The page input registers sit within 30 um of the page pins, which leaves 420 ps for a
+  short route.
+* The bitmap_output stage sits in the south half of the east channel (y 12 to 60 um),
+  within 150 um of the east pins and of the late site, centred at x = 648 um.
+* No scan pin or other port is placed in the east fifth of the south edge.
+* From the first clock-tree run, the flow also times the base layout with the late
+  change's budgets and pin sites, while registers and the tree can still move.
+
+The late change is a script on the routed databases, proved equivalent to the unchanged RTL,
+and both revisions are delivered.
+
+11 Protocol models
+==================
+
+The slot protocol and the scheduler pipeline are model-checked, as described in the Protocol
+models document and run by make model. The slot_protocol model covers slot and buffer
+ownership, tag reuse, output order, CLOSE, the start handshake and a core reset. The
+scheduler_pipeline model follows the scheduler's tables cycle by cycle with only the stalls
+and bypasses stated here. That document records what the models found, what their sizes
+leave out, and the tests made from their counterexamples.
+
+12 Values to be measured
+========================
+
+The values in the following table come from the RTL and trial synthesis. Each row states its
+source and the figure once it exists. DONE_PIPE was measured by the simulator in the latency
+run, with a probe on u_lane0's done_valid, at VALUES_PER_CYCLE = 8. Most of it is the decode
+of the page's first word (32 cycles), because the lane reads the second word only when the
+unpacker's window needs it. Both figures come from RTL that is not yet frozen, and they are
+measured again at RTL freeze.
+
+====================================  ====================================  ===============
+Value                                 Source                                Figure
+====================================  ====================================  ===============
+DONE_PIPE (section 7.1)               Latency run, probe on u_lane0         36 cycles
+RESET_STAGES (section 4.2)            RTL, reset_control                    3 stages
+VALUES_PER_CYCLE, final               Trial synthesis                       8 (planned)
+Cells per level                       Trial synthesis                       to be measured
+Lane region, final size               Trial synthesis, 50% utilization      to be measured
+Merge region, final size              Trial synthesis, 50% utilization      to be measured
+Top west region, final size           Trial synthesis, 50% utilization      to be measured
+Flops per scan chain                  Scan insertion                        to be measured
+====================================  ====================================  ===============
