@@ -1,0 +1,38 @@
+# ============================================================================
+# tools.mk    Tool commands and their command lines
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH          := gatesyn
+PNR            := laypnr
+SIMULATOR_CMD  := poppy sim
+EQUIV          := eqcheck
+LAYOUT_VIEWER  := openroad
+
+THREADS        := 4
+PNR_HOOKS      := $(CURDIR)/tools/pnr_hooks.tcl
+
+# ----------------------------------------------------------------------------
+# Command lines
+# ----------------------------------------------------------------------------
+
+# synth_run: level, results folder, constraints, file list, timing views
+define synth_run
+$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/1_synth.log 2>&1 \
+  || { tail -20 $(2)/1_synth.log; false; }
+endef
+
+# pnr_run: stage script, log, environment
+define pnr_run
+$(3) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); false; }
+endef
+
+# picture_run: picture script, log, environment; the viewer draws off screen
+define picture_run
+$(3) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); false; }
+endef
