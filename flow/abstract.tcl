@@ -1,0 +1,30 @@
+# ============================================================================
+# abstract.tcl    Partition LEF and one timing view per corner
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage $::env(VIEW_STAGE)
+
+set views_dir $results_dir/abstract
+file mkdir $views_dir
+
+# The views are timed without the constraints' input drivers: the driver of
+# the clock port would be counted into every arc of the view. The command
+# is stood down while the constraints are read, so the file stays as it is.
+rename set_driving_cell constraints_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename constraints_driving_cell set_driving_cell
+
+estimate_parasitics -placement
+
+# One corner is loaded in each session, so the view holds that corner's
+# clock to output and nothing of the others
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $views_dir/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}

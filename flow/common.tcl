@@ -1,0 +1,108 @@
+# ============================================================================
+# common.tcl    Kit, libraries and level settings for every stage
+# ============================================================================
+
+set level       $::env(LEVEL)
+set results_dir $::env(RESULTS_DIR)
+set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set flow_dir    [file dirname [info script]]
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+
+source $flow_dir/$level.tcl
+
+# ----------------------------------------------------------------------------
+# Physical libraries
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block $block_masters {
+  read_lef $::env(BUILD_DIR)/$block/abstract/$block.lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing libraries of the corner
+# ----------------------------------------------------------------------------
+
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
+
+# Standard cells first: the first Liberty sets the units (ps, fF)
+foreach vt $cell_vts {
+  foreach group {SIMPLE INVBUF AO OA SEQ} {
+    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*]]
+    read_liberty [lindex $files 0]
+  }
+}
+
+# The memories ship a typical view only, used at every corner
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach block $block_masters {
+  read_liberty $::env(BUILD_DIR)/$block/abstract/${block}_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Cells that repair may not use
+# ----------------------------------------------------------------------------
+
+# Only SDFH flops remain after the scan step; DFF and latch cells stay out so
+# that no repair brings back a flop without a scan twin
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFF* SDFL* DHL* DLL* ICG*
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+proc set_wires {} {
+  source $::platform/setRC.tcl
+
+  # The kit's clock estimate (51 ohm/um) is an average of the low layers;
+  # the tree runs on M5 and above
+  set_wire_rc -clock -layer M5
+
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+
+proc load_stage {name} {
+  read_db $::results_dir/$name.odb
+  set_wires
+}
+
+proc save_stage {name} {
+  write_db  $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+}
+
+# Settings and reports that only the router has come from a hook in the
+# tools folder; without it the step is skipped
+proc tool_hook {step} {
+  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+    if {[info procs hook_$step] ne ""} {
+      hook_$step
+    }
+  }
+}

@@ -1,0 +1,109 @@
+# ============================================================================
+# zone_scan.tcl    Top level sizes and stage settings
+# ============================================================================
+
+set design          zone_scan
+set cell_vts        {RVT LVT}
+set macro_masters   {fakeregfile_64x64}
+set block_masters   {scan_lane bitmap_merge}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The partitions' sizes come from their own settings, read apart
+proc partition_size {name} {
+  set reader [interp create]
+  $reader eval [list source [file join [file dirname [info script]] $name.tcl]]
+  set size [$reader eval {list $die_width $die_height}]
+  interp delete $reader
+  return $size
+}
+lassign [partition_size scan_lane]    lane_width  lane_height
+lassign [partition_size bitmap_merge] merge_width merge_height
+
+# West to east: own region, four lanes and the merge with vertical channels
+# between them, and the east channel of the bitmap output stage. North and
+# south channels run the whole length.
+set own_width       50.0
+set channel_width   8.0
+set edge_channel    12.0
+set core_margin     1.08
+
+set lane_x0         [expr {$own_width + $channel_width}]
+set lane_pitch      [expr {$lane_width + $channel_width}]
+set merge_x         [expr {$lane_x0 + 4 * $lane_pitch}]
+set die_width       [expr {$merge_x + $merge_width + $edge_channel}]
+set die_height      [expr {$lane_height + 2 * $edge_channel}]
+
+set block_places {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend block_places u_lane$lane [expr {$lane_x0 + $lane * $lane_pitch}] $edge_channel
+}
+lappend block_places u_merge $merge_x $edge_channel
+
+# Header FIFO memories in the north-west corner under the header pins,
+# facing each other across a logic column
+set macro_rows {
+  fakeregfile_64x64 {
+    {north_west   MY}
+    {21.44 north  R0}
+  }
+}
+set macro_halo      1.0
+
+# Page pins sit over the gap between u_lane1 and u_lane2, which halves the
+# spine. No pin enters the east fifth of the south edge, which is kept for
+# the later move of the bitmap bus.
+set page_centre     [expr {$lane_x0 + 2 * $lane_pitch - $channel_width / 2}]
+set bitmap_centre   [expr {$die_height / 2}]
+set south_free_from [expr {0.8 * $die_width}]
+
+set pin_regions [list \
+  top     {hdr_* fetch_*}                               {2 38} \
+  top     {page_*}                                      [list [expr {$page_centre - 16}] [expr {$page_centre + 16}]] \
+  right   {bmp_*}                                       [list [expr {$bitmap_centre - 10}] [expr {$bitmap_centre + 10}]] \
+  left    {ahb_* hresetn hclk rst_n scan_en test_mode}  * \
+  bottom  {scan_in* scan_out*}                          [list 2 [expr {$south_free_from - 8}]] \
+]
+
+# The core clock enters at the middle of the west edge
+set fixed_pins      [list clk 0 [expr {$die_height / 2}]]
+set pin_keepouts    [list bottom [list $south_free_from $die_width]]
+set pin_layers      {M4 M5}
+
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M7 straps cross the whole die and meet the partitions' M6 supply pins
+set grid_top_layer  M7
+set grid_pin_layer  M7
+set m5_pitch        5.4
+set m5_offset       0.300
+set m6_pitch        5.4
+set m6_offset       0.513
+set m7_width        0.544
+set m7_spacing      0.256
+set m7_pitch        10.8
+set m7_offset       2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage (stage_first of the synchronizer wrapper)
+# never ends a chain
+set scan_chains     4
+set scan_band       8.0
+set scan_end_avoid  {*stage_first*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.60
