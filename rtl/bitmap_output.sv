@@ -36,6 +36,7 @@ module bitmap_output
   logic                  output_free;
   logic                  advance;
   logic [ENTRY_BITS-1:0] head;
+  logic                  last_taken;
 
   // ==========================================================================
   // FIFO
@@ -80,6 +81,7 @@ module bitmap_output
       bmp_tvalid     <= 1'b0;
       bmp_tlast      <= 1'b0;
       out_credit     <= 1'b0;
+      last_taken     <= 1'b0;
       row_group_sent <= 1'b0;
     end else begin
       if (output_free) begin
@@ -89,7 +91,10 @@ module bitmap_output
         bmp_tlast <= head[ENTRY_BITS-1];
       end
       out_credit     <= advance;
-      row_group_sent <= bmp_tvalid & bmp_tready & bmp_tlast;
+
+      // The pulse travels 600 um west, so it is taken next to the pins first.
+      last_taken     <= bmp_tvalid & bmp_tready & bmp_tlast;
+      row_group_sent <= last_taken;
     end
   end
 

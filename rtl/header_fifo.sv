@@ -20,6 +20,7 @@ module header_fifo
   // Head of the FIFO
   output logic           head_valid,
   output logic [127:0]   head_data,
+  output logic [1:0]     head_next_column,
   input  logic           head_pop,
   output logic           empty
 );
@@ -40,18 +41,26 @@ module header_fifo
 
   // The count covers every header from its acceptance to its pop. It assumes
   // an acceptance on the coming edge and no pop, so hdr_tready can come
-  // straight from a flop.
+  // straight from a flop. The room test is written without an adder because
+  // admit arrives late: stored + hdr_tready < 64 is stored < 64 with stored
+  // short of 63 while hdr_tready is high.
+  logic room;
+
+  assign room = ~stored[DEPTH_BITS] & ~(hdr_tready & (&stored[DEPTH_BITS-1:0]));
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hdr_tready <= 1'b0;
       in_valid   <= 1'b0;
       stored     <= '0;
     end else begin
-      hdr_tready <= admit & ({1'b0, stored} + {{DEPTH_BITS+1{1'b0}}, hdr_tready} < (DEPTH_BITS+2)'(HEADER_FIFO_DEPTH));
+      hdr_tready <= admit & room;
       in_valid   <= accept;
       stored     <= stored + {{DEPTH_BITS{1'b0}}, accept} - {{DEPTH_BITS{1'b0}}, head_pop};
     end
   end
+
+  room_rule : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    room == ({1'b0, stored} + {{DEPTH_BITS+1{1'b0}}, hdr_tready} < (DEPTH_BITS+2)'(HEADER_FIFO_DEPTH)));
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -196,5 +205,16 @@ module header_fifo
 
   assign head_valid = (queue_count != '0);
   assign head_data  = head_register;
+
+  // Column of the header that the head register holds after this edge
+  always_comb begin
+    if (head_from_spare) begin
+      head_next_column = spare_data[spare_head][HDR_COLUMN_LSB +: 2];
+    end else if (head_load && queue_write) begin
+      head_next_column = write_data[HDR_COLUMN_LSB +: 2];
+    end else begin
+      head_next_column = head_register[HDR_COLUMN_LSB +: 2];
+    end
+  end
 
 endmodule

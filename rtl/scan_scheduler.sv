@@ -29,6 +29,7 @@ module scan_scheduler
   input  logic [1:0]           port_column,
   input  logic                 head_valid,
   input  logic [127:0]         head_data,
+  input  logic [1:0]           head_next_column,
   output logic                 head_pop,
   input  logic                 fifo_empty,
 
@@ -132,8 +133,25 @@ module scan_scheduler
   logic [RANGES-1:0]   range_hit;
   logic                test_pass;
 
-  assign test_min    = s2_retest ? s2_min    : head_data[HDR_MIN_LSB +: 32];
-  assign test_max    = s2_retest ? s2_max    : head_data[HDR_MAX_LSB +: 32];
+  // Each byte of the operands has its own copy of s2_retest, so the select
+  // needs no buffer tree in front of the comparators
+  logic [7:0] retest_select;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      retest_select <= '0;
+    end else begin
+      retest_select <= {8{query_clear & s2_valid}};
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_operand
+    assign test_min[8*part +: 8] = retest_select[part]     ? s2_min[8*part +: 8]
+                                                           : head_data[HDR_MIN_LSB + 8*part +: 8];
+    assign test_max[8*part +: 8] = retest_select[4 + part] ? s2_max[8*part +: 8]
+                                                           : head_data[HDR_MAX_LSB + 8*part +: 8];
+  end
+
   assign test_column = s2_retest ? s2_column : head_data[HDR_COLUMN_LSB +: 2];
 
   // Unsigned a <= b as a balanced tree over the bits, most significant half
@@ -154,15 +172,37 @@ module scan_scheduler
     return less[0] | equal[0];
   endfunction
 
+  // The column that selects the limits is registered one-hot, one copy for
+  // each limit word, so the selects need no decode and little buffering. It
+  // follows the next head, or the stage's own header for a retest.
+  logic [COLUMNS-1:0] column_select [2*RANGES];
+  logic [1:0]         select_column;
+
+  assign select_column = (query_clear && s2_valid) ? s2_column : head_next_column;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 2 * RANGES; copy++) begin
+      column_select[copy] <= COLUMNS'(1) << select_column;
+    end
+  end
+
+  column_select_check : assert property (@(posedge clk) disable iff (core_reset)
+    (head_pop || s2_retest) |-> column_select[0] == (COLUMNS'(1) << test_column));
+
   always_comb begin
     for (int range = 0; range < RANGES; range++) begin
-      logic [3:0]  index;
       logic [31:0] low;
       logic [31:0] high;
-      index = {test_column, 2'(range)};
-      low   = range_low[32*index +: 32];
-      high  = range_high[32*index +: 32];
-      range_hit[range] = range_enable[index] & at_most(low, test_max) & at_most(test_min, high);
+      logic        enabled;
+      low     = '0;
+      high    = '0;
+      enabled = 1'b0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        low     = low  | ({32{column_select[2*range][column]}}   & range_low[32*(4*column + range) +: 32]);
+        high    = high | ({32{column_select[2*range+1][column]}} & range_high[32*(4*column + range) +: 32]);
+        enabled = enabled | (column_select[2*range][column] & range_enable[4*column + range]);
+      end
+      range_hit[range] = enabled & at_most(low, test_max) & at_most(test_min, high);
     end
   end
 
@@ -427,17 +467,32 @@ module scan_scheduler
   logic                port_danger;
 
   assign port_outcome     = header_outcome(port_row_group, port_column, port_any, port_last, port_seen,
-                                           port_opened == row_groups, column_enable);
+                                           port_at_limit, column_enable);
   assign port_bit         = COLUMNS'(1) << port_column;
   assign port_take        = port_valid & (port_outcome.new_group | port_outcome.join_group);
   assign port_opened_next = port_opened + {15'd0, port_valid & port_outcome.new_group};
   assign port_complete    = port_take & (((port_outcome.new_group ? '0 : port_seen) | port_bit) == column_enable);
-  assign port_closing     = (port_complete & (port_opened_next == row_groups))
+  // The compares with row_groups are made for each possible count and
+  // selected late by the header's outcome
+  logic port_new;
+  logic port_at_limit;
+  logic port_one_short;
+  logic port_two_short;
+  logic port_last_group;
+  logic port_last_but_one;
+
+  assign port_new          = port_valid & port_outcome.new_group;
+  assign port_at_limit     = (port_opened == row_groups);
+  assign port_one_short    = (port_opened + 16'd1 == row_groups);
+  assign port_two_short    = (port_opened + 16'd2 == row_groups);
+  assign port_last_group   = port_new ? port_one_short : port_at_limit;
+  assign port_last_but_one = port_new ? port_two_short : port_one_short;
+
+  assign port_closing     = (port_complete & port_last_group)
                           | (port_valid & port_outcome.beyond);
 
   assign single_column = (column_enable != '0) & ((column_enable & (column_enable - 1'b1)) == '0);
-  assign port_danger   = (port_opened_next == row_groups)
-                       | (single_column & (port_opened_next + 16'd1 == row_groups));
+  assign port_danger   = port_last_group | (single_column & port_last_but_one);
 
   always_ff @(posedge clk) begin
     if (core_reset || query_clear) begin

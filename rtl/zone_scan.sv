@@ -212,6 +212,7 @@ module zone_scan
   logic [1:0]          port_column;
   logic                head_valid;
   logic [127:0]        head_data;
+  logic [1:0]          head_next_column;
   logic                head_pop;
   logic                fifo_empty;
   logic [LANES-1:0]    dispatch_valid;
@@ -243,6 +244,7 @@ module zone_scan
     .port_column    (port_column),
     .head_valid (head_valid),
     .head_data  (head_data),
+    .head_next_column (head_next_column),
     .head_pop   (head_pop),
     .empty      (fifo_empty)
   );
@@ -268,6 +270,7 @@ module zone_scan
     .port_column      (port_column),
     .head_valid       (head_valid),
     .head_data        (head_data),
+    .head_next_column (head_next_column),
     .head_pop         (head_pop),
     .fifo_empty       (fifo_empty),
     .fetch_tvalid     (fetch_tvalid),
