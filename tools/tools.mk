@@ -36,3 +36,15 @@ define picture_run
 $(3) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); false; }
 endef
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for tool in $(SYNTH) $(PNR) $(firstword $(SIMULATOR_CMD)) $(EQUIV) $(LAYOUT_VIEWER); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed" >&2; status=1; }; \
+	done; \
+	exit $$status
