@@ -1,0 +1,10 @@
+# ============================================================================
+# bitmap_merge.flow.sdc    Layout flow constraints of the merge partition
+# ============================================================================
+
+set sdc_mode flow
+
+# scan_en and test_mode stay free, so that the flow repairs shift and
+# capture paths as well as functional ones.
+
+source [file join [file dirname [info script]] bitmap_merge.sdc]

@@ -1,0 +1,12 @@
+# ============================================================================
+# bitmap_merge.shift.sdc    Scan shift mode constraints of the merge partition
+# ============================================================================
+
+set sdc_mode shift
+
+# Shift moves data along the chains and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode, as the top holds it.
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] bitmap_merge.sdc]

@@ -1,0 +1,10 @@
+# ============================================================================
+# zone_scan.flow.sdc    Layout flow constraints of the top
+# ============================================================================
+
+set sdc_mode flow
+
+# scan_en and test_mode stay free, so that the flow repairs shift and
+# capture paths as well as functional ones.
+
+source [file join [file dirname [info script]] zone_scan.sdc]

@@ -1,0 +1,174 @@
+# ============================================================================
+# zone_scan.sdc    Clocks, port budgets and crossings of the top
+# ============================================================================
+# Read through a mode file, which sets sdc_mode and the case analysis.
+# Times are in ps and loads in fF.
+
+# ============================================================================
+# Mode figures
+# ============================================================================
+
+switch -- $sdc_mode {
+    func - flow {
+        set clk_period    1000
+        set hclk_period   2500
+        set clk_setup       30
+        set hclk_setup      75
+    }
+    capture - shift {
+        set clk_period   10000
+        set hclk_period  10000
+        set clk_setup      100
+        set hclk_setup     100
+    }
+    default {
+        error "zone_scan.sdc: unknown mode $sdc_mode"
+    }
+}
+set hold_uncertainty 8
+set test_modes [expr {$sdc_mode in {capture shift}}]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+set_clock_uncertainty -setup $clk_setup        [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty [get_clocks clk]
+set_clock_uncertainty -setup $hclk_setup       [get_clocks hclk]
+set_clock_uncertainty -hold  $hold_uncertainty [get_clocks hclk]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The header FIFO macros have a typical view only, so they take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Budgets count from the mean clock arrival at the port registers.
+
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+if {$test_modes} {
+    # The tester takes 40% of its period at every port, each way.
+    set header_budget [expr {0.4 * $clk_period}]
+    set page_budget   $header_budget
+    set fetch_budget  $header_budget
+    set bitmap_budget $header_budget
+    set fabric_budget [expr {0.4 * $hclk_period}]
+} else {
+    set header_budget  400
+    set page_budget    450
+    set fetch_budget   450
+    set bitmap_budget  400
+    set fabric_budget 1100
+}
+set test_budget [expr {0.4 * $clk_period}]
+
+# Budget of one interface, both ways
+proc budget_interface {reference budget inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $budget [get_ports $inputs]
+        set_input_delay {*}$reference -min 0       [get_ports $inputs]
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $budget [get_ports $outputs]
+        set_output_delay {*}$reference -min 0       [get_ports $outputs]
+    }
+}
+
+# Core interfaces
+budget_interface $core $header_budget {hdr_tvalid hdr_tdata[*]} \
+                                      {hdr_tready}
+budget_interface $core $page_budget   {page_tvalid page_tdata[*] page_tid[*] page_tlast} \
+                                      {page_tready}
+budget_interface $core $fetch_budget  {fetch_tready} \
+                                      {fetch_tvalid fetch_tdata[*]}
+budget_interface $core $bitmap_budget {bmp_tready} \
+                                      {bmp_tvalid bmp_tdata[*] bmp_tuser[*] bmp_tlast}
+
+# Fabric interface
+budget_interface $fabric $fabric_budget \
+    {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready} \
+    {ahb_hreadyout ahb_hrdata[*] ahb_hresp}
+
+# Test interface
+if {$sdc_mode eq "flow"} {
+    # The flow leaves scan_en, test_mode and the scan data free under the
+    # functional clock, but they change only at the 10 ns test period. Their
+    # paths get the shift mode's budget and ten core periods for setup, with
+    # hold kept at the launch edge, so the flow neither buffers scan_en across
+    # the die for 1 GHz nor leaves shift hold unrepaired.
+    set test_ports {scan_en test_mode scan_in[*]}
+    budget_interface $core 4000 $test_ports {scan_out[*]}
+    set_multicycle_path -setup 10 -from [get_ports $test_ports]
+    set_multicycle_path -hold 9 -from [get_ports $test_ports]
+    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+} else {
+    budget_interface $core $test_budget {scan_en test_mode scan_in[*]} \
+                                        {scan_out[*]}
+}
+
+# ============================================================================
+# Core reset
+# ============================================================================
+
+if {$sdc_mode eq "func"} {
+    # rst_n is asynchronous and enters through a two-flop synchronizer. Only
+    # its wire to the first stage is bounded, to one core period, and the
+    # synchronizer settles what that stage captures.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    # Hold has no meaning for an asynchronous input into a synchronizer.
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    # test_mode lets rst_n bypass the synchronizer, and the tester drives it in
+    # step with clk. The flow times it so too, which also repairs hold on the
+    # bypass before sign-off's test modes judge it.
+    budget_interface $core $test_budget {rst_n} {}
+}
+
+# ============================================================================
+# Crossings between clk and hclk
+# ============================================================================
+# In the test modes the tester drives clk and hclk from one source in phase,
+# so paths between them are timed as ordinary paths there.
+
+if {!$test_modes} {
+    # Fabric to core: req and close_req enter two-flop synchronizers, and the
+    # configuration holding registers stay still while req is high, so the
+    # shadow load is qualified by the synchronized req. One core period bounds
+    # their skew below the synchronizer's two stages.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    # Core to fabric: ack enters a two-flop synchronizer, and the counters and
+    # flags are copied only while BUSY is 0, when the core holds them still.
+    # One core period is well inside the synchronizer's two fabric periods.
+    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+}
+
+# The flow keeps hold timed between the clocks at their common edge, which is
+# the test modes' check, so that the repair there covers capture and shift.
+if {$sdc_mode eq "func"} {
+    # Hold between asynchronous clocks has no fixed edge to check against.
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+    # Hold between asynchronous clocks has no fixed edge to check against.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+}
