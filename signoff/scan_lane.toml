@@ -1,0 +1,86 @@
+# ============================================================================
+# scan_lane.toml    Sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/scan_lane.limits.toml"
+design  = "designs/scan_lane.json"
+
+# ============================================================================
+# Build
+# ============================================================================
+
+# The layout stage can be moved back for a partial run, as in
+# signoff run signoff/scan_lane.toml --only placement,macros -D stage=3_2_place
+[vars]
+stage = "final"
+
+[files]
+synth = "build/scan_lane/1_synth.v"
+def   = "build/scan_lane/$stage.def"
+gds   = "build/scan_lane/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/scan_lane.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/scan_lane.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scan_lane.shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Every port is registered at the partition's edge. Each side keeps 40% of the
+# period and the channel takes 20%, so the outside of a port is 60%.
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["capture", "shift"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+
+# A channel repeater drives each input, and each output sees a repeater's
+# input and a short run of channel wire.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"

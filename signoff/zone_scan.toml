@@ -1,0 +1,139 @@
+# ============================================================================
+# zone_scan.toml    Sign-off configuration of the block top
+# ============================================================================
+
+include = "signoff/zone_scan.limits.toml"
+design  = "design.json"
+
+# The tester drives clk and hclk from one source in the test modes, where the
+# SDC times them together. The functional SDC bounds and cuts them apart.
+related_clocks = [["clk", "hclk"]]
+
+# ============================================================================
+# Build
+# ============================================================================
+
+# The layout stage can be moved back for a partial run, as in
+# signoff run signoff/zone_scan.toml --only crossings -D stage=3_2_place
+[vars]
+stage = "final"
+
+[files]
+synth = "build/zone_scan/1_synth.v"
+def   = "build/zone_scan/$stage.def"
+gds   = "build/zone_scan/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/zone_scan.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/zone_scan.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zone_scan.shift.sdc"]
+
+# Scan ports in the functional mode take the test share of the period, 40%,
+# as in the test modes.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "scan_lane"
+lef  = "build/scan_lane/abstract/scan_lane.lef"
+gds  = "build/scan_lane/final.gds"
+lib  = { slow = "build/scan_lane/abstract/scan_lane_slow.lib", typical = "build/scan_lane/abstract/scan_lane_typical.lib", fast = "build/scan_lane/abstract/scan_lane_fast.lib" }
+
+[[macro]]
+name = "bitmap_merge"
+lef  = "build/bitmap_merge/abstract/bitmap_merge.lef"
+gds  = "build/bitmap_merge/final.gds"
+lib  = { slow = "build/bitmap_merge/abstract/bitmap_merge_slow.lib", typical = "build/bitmap_merge/abstract/bitmap_merge_typical.lib", fast = "build/bitmap_merge/abstract/bitmap_merge_fast.lib" }
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the asynchronous core reset enters a two-flop synchronizer, whose output alone feeds the reset pipeline"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode lets the port drive the reset pipeline past the synchronizer, and the tester changes it in step with clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req", "u_bridge.close_req"]
+reason = "start request and close request, levels held by the fabric until the core's acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack"]
+reason = "core acknowledge of the start handshake, a level that falls only after the query has ended"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.*"]
+to     = ["u_bridge.shadow_*"]
+reason = "configuration holding registers stay still while req is high, and the shadow copy loads once on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.*_flag", "u_bridge.row_groups_sent_count", "u_bridge.stale_beats_gray",
+          "u_scheduler.header_error", "u_scheduler.headers_rejected", "u_scheduler.pages_dropped", "u_scheduler.pages_fetched"]
+to     = ["u_bridge.status_*"]
+reason = "counters and flags stay still while the core's ack is low, and the fabric copies them only while BUSY is 0"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "scan_out carries no function outside the test modes, and a chain of the top's own logic may end on an hclk flop"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
