@@ -1,0 +1,2116 @@
+// ============================================================================
+// zone_scan_tb.sv    Self-checking top-level testbench of zone_scan
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module zone_scan_tb;
+
+  import scan_reference_pkg::*;
+  import scan_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Bench constants
+  // ==========================================================================
+
+  // Page-done of a 1-bit page on an idle lane, counted from its tlast edge,
+  // as the specification states it for VALUES_PER_CYCLE = 8
+  localparam int DONE_PIPE_CYCLES       = 36;
+
+  localparam int QUIET_CYCLES           = 256;
+  localparam int CORE_RESET_CYCLES      = 16;
+  localparam int FABRIC_RESET_CYCLES    = 4;
+  localparam int RESET_ASSERT_CYCLES    = 12;
+  localparam int RESET_RELEASE_CYCLES   = 16;
+  localparam int HEADER_TO_FETCH_LIMIT  = 7;
+  localparam int DONE_TO_DISPATCH_LIMIT = 6;
+  localparam int PEAK_WINDOW_CYCLES     = 256;
+  localparam int WORKLOAD_GROUPS        = 320;
+  localparam int WIDTH8_GROUPS          = 240;
+  localparam int WIDTH8_ANSWER_CYCLES   = 40;
+  localparam int SUSTAIN_DONE_BOUND     = 6;
+  localparam int SUSTAIN_PIPE_BOUND     = 12;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk           = 1'b0;
+  logic         hclk          = 1'b0;
+  logic         rst_n         = 1'b0;
+  logic         hresetn       = 1'b0;
+
+  logic         hdr_tvalid    = 1'b0;
+  wire          hdr_tready;
+  logic [127:0] hdr_tdata     = '0;
+
+  logic         page_tvalid   = 1'b0;
+  wire          page_tready;
+  logic [255:0] page_tdata    = '0;
+  logic [2:0]   page_tid      = '0;
+  logic         page_tlast    = 1'b0;
+
+  wire          fetch_tvalid;
+  logic         fetch_tready  = 1'b0;
+  wire  [63:0]  fetch_tdata;
+
+  wire          bmp_tvalid;
+  logic         bmp_tready    = 1'b0;
+  wire  [63:0]  bmp_tdata;
+  wire  [24:0]  bmp_tuser;
+  wire          bmp_tlast;
+
+  logic         ahb_hsel      = 1'b0;
+  logic [11:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'd2;
+  logic [31:0]  ahb_hwdata    = '0;
+  logic         ahb_hready    = 1'b1;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+
+  logic         scan_en       = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic [23:0]  scan_in       = '0;
+  wire  [23:0]  scan_out;
+
+  zone_scan dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hdr_tvalid    (hdr_tvalid),
+    .hdr_tready    (hdr_tready),
+    .hdr_tdata     (hdr_tdata),
+    .page_tvalid   (page_tvalid),
+    .page_tready   (page_tready),
+    .page_tdata    (page_tdata),
+    .page_tid      (page_tid),
+    .page_tlast    (page_tlast),
+    .fetch_tvalid  (fetch_tvalid),
+    .fetch_tready  (fetch_tready),
+    .fetch_tdata   (fetch_tdata),
+    .bmp_tvalid    (bmp_tvalid),
+    .bmp_tready    (bmp_tready),
+    .bmp_tdata     (bmp_tdata),
+    .bmp_tuser     (bmp_tuser),
+    .bmp_tlast     (bmp_tlast),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string  test_name       = "";
+  int     seed            = 1;
+  longint cycle           = 0;
+  longint watchdog_cycles = 100000;
+  bit     failed          = 1'b0;
+
+  scan_reference model      = new();
+  scan_config    dut_config = new();
+  scan_stimulus  stimulus   = new();
+  scan_stimulus  traffic    = new();
+  query_builder  builder;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, reason, cycle, $time);
+    end
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    real period;
+    real half;
+    half = 0.5;
+    if ($value$plusargs("period_ns=%f", period) && period > 0.0)
+      half = period / 2.0;
+    forever #(half) clk = ~clk;
+  end
+
+  // hclk runs up to 0.4% slow with a seed-dependent phase, so it drifts against clk
+  initial begin : fabric_clock
+    int  run_seed;
+    real half;
+    run_seed = 1;
+    void'($value$plusargs("seed=%d", run_seed));
+    half = 1.25 + 0.001 * ((run_seed % 6 + 6) % 6);
+    #(0.37 + 0.013 * ((run_seed % 7 + 7) % 7));
+    forever #(half) hclk = ~hclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Traffic settings
+  // ==========================================================================
+
+  int header_valid_percent = 100;
+  bit header_pause         = 1'b0;
+  bit header_abort         = 1'b0;
+  int fetch_ready_percent  = 100;
+  int bmp_ready_percent    = 100;
+  bit page_interleave      = 1'b1;
+  int page_gap_percent     = 0;
+  int answer_min           = 24;
+  int answer_max           = 40;
+
+  int delivery_delay [logic [39:0]];
+  bit delivery_hold  [logic [39:0]];
+  int delivery_pause_index  [logic [39:0]];
+  int delivery_pause_cycles [logic [39:0]];
+
+  // ==========================================================================
+  // Observations
+  // ==========================================================================
+
+  logic [127:0] header_queue[$];
+  longint first_header_edge   = -1;
+  longint last_header_edge    = 0;
+  int     headers_accepted    = 0;
+  int     header_stall_cycles = 0;
+
+  bit     fetch_waiting            = 1'b0;
+  longint fetch_present_edge       = 0;
+  int     fetches_seen             = 0;
+  logic [2:0] last_fetch_tag       = '0;
+  longint last_fetch_present_edge  = 0;
+
+  page_delivery bm_active[$];
+  page_delivery bm_presented;
+  bit     bm_presented_stale = 1'b0;
+  bit     bm_tag_busy [8];
+  longint tlast_edge  [8];
+  logic [2:0] stale_tags[$];
+  bit     stale_lasts[$];
+  int     stale_sent       = 0;
+  int     pages_delivered  = 0;
+  longint answer_sum       = 0;
+  int     answer_count     = 0;
+  int     answer_worst     = 0;
+
+  int     bitmap_beats     = 0;
+  int     group_beat       = 0;
+  longint last_bitmap_edge = 0;
+  longint group_edges[$];
+  int     group_rows[$];
+  int     page_lanes[$];
+  int     page_groups[$];
+
+  int     reset_low_count   = 0;
+  int     reset_high_count  = 0;
+  bit     reset_seen        = 1'b0;
+  int     quiet_count       = 0;
+  bit     quiet_done        = 1'b0;
+  int     beats_since_reset = 0;
+
+  bit     expect_start_refused = 1'b0;
+  bit     expect_write_ignored = 1'b0;
+
+  // ==========================================================================
+  // Header source
+  // ==========================================================================
+
+  task automatic drive_headers();
+    bit transfer;
+    bit holding;
+
+    transfer = hdr_tvalid && (hdr_tready === 1'b1);
+    if (transfer) begin
+      model.header(hdr_tdata);
+      if (model.fault != "")
+        fail(model.fault);
+      if (first_header_edge < 0)
+        first_header_edge = cycle;
+      last_header_edge = cycle;
+      headers_accepted++;
+      void'(header_queue.pop_front());
+    end
+    else if (hdr_tvalid && hdr_tready === 1'b0) begin
+      header_stall_cycles++;
+    end
+
+    holding = hdr_tvalid && !transfer;
+    if (header_abort) begin
+      hdr_tvalid <= 1'b0;
+      header_queue.delete();
+      header_abort = 1'b0;
+    end
+    else if (!holding) begin
+      if (header_queue.size() > 0 && !header_pause && traffic.chance(header_valid_percent)) begin
+        hdr_tvalid <= 1'b1;
+        hdr_tdata  <= header_queue[0];
+      end
+      else begin
+        hdr_tvalid <= 1'b0;
+        hdr_tdata  <= traffic.random128();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Fetch sink
+  // ==========================================================================
+
+  task automatic accept_fetch(logic [63:0] data, longint present_edge);
+    expected_fetch_t expected;
+    logic [39:0]     address;
+    logic [2:0]      tag;
+    page_delivery    delivery;
+    scan_page        page;
+    int              delay;
+
+    address = data[39:0];
+    tag     = data[49:47];
+    if ($isunknown(data))
+      fail($sformatf("fetch_tdata unknown: %016h", data));
+    if (data[63:50] != '0)
+      fail($sformatf("fetch_tdata reserved bits set: %016h", data));
+    if (model.expected_fetches.size() == 0)
+      fail($sformatf("unexpected fetch: address %010h beats %0d tag %0d", address, data[46:40], tag));
+    expected = model.expected_fetches.pop_front();
+    if (address !== expected.address || data[46:40] !== expected.beats)
+      fail($sformatf("fetch mismatch: address %010h beats %0d, expected address %010h beats %0d",
+                     address, data[46:40], expected.address, expected.beats));
+    if (bm_tag_busy[tag])
+      fail($sformatf("fetch on tag %0d before the previous page of that tag ended", tag));
+
+    page = model.pages[address];
+    delivery = new(address, tag, page);
+    delay = delivery_delay.exists(address) ? delivery_delay[address] : traffic.random_range(answer_min, answer_max);
+    if (delay < 2)
+      delay = 2;
+    delivery.present_edge = present_edge;
+    delivery.ready_edge   = present_edge + delay - 1;
+    if (delivery.ready_edge < cycle)
+      delivery.ready_edge = cycle;
+    if (delivery_hold.exists(address))
+      delivery.hold = delivery_hold[address];
+    if (delivery_pause_index.exists(address)) begin
+      delivery.pause_index  = delivery_pause_index[address];
+      delivery.pause_cycles = delivery_pause_cycles[address];
+    end
+    bm_active.push_back(delivery);
+    bm_tag_busy[tag] = 1'b1;
+
+    fetches_seen++;
+    page_lanes.push_back(int'(tag[2:1]));
+    page_groups.push_back(int'(expected.group));
+    last_fetch_tag          = tag;
+    last_fetch_present_edge = present_edge;
+  endtask
+
+  task automatic sink_fetches();
+    if (fetch_tvalid === 1'b1) begin
+      if (!fetch_waiting)
+        fetch_present_edge = cycle - 1;
+      if (fetch_tready) begin
+        accept_fetch(fetch_tdata, fetch_present_edge);
+        fetch_waiting = 1'b0;
+      end
+      else begin
+        fetch_waiting = 1'b1;
+      end
+    end
+    else begin
+      fetch_waiting = 1'b0;
+    end
+    fetch_tready <= traffic.chance(fetch_ready_percent);
+  endtask
+
+  // ==========================================================================
+  // Buffer manager
+  // ==========================================================================
+
+  task automatic drive_pages();
+    bit           transfer;
+    bit           holding;
+    page_delivery page;
+    int           candidates[$];
+    int           pick;
+
+    transfer = page_tvalid && (page_tready === 1'b1);
+    if (transfer) begin
+      if (rst_n && reset_seen)
+        beats_since_reset++;
+      if (bm_presented_stale) begin
+        if (model.active)
+          model.add_stale(1);
+        stale_sent++;
+        void'(stale_tags.pop_front());
+        void'(stale_lasts.pop_front());
+      end
+      else begin
+        page = bm_presented;
+        if (page.next == 0) begin
+          answer_sum += cycle - page.present_edge;
+          answer_count++;
+          if (cycle - page.present_edge > answer_worst)
+            answer_worst = int'(cycle - page.present_edge);
+        end
+        page.next++;
+        if (page.next == page.page.beats.size()) begin
+          bm_tag_busy[page.tag] = 1'b0;
+          tlast_edge[page.tag]  = cycle;
+          pages_delivered++;
+          foreach (bm_active[i]) begin
+            if (bm_active[i] == page) begin
+              bm_active.delete(i);
+              break;
+            end
+          end
+        end
+        else if (page.next == page.pause_index) begin
+          page.ready_edge = cycle + page.pause_cycles;
+        end
+      end
+    end
+
+    holding = page_tvalid && !transfer;
+    if (holding)
+      return;
+
+    if (stale_tags.size() > 0) begin
+      page_tvalid        <= 1'b1;
+      page_tdata         <= traffic.random256();
+      page_tid           <= stale_tags[0];
+      page_tlast         <= stale_lasts[0];
+      bm_presented_stale = 1'b1;
+      return;
+    end
+
+    foreach (bm_active[i]) begin
+      if (!bm_active[i].hold && bm_active[i].ready_edge <= cycle)
+        candidates.push_back(i);
+    end
+
+    if (candidates.size() == 0 || traffic.chance(page_gap_percent)) begin
+      page_tvalid <= 1'b0;
+      page_tdata  <= traffic.random256();
+      page_tid    <= 3'(traffic.random32());
+      page_tlast  <= traffic.random32() & 1;
+      return;
+    end
+
+    pick = candidates[0];
+    if (page_interleave) begin
+      pick = candidates[traffic.random_range(0, candidates.size() - 1)];
+    end
+    else begin
+      foreach (candidates[k]) begin
+        if (bm_active[candidates[k]].next > 0) begin
+          pick = candidates[k];
+          break;
+        end
+      end
+    end
+
+    page = bm_active[pick];
+    page_tvalid        <= 1'b1;
+    page_tdata         <= page.page.beats[page.next];
+    page_tid           <= page.tag;
+    page_tlast         <= page.page.lasts[page.next];
+    bm_presented       = page;
+    bm_presented_stale = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Bitmap sink and scoreboard
+  // ==========================================================================
+
+  task automatic sink_bitmaps();
+    expected_beat_t expected;
+
+    if (bmp_tvalid === 1'b1 && bmp_tready) begin
+      if (model.expected_beats.size() == 0)
+        fail($sformatf("unexpected bitmap beat: tuser %07h tlast %0b tdata %016h", bmp_tuser, bmp_tlast, bmp_tdata));
+      expected = model.expected_beats.pop_front();
+      if (bmp_tdata !== expected.data || bmp_tuser !== expected.user || bmp_tlast !== expected.last)
+        fail($sformatf("bitmap mismatch, row group %0d beat %0d: tdata %016h tuser %07h tlast %0b, expected tdata %016h tuser %07h tlast %0b",
+                       expected.user[15:0], group_beat, bmp_tdata, bmp_tuser, bmp_tlast, expected.data, expected.user, expected.last));
+      group_beat = expected.last ? 0 : group_beat + 1;
+      bitmap_beats++;
+      last_bitmap_edge = cycle;
+      if (expected.last) begin
+        group_edges.push_back(cycle);
+        group_rows.push_back(int'(expected.rows));
+      end
+    end
+    bmp_tready <= traffic.chance(bmp_ready_percent);
+  endtask
+
+  // ==========================================================================
+  // Port checks in the core clock
+  // ==========================================================================
+
+  task automatic check_core_ports();
+    if (!rst_n) begin
+      reset_low_count++;
+      reset_high_count  = 0;
+      reset_seen        = 1'b1;
+      quiet_count       = 0;
+      quiet_done        = 1'b0;
+      beats_since_reset = 0;
+    end
+    else begin
+      reset_low_count = 0;
+      if (reset_high_count < 1000000)
+        reset_high_count++;
+      if (page_tvalid)
+        quiet_count = 0;
+      else if (quiet_count < 1000000)
+        quiet_count++;
+      if (quiet_count >= QUIET_CYCLES)
+        quiet_done = 1'b1;
+    end
+
+    // No stream handshake while the core is held in reset
+    if ((!rst_n && reset_low_count >= RESET_ASSERT_CYCLES) ||
+        (rst_n && reset_seen && reset_high_count <= 2)) begin
+      if (hdr_tready !== 1'b0 || page_tready !== 1'b0 || fetch_tvalid !== 1'b0 || bmp_tvalid !== 1'b0)
+        fail($sformatf("stream handshake active in core reset: hdr_tready %b page_tready %b fetch_tvalid %b bmp_tvalid %b",
+                       hdr_tready, page_tready, fetch_tvalid, bmp_tvalid));
+    end
+
+    if (rst_n && reset_seen && reset_high_count >= RESET_RELEASE_CYCLES) begin
+      if (page_tready !== 1'b1)
+        fail("page_tready low with the core out of reset");
+      if ($isunknown({hdr_tready, fetch_tvalid, bmp_tvalid}))
+        fail("unknown stream handshake output after reset");
+    end
+
+    if (rst_n && reset_seen && !quiet_done && fetch_tvalid === 1'b1)
+      fail($sformatf("fetch presented after core reset before page_tvalid was low for %0d cycles", QUIET_CYCLES));
+
+    if (cycle >= watchdog_cycles)
+      fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
+  endtask
+
+  always @(posedge clk) begin : environment
+    check_core_ports();
+    drive_headers();
+    sink_fetches();
+    drive_pages();
+    sink_bitmaps();
+  end
+
+  // ==========================================================================
+  // Stream protocol assertions
+  // ==========================================================================
+
+  property fetch_held;
+    @(posedge clk) disable iff (!rst_n)
+      fetch_tvalid && !fetch_tready |=> fetch_tvalid && $stable(fetch_tdata);
+  endproperty
+
+  property bitmap_held;
+    @(posedge clk) disable iff (!rst_n)
+      bmp_tvalid && !bmp_tready |=> bmp_tvalid && $stable(bmp_tdata) && $stable(bmp_tuser) && $stable(bmp_tlast);
+  endproperty
+
+  fetch_stream: assert property (fetch_held)
+    else fail("fetch_tvalid or fetch_tdata changed before fetch_tready");
+
+  bitmap_stream: assert property (bitmap_held)
+    else fail("bmp_tvalid or bitmap payload changed before bmp_tready");
+
+  // ==========================================================================
+  // AHB-Lite port checks
+  // ==========================================================================
+
+  bit   ahb_checking    = 1'b0;
+  logic hresetn_sampled = 1'b1;
+
+  always @(posedge hclk) begin : fabric_checks
+    if (ahb_checking) begin
+      if (ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout not 1");
+      if (ahb_hresp !== 1'b0)
+        fail("ahb_hresp not OKAY");
+      if (!hresetn && !hresetn_sampled && ahb_hrdata !== 32'd0)
+        fail($sformatf("ahb_hrdata %08h during hresetn", ahb_hrdata));
+    end
+    if (!hresetn)
+      ahb_checking = 1'b1;
+    hresetn_sampled = hresetn;
+  end
+
+  // ==========================================================================
+  // AHB-Lite manager
+  // ==========================================================================
+
+  ahb_program  ahb_ops = new();
+  logic [31:0] ahb_read_data[$];
+  bit          ahb_was_read[$];
+  int          ahb_reset_assert  = -1;
+  int          ahb_reset_release = -1;
+  bit          ahb_core_reset    = 1'b0;
+
+  function automatic void ahb_queue_idle();
+    ahb_ops.add(1'b0, 12'(stimulus.random32()), 32'd0, 3'd2, 2'b00, 1'b0);
+  endfunction
+
+  // Back-to-back transfers; hresetn may fall and rise at given address phases.
+  // One process runs every burst, so that the simulator builds it only once.
+  // Inputs change 100 ps after the edge, because Verilator can let a process
+  // woken by the edge update a signal before the design samples it.
+  bit ahb_request = 1'b0;
+
+  initial begin : ahb_manager
+    int count;
+    forever begin
+      @(posedge hclk);
+      if (!ahb_request)
+        continue;
+      count = ahb_ops.ops.size();
+      ahb_read_data.delete();
+      ahb_was_read.delete();
+      foreach (ahb_ops.ops[i])
+        ahb_was_read.push_back(ahb_ops.ops[i].select && ahb_ops.ops[i].trans[1] && !ahb_ops.ops[i].write);
+      for (int i = 0; i <= count; i++) begin
+        #0.1;
+        if (i == ahb_reset_assert) begin
+          hresetn = 1'b0;
+          if (ahb_core_reset)
+            start_core_reset();
+        end
+        if (i == ahb_reset_release)
+          hresetn = 1'b1;
+        if (i < count) begin
+          ahb_hsel   = ahb_ops.ops[i].select;
+          ahb_haddr  = ahb_ops.ops[i].address;
+          ahb_htrans = ahb_ops.ops[i].trans;
+          ahb_hwrite = ahb_ops.ops[i].write;
+          ahb_hsize  = ahb_ops.ops[i].size;
+        end
+        else begin
+          ahb_hsel   = 1'b0;
+          ahb_haddr  = 12'(stimulus.random32());
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'b0;
+          ahb_hsize  = 3'd2;
+        end
+        if (i > 0)
+          ahb_hwdata = ahb_ops.ops[i - 1].write ? ahb_ops.ops[i - 1].data : stimulus.random32();
+        else
+          ahb_hwdata = stimulus.random32();
+        // Read data is taken in the middle of its data phase, away from the edge
+        @(negedge hclk);
+        if (i > 0)
+          ahb_read_data.push_back(ahb_hrdata);
+        @(posedge hclk);
+      end
+      ahb_ops.ops.delete();
+      ahb_reset_assert  = -1;
+      ahb_reset_release = -1;
+      ahb_core_reset    = 1'b0;
+      ahb_request       = 1'b0;
+    end
+  end
+
+  task automatic ahb_burst();
+    ahb_request = 1'b1;
+    while (ahb_request)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    ahb_ops.add(1'b1, address, data);
+    ahb_burst();
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    ahb_ops.add(1'b0, address);
+    ahb_burst();
+    data = ahb_read_data[0];
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Register sequences
+  // ==========================================================================
+
+  task automatic write_config(scan_config cfg);
+    ahb_ops.add(1'b1, REG_COLUMN_ENABLE, 32'(cfg.column_enable));
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'(cfg.combine_table));
+    ahb_ops.add(1'b1, REG_RANGE_ENABLE,  32'(cfg.range_enable));
+    ahb_ops.add(1'b1, REG_ROW_GROUPS,    32'(cfg.row_groups));
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 4; r++) begin
+        ahb_ops.add(1'b1, range_low_offset(c, r),  cfg.low[c][r]);
+        ahb_ops.add(1'b1, range_high_offset(c, r), cfg.high[c][r]);
+      end
+    end
+    ahb_burst();
+    dut_config = cfg.copy();
+  endtask
+
+  function automatic logic [31:0] expected_status(bit busy);
+    logic [31:0] status;
+    status = model.core_status();
+    status[STATUS_BUSY]          = busy;
+    status[STATUS_START_REFUSED] = expect_start_refused;
+    status[STATUS_WRITE_IGNORED] = expect_write_ignored;
+    return status;
+  endfunction
+
+  task automatic check_counters(string what);
+    logic [11:0] offsets [5];
+    offsets = '{REG_PAGES_FETCHED, REG_PAGES_DROPPED, REG_ROW_GROUPS_SENT, REG_HEADERS_REJECTED, REG_STALE_BEATS};
+    foreach (offsets[i])
+      ahb_ops.add(1'b0, offsets[i]);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_burst();
+    foreach (offsets[i]) begin
+      if (ahb_read_data[i] !== model.counter(offsets[i]))
+        fail($sformatf("%s: counter %03h reads %0d, expected %0d", what, offsets[i], ahb_read_data[i], model.counter(offsets[i])));
+    end
+    if (ahb_read_data[5] !== expected_status(1'b0))
+      fail($sformatf("%s: STATUS reads %08h, expected %08h", what, ahb_read_data[5], expected_status(1'b0)));
+  endtask
+
+  task automatic clear_status_flags();
+    ahb_write(REG_STATUS, 32'h0000_0300);
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b0;
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    if ($test$plusargs("verbose"))
+      $display("waiting for BUSY to fall (cycle %0d)", cycle);
+    forever begin
+      ahb_read(REG_STATUS, status);
+      if ($isunknown(status[STATUS_BUSY]))
+        fail("STATUS.BUSY unknown");
+      if (status[STATUS_BUSY] == 1'b0)
+        break;
+      repeat (6) @(posedge hclk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Core clock helpers
+  // ==========================================================================
+
+  // Resume just after a core clock edge, so that settings take effect on the next one
+  task automatic settle();
+    @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic wait_headers_taken();
+    while (header_queue.size() > 0 || hdr_tvalid)
+      @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic wait_pages_idle();
+    while (bm_active.size() > 0 || stale_tags.size() > 0 || page_tvalid)
+      @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic wait_quiet();
+    wait_pages_idle();
+    while (!quiet_done)
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  // Stale beats are sent only where no fetch can be in flight, so no tag can be filling
+  task automatic inject_stale(int count);
+    settle();
+    for (int i = 0; i < count; i++) begin
+      logic [2:0] tag;
+      tag = 3'(stimulus.random32());
+      for (int attempt = 0; attempt < 8 && bm_tag_busy[tag]; attempt++)
+        tag = tag + 3'd1;
+      if (bm_tag_busy[tag])
+        fail("no idle tag for a stale beat");
+      stale_tags.push_back(tag);
+      stale_lasts.push_back(stimulus.chance(40));
+    end
+    while (stale_tags.size() > 0)
+      @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic start_core_reset();
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+        abort_query();
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  function automatic void abort_query();
+    model.abort();
+    header_abort = 1'b1;
+    group_beat   = 0;
+  endfunction
+
+  // Minimum-length core reset; the query is dropped just before the release
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+    abort_query();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Query building
+  // ==========================================================================
+
+  // The plan takes a copy, so that later edits of either side stay apart
+  function automatic query_plan make_plan(scan_config cfg);
+    query_plan plan;
+    plan = new(cfg.copy());
+    return plan;
+  endfunction
+
+  // ==========================================================================
+  // Query execution
+  // ==========================================================================
+
+  task automatic begin_query(query_plan plan, bit load_config = 1'b1, bit push_headers = 1'b1);
+    if (load_config)
+      write_config(plan.cfg);
+    settle();
+    model.start(plan.cfg);
+    first_header_edge = -1;
+    group_edges.delete();
+    group_rows.delete();
+    page_lanes.delete();
+    page_groups.delete();
+    if (push_headers) begin
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+    end
+    ahb_write(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic close_query();
+    wait_headers_taken();
+    model.close_command();
+    ahb_write(REG_CONTROL, 32'h2);
+  endtask
+
+  task automatic end_query(query_plan plan, string what, bit queue_empty = 1'b1);
+    if (plan.needs_close)
+      close_query();
+    wait_not_busy();
+    if (model.expected_beats.size() != 0)
+      fail($sformatf("%s: busy fell with %0d bitmap beats still expected", what, model.expected_beats.size()));
+    if (!model.input_closed)
+      fail($sformatf("%s: busy fell with the header input still open", what));
+    if (model.expected_fetches.size() != 0)
+      fail($sformatf("%s: busy fell with %0d fetches still expected", what, model.expected_fetches.size()));
+    if (queue_empty && header_queue.size() != 0)
+      fail($sformatf("%s: busy fell with %0d headers not accepted", what, header_queue.size()));
+    wait_pages_idle();
+    check_counters(what);
+    model.finish();
+    $display("%s: %0d row groups, %0d pages fetched, %0d dropped, %0d headers rejected (cycle %0d)",
+             what, model.row_groups_sent, model.pages_fetched, model.pages_dropped, model.headers_rejected, cycle);
+  endtask
+
+  task automatic run_query(query_plan plan, string what);
+    begin_query(plan);
+    end_query(plan, what);
+  endtask
+
+  // ==========================================================================
+  // Rate figures
+  // ==========================================================================
+
+  function automatic longint rows_per_kilocycle();
+    longint rows;
+    longint span;
+    rows = 0;
+    foreach (group_rows[i])
+      rows += group_rows[i];
+    span = last_bitmap_edge - first_header_edge;
+    if (span <= 0)
+      return 0;
+    return rows * 1000 / span;
+  endfunction
+
+  // Best window of PEAK_WINDOW_CYCLES in the latest decode schedule that the
+  // bitmap output allows: each lane decodes one page at a time, in fetch order,
+  // in 512 / VALUES_PER_CYCLE cycles, and finishes before its row group leaves.
+  // Counting at bmp_ alone would credit a backlog released behind a slow row
+  // group to the window in which it leaves.
+  function automatic longint peak_rows_per_kilocycle();
+    int     decode_cycles;
+    longint origin;
+    longint span;
+    longint next_start [4];
+    longint finish;
+    longint begin_edge;
+    int     busy[];
+    longint window;
+    longint best;
+
+    decode_cycles = 512 / zone_scan_pkg::VALUES_PER_CYCLE;
+    origin = first_header_edge - decode_cycles * page_lanes.size() - 1;
+    span   = last_bitmap_edge - origin + 1;
+    busy   = new[span];
+    foreach (busy[t])
+      busy[t] = 0;
+    for (int lane = 0; lane < 4; lane++)
+      next_start[lane] = last_bitmap_edge + 1;
+
+    for (int k = page_lanes.size() - 1; k >= 0; k--) begin
+      finish = group_edges[page_groups[k] - 1];
+      if (next_start[page_lanes[k]] < finish)
+        finish = next_start[page_lanes[k]];
+      begin_edge = finish - decode_cycles;
+      next_start[page_lanes[k]] = begin_edge;
+      for (longint t = begin_edge; t < finish; t++)
+        busy[t - origin]++;
+    end
+
+    window = 0;
+    best   = 0;
+    for (longint t = 0; t < span; t++) begin
+      window += busy[t];
+      if (t >= PEAK_WINDOW_CYCLES)
+        window -= busy[t - PEAK_WINDOW_CYCLES];
+      if (window > best)
+        best = window;
+    end
+    return best * zone_scan_pkg::VALUES_PER_CYCLE * 1000 / PEAK_WINDOW_CYCLES;
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    query_plan plan;
+    longint    average;
+    longint    peak;
+
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'(WORKLOAD_GROUPS);
+    void'(builder.add_groups(plan, WORKLOAD_GROUPS, stimulus.random_range(0, 100), 0, 1, 8, 100));
+
+    header_valid_percent = 100;
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    page_interleave      = 1'b1;
+    page_gap_percent     = 0;
+    answer_min           = 24;
+    answer_max           = 40;
+
+    run_query(plan, "workload");
+    if (model.pages_dropped != 0)
+      fail("workload dropped a page");
+
+    average = rows_per_kilocycle();
+    peak    = peak_rows_per_kilocycle();
+    $display("workload: %0d row groups, %0d pages, %0d cycles from the first header to the last bitmap beat",
+             WORKLOAD_GROUPS, model.pages_fetched, last_bitmap_edge - first_header_edge);
+    $display("FIGURE rows_per_kilocycle %0d", average);
+    $display("FIGURE peak_rows_per_kilocycle %0d", peak);
+  endtask
+
+  // ==========================================================================
+  // Run: width8
+  // ==========================================================================
+
+  task automatic test_width8();
+    query_plan plan;
+    longint    measured;
+    longint    required;
+    int        page_time;
+    int        decode_time;
+
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'(WIDTH8_GROUPS);
+    void'(builder.add_groups(plan, WIDTH8_GROUPS, 0, 0, 8, 8, 100));
+
+    header_valid_percent = 100;
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    page_interleave      = 1'b0;
+    page_gap_percent     = 0;
+    answer_min           = WIDTH8_ANSWER_CYCLES;
+    answer_max           = WIDTH8_ANSWER_CYCLES;
+
+    run_query(plan, "width8");
+
+    decode_time = 512 / zone_scan_pkg::VALUES_PER_CYCLE;
+    page_time   = decode_time;
+    if (8 * 8 > page_time)
+      page_time = 8 * 8;
+    if (SUSTAIN_DONE_BOUND + WIDTH8_ANSWER_CYCLES + 2 * 8 + SUSTAIN_PIPE_BOUND > page_time)
+      page_time = SUSTAIN_DONE_BOUND + WIDTH8_ANSWER_CYCLES + 2 * 8 + SUSTAIN_PIPE_BOUND;
+    required = 4 * 512 * 1000 / page_time;
+    measured = rows_per_kilocycle();
+    $display("width8: %0d pages in %0d cycles, answer time mean %0d.%01d worst %0d cycles",
+             model.pages_fetched, last_bitmap_edge - first_header_edge,
+             answer_sum / answer_count, (answer_sum * 10 / answer_count) % 10, answer_worst);
+    $display("width8: sustained %0d rows per 1000 cycles, stated rate %0d (T = %0d cycles)", measured, required, page_time);
+    if (measured < required)
+      fail($sformatf("width8 rate %0d rows per 1000 cycles below the stated %0d", measured, required));
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+
+  task automatic wait_fetch(int count_before, string what);
+    int limit;
+    limit = 400;
+    while (fetches_seen == count_before) begin
+      @(posedge clk);
+      limit--;
+      if (limit == 0)
+        fail($sformatf("%s: no fetch within 400 cycles", what));
+    end
+    #0.2;
+  endtask
+
+  task automatic release_holds();
+    foreach (bm_active[i])
+      bm_active[i].hold = 1'b0;
+    delivery_hold.delete();
+  endtask
+
+  task automatic test_latency();
+    query_plan   plan;
+    logic [39:0] address;
+    int          fetches_before;
+    int          latency;
+    int          header_worst;
+    int          done_worst;
+    int          row_group;
+    int          width;
+
+    header_worst = 0;
+    done_worst   = 0;
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    header_valid_percent = 100;
+    answer_min = 4;
+    answer_max = 12;
+
+    // Header to fetch: slot and buffer free, FIFO empty, fetch_tready high
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'd1000;
+    plan.needs_close = 1'b1;
+    begin_query(plan);
+    row_group = 5;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        width = (round == 0) ? 1 : stimulus.random_range(1, 32);
+        address = builder.add_header(plan, row_group + k / 4, k % 4, width, 1);
+        delivery_hold[address] = 1'b1;
+        fetches_before = fetches_seen;
+        settle();
+        header_queue.push_back(plan.headers[plan.headers.size() - 1]);
+        wait_fetch(fetches_before, "header to fetch");
+        latency = int'(last_fetch_present_edge - last_header_edge);
+        if (last_fetch_tag != 3'(k))
+          fail($sformatf("fetch took tag %0d with tags 0 to %0d busy", last_fetch_tag, k - 1));
+        if (latency > header_worst)
+          header_worst = latency;
+        wait_cycles(3);
+      end
+      row_group += 2;
+      release_holds();
+      wait_pages_idle();
+      wait_cycles(300);
+    end
+    end_query(plan, "latency header to fetch");
+
+    // Page-done to dispatch: one column, so every header is a row group of its own
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd1000;
+    plan.needs_close = 1'b1;
+    begin_query(plan);
+    row_group = 0;
+    for (int x = 0; x < 8; x++) begin
+      fetches_before = fetches_seen;
+      for (int k = 0; k < 8; k++) begin
+        address = builder.add_header(plan, row_group, 0, 1, 1);
+        delivery_hold[address] = 1'b1;
+        row_group++;
+      end
+      settle();
+      for (int k = 0; k < 8; k++)
+        header_queue.push_back(plan.headers[plan.headers.size() - 8 + k]);
+      while (fetches_seen < fetches_before + 8)
+        @(posedge clk);
+      #0.2;
+
+      // The ninth header waits at the FIFO head for the buffer released below
+      void'(builder.add_header(plan, row_group, 0, 1, 1));
+      row_group++;
+      fetches_before = fetches_seen;
+      header_queue.push_back(plan.headers[plan.headers.size() - 1]);
+      wait_cycles(40);
+      if (fetches_seen != fetches_before)
+        fail("fetch issued with every buffer busy");
+
+      foreach (bm_active[i]) begin
+        if (bm_active[i].tag == 3'(x))
+          bm_active[i].hold = 1'b0;
+      end
+      wait_fetch(fetches_before, "page-done to dispatch");
+      if (last_fetch_tag != 3'(x))
+        fail($sformatf("fetch took tag %0d, expected the freed tag %0d", last_fetch_tag, x));
+      latency = int'(last_fetch_present_edge - tlast_edge[x]) - DONE_PIPE_CYCLES;
+      $display("latency: tag %0d, %0d cycles from tlast to fetch", x, last_fetch_present_edge - tlast_edge[x]);
+      if (latency > done_worst)
+        done_worst = latency;
+
+      release_holds();
+      wait_pages_idle();
+      wait_cycles(300);
+    end
+    end_query(plan, "latency page-done to dispatch");
+
+    $display("latency: DONE_PIPE taken as %0d cycles", DONE_PIPE_CYCLES);
+    $display("FIGURE header_to_fetch_cycles %0d", header_worst);
+    $display("FIGURE done_to_dispatch_cycles %0d", done_worst);
+    if (header_worst > HEADER_TO_FETCH_LIMIT)
+      fail($sformatf("header to fetch %0d cycles, limit %0d", header_worst, HEADER_TO_FETCH_LIMIT));
+    if (done_worst > DONE_TO_DISPATCH_LIMIT)
+      fail($sformatf("page-done to dispatch %0d cycles, limit %0d", done_worst, DONE_TO_DISPATCH_LIMIT));
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic randomize_traffic();
+    header_valid_percent = stimulus.random_range(40, 100);
+    fetch_ready_percent  = stimulus.random_range(30, 100);
+    bmp_ready_percent    = stimulus.random_range(25, 100);
+    page_interleave      = 1'b1;
+    page_gap_percent     = stimulus.random_range(0, 25);
+    answer_min           = stimulus.random_range(2, 20);
+    answer_max           = answer_min + stimulus.random_range(0, 50);
+  endtask
+
+  task automatic test_random();
+    query_plan plan;
+    int        disable_percent;
+    int        groups;
+
+    // Even seeds disable more columns
+    disable_percent = (seed % 2 == 0) ? 50 : 10;
+    for (int q = 0; q < 8; q++) begin
+      plan = make_plan(stimulus.random_config(disable_percent));
+      groups = stimulus.random_range(4, 24);
+      plan.cfg.row_groups = 16'(groups);
+      if (stimulus.chance(30)) begin
+        plan.cfg.row_groups = 16'(groups + stimulus.random_range(1, 5));
+        plan.needs_close = 1'b1;
+      end
+      void'(builder.add_groups(plan, groups, stimulus.random_range(0, 60000), 3, 1, 32, stimulus.random_range(20, 90)));
+      randomize_traffic();
+      run_query(plan, $sformatf("random query %0d", q));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: skips
+  // ==========================================================================
+
+  task automatic expect_refused_start(scan_config cfg, string what);
+    logic [31:0] status;
+    write_config(cfg);
+    ahb_write(REG_CONTROL, 32'h1);
+    expect_start_refused = 1'b1;
+    repeat (20) @(posedge hclk);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_START_REFUSED] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after a start that must be refused", what, status));
+    clear_status_flags();
+    expect_register(REG_STATUS, 32'd0, $sformatf("%s: START_REFUSED after clearing", what));
+  endtask
+
+  task automatic test_skips();
+    query_plan  plan;
+    scan_config cfg;
+    logic [39:0] address;
+    int         row_group;
+
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_interleave      = 1'b1;
+    answer_min           = 10;
+    answer_max           = 30;
+
+    // Refused starts, with a header offered that must wait
+    cfg = builder.all_columns_config();
+    cfg.combine_table[0] = 1'b1;
+    cfg.row_groups = 16'd4;
+    settle();
+    header_queue.push_back(make_header(16'd1, 2'd0, 1, 40'h0, 32'd0, 32'd0));
+    expect_refused_start(cfg, "combine table entry 0 set");
+    cfg.combine_table[0] = 1'b0;
+    cfg.row_groups = 16'd0;
+    expect_refused_start(cfg, "ROW_GROUPS zero");
+    wait_cycles(20);
+    if (headers_accepted != 0)
+      fail("header accepted with no query started");
+    settle();
+    header_abort = 1'b1;
+    wait_cycles(2);
+
+    // One column, every page dropped: one skip beat per row group
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.combine_table = 16'h0002;
+    plan.cfg.row_groups = 16'd6;
+    for (int g = 0; g < 6; g++)
+      void'(builder.add_header(plan, 10 + 3 * g, 0, stimulus.random_range(1, 32), 0));
+    run_query(plan, "skips single column dropped");
+
+    // c0 AND c1 with column 1 dropped: eight zero beats, not a skip
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.combine_table = 16'h8888;
+    plan.cfg.row_groups = 16'd6;
+    for (int g = 0; g < 6; g++) begin
+      void'(builder.add_header(plan, g, 1, stimulus.random_range(1, 16), (g == 3) ? 1 : 0));
+      void'(builder.add_header(plan, g, 0, stimulus.random_range(1, 16), (g == 4) ? 0 : 1));
+    end
+    run_query(plan, "skips c0 and c1, c1 dropped");
+
+    // Long skip runs behind slow pages fill every slot
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.row_groups = 16'd160;
+    row_group = 100;
+    for (int g = 0; g < 160; g++) begin
+      bit live_group;
+      live_group = (g % 40 == 0) || stimulus.chance(6);
+      for (int c = 0; c < 2; c++) begin
+        address = builder.add_header(plan, row_group, c, stimulus.random_range(1, 12), live_group && (c == 0 || stimulus.chance(50)));
+        delivery_delay[address] = stimulus.random_range(150, 240);
+      end
+      row_group += 1 + stimulus.random_range(0, 2);
+    end
+    header_stall_cycles = 0;
+    run_query(plan, "skips with slow pages");
+    if (header_stall_cycles == 0)
+      fail("header input never stalled behind a slow row group, so the slots never filled");
+    $display("skips: header input stalled %0d cycles behind slow row groups", header_stall_cycles);
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    query_plan plan;
+    scan_config cfg;
+
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 80;
+    header_valid_percent = 90;
+    page_interleave      = 1'b1;
+    answer_min           = 4;
+    answer_max           = 30;
+
+    cfg = builder.all_columns_config();
+    cfg.column_enable = 4'b0111;
+
+    // Missing, repeated, disabled and lower headers; the last group misses one
+    plan = make_plan(cfg);
+    plan.cfg.row_groups = 16'd9;
+    plan.needs_close = 1'b1;
+    void'(builder.add_header(plan, 20, 2, 5, 1));
+    void'(builder.add_header(plan, 20, 0, 3, -1));
+    void'(builder.add_header(plan, 20, 1, 7, 1));
+    void'(builder.add_header(plan, 21, 0, 4, 1));
+    void'(builder.add_header(plan, 21, 1, 9, 1));
+    void'(builder.add_header(plan, 21, 0, 2, 1));
+    void'(builder.add_header(plan, 21, 2, 1, 1));
+    void'(builder.add_header(plan, 22, 1, 6, 1));
+    void'(builder.add_header(plan, 25, 3, 8, 1));
+    void'(builder.add_header(plan, 22, 3, 8, 1));
+    void'(builder.add_header(plan, 22, 0, 12, 1));
+    void'(builder.add_header(plan, 22, 2, 3, -1));
+    void'(builder.add_header(plan, 23, 0, 2, 1));
+    void'(builder.add_header(plan, 24, 2, 17, 1));
+    void'(builder.add_header(plan, 23, 1, 4, 1));
+    void'(builder.add_header(plan, 24, 1, 5, 1));
+    void'(builder.add_header(plan, 24, 0, 32, 1));
+    void'(builder.add_header(plan, 26, 1, 2, 0));
+    void'(builder.add_header(plan, 40, 0, 6, 1));
+    void'(builder.add_header(plan, 40, 1, 1, 1));
+    void'(builder.add_header(plan, 30, 2, 1, 1));
+    void'(builder.add_header(plan, 40, 2, 11, 1, TLAST_NORMAL, 0, 1'b1));
+    void'(builder.add_header(plan, 41, 2, 8, 1));
+    void'(builder.add_header(plan, 41, 0, 8, 0));
+    void'(builder.add_header(plan, 41, 2, 8, 1));
+    void'(builder.add_header(plan, 41, 1, 8, 0));
+    void'(builder.add_header(plan, 50, 0, 3, 1));
+    void'(builder.add_header(plan, 50, 2, 9, 1));
+    begin_query(plan);
+    end_query(plan, "errors header order");
+    if (model.row_groups_sent != 9)
+      fail($sformatf("errors: plan opened %0d row groups, expected 9", model.row_groups_sent));
+
+    // CLOSE with no header at all
+    plan = make_plan(cfg);
+    plan.cfg.row_groups = 16'd5;
+    plan.needs_close = 1'b1;
+    run_query(plan, "errors CLOSE with no header");
+
+    // Fewer complete row groups than ROW_GROUPS, ended by CLOSE
+    plan = make_plan(cfg);
+    plan.cfg.row_groups = 16'd12;
+    plan.needs_close = 1'b1;
+    void'(builder.add_groups(plan, 5, 7, 2, 1, 20, 70));
+    run_query(plan, "errors CLOSE after complete row groups");
+
+    // No column enabled: every header is rejected
+    plan = make_plan(cfg);
+    plan.cfg.column_enable = 4'b0000;
+    plan.cfg.row_groups = 16'd3;
+    plan.needs_close = 1'b1;
+    for (int i = 0; i < 4; i++)
+      void'(builder.add_header(plan, i, i, 4, 1));
+    run_query(plan, "errors no column enabled");
+
+    // A clean query clears the flags
+    plan = make_plan(cfg);
+    plan.cfg.row_groups = 16'd4;
+    void'(builder.add_groups(plan, 4, 0, 1, 1, 32, 60));
+    run_query(plan, "errors clean query after faults");
+  endtask
+
+  // ==========================================================================
+  // Run: pages
+  // ==========================================================================
+
+  task automatic test_pages();
+    query_plan   plan;
+    logic [39:0] address;
+    int          width;
+    int          mode;
+
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_interleave      = 1'b1;
+    page_gap_percent     = 0;
+
+    // 1- and 2-bit pages answered at once, so buffers are re-dispatched while decoding
+    answer_min = 2;
+    answer_max = 4;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'd40;
+    void'(builder.add_groups(plan, 40, 0, 0, 1, 2, 100));
+    run_query(plan, "pages 1- and 2-bit");
+
+    // Surplus beat held back well past the point where the tag could be re-dispatched
+    answer_min = 2;
+    answer_max = 4;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd24;
+    for (int g = 0; g < 24; g++) begin
+      if (g == 3 || g == 12) begin
+        address = builder.add_header(plan, g, 0, 2, 1, TLAST_LATE, 1);
+        delivery_pause_index[address]  = 4;
+        delivery_pause_cycles[address] = 200;
+      end
+      else begin
+        void'(builder.add_header(plan, g, 0, stimulus.random_range(1, 3), 1));
+      end
+    end
+    run_query(plan, "pages surplus beat delayed");
+
+    // Stale tags, while other tags are filling and while every tag is idle
+    answer_min = 5;
+    answer_max = 20;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.row_groups = 16'd12;
+    for (int g = 0; g < 12; g++) begin
+      for (int c = 0; c < 2; c++) begin
+        address = builder.add_header(plan, g, c, stimulus.random_range(1, 8), 1);
+        if (g < 2)
+          delivery_hold[address] = 1'b1;
+      end
+    end
+    begin_query(plan, 1'b1, 1'b0);
+    for (int i = 0; i < 8; i++)
+      header_queue.push_back(plan.headers[i]);
+    while (headers_accepted_in_query() < 8 || model.expected_fetches.size() != 0)
+      @(posedge clk);
+    wait_cycles(60);
+    inject_stale(6);
+    release_holds();
+    wait_pages_idle();
+    wait_cycles(100);
+    inject_stale(4);
+    settle();
+    for (int i = 8; i < plan.headers.size(); i++)
+      header_queue.push_back(plan.headers[i]);
+    end_query(plan, "pages stale tags");
+
+    // Early and late tlast at every width
+    answer_min = 2;
+    answer_max = 40;
+    page_gap_percent = 10;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b1011;
+    plan.cfg.row_groups = 16'd30;
+    for (int g = 0; g < 30; g++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (!plan.cfg.column_enable[c])
+          continue;
+        width = stimulus.random_range(1, 32);
+        mode = stimulus.random_range(0, 3);
+        if (mode == 1)
+          void'(builder.add_header(plan, g, c, width, 1, TLAST_EARLY, stimulus.random_range(1, 2 * width - 1)));
+        else if (mode == 2)
+          void'(builder.add_header(plan, g, c, width, 1, TLAST_LATE, stimulus.random_range(1, 3)));
+        else
+          void'(builder.add_header(plan, g, c, width, -1));
+      end
+    end
+    run_query(plan, "pages early and late tlast");
+
+    // Truncated pages under c1 AND NOT c0: rows never written are not selected
+    page_gap_percent = 0;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.combine_table = 16'h4444;
+    plan.cfg.range_enable[7:4] = 4'b0001;
+    plan.cfg.low[1][0]  = 32'd0;
+    plan.cfg.high[1][0] = 32'hFFFF_FFFF;
+    plan.cfg.row_groups = 16'd4;
+    void'(builder.add_header(plan, 0, 0, 4, 1, TLAST_EARLY, 3));
+    void'(builder.add_header(plan, 0, 1, 2, 1));
+    void'(builder.add_header(plan, 1, 0, 3, 1, TLAST_EARLY, 5));
+    void'(builder.add_header(plan, 1, 1, 5, 1));
+    void'(builder.add_header(plan, 2, 1, 7, 1));
+    void'(builder.add_header(plan, 2, 0, 1, 1, TLAST_EARLY, 1));
+    void'(builder.add_header(plan, 3, 0, 6, 1));
+    void'(builder.add_header(plan, 3, 1, 6, 1, TLAST_EARLY, 11));
+    run_query(plan, "pages truncated");
+  endtask
+
+  function automatic int headers_accepted_in_query();
+    return model.pages_fetched + model.pages_dropped + model.headers_rejected;
+  endfunction
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  task automatic check_after_core_reset(string what);
+    logic [31:0] status;
+    wait_quiet();
+    check_counters_idle(what, beats_since_reset);
+  endtask
+
+  task automatic check_counters_idle(string what, int stale_expected);
+    logic [11:0] offsets [5];
+    logic [31:0] expected;
+    offsets = '{REG_PAGES_FETCHED, REG_PAGES_DROPPED, REG_ROW_GROUPS_SENT, REG_HEADERS_REJECTED, REG_STALE_BEATS};
+    foreach (offsets[i])
+      ahb_ops.add(1'b0, offsets[i]);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_burst();
+    foreach (offsets[i]) begin
+      expected = (offsets[i] == REG_STALE_BEATS) ? 32'(stale_expected) : 32'd0;
+      if (ahb_read_data[i] !== expected)
+        fail($sformatf("%s: counter %03h reads %0d after core reset, expected %0d", what, offsets[i], ahb_read_data[i], expected));
+    end
+    expected = '0;
+    expected[STATUS_STALE_DATA]    = (stale_expected != 0);
+    expected[STATUS_START_REFUSED] = expect_start_refused;
+    expected[STATUS_WRITE_IGNORED] = expect_write_ignored;
+    if (ahb_read_data[5] !== expected)
+      fail($sformatf("%s: STATUS reads %08h after core reset, expected %08h", what, ahb_read_data[5], expected));
+  endtask
+
+  task automatic test_core_reset();
+    query_plan   plan;
+    query_plan   next_plan;
+    logic [31:0] status;
+    int          target;
+
+    // Power-up reset was the minimum length; a header and stale beats wait at the ports
+    randomize_traffic();
+    fetch_ready_percent = 100;
+    answer_min = 10;
+    answer_max = 60;
+
+    plan = make_plan(stimulus.random_config(10));
+    plan.cfg.row_groups = 16'd30;
+    void'(builder.add_groups(plan, 30, 0, 2, 1, 24, 75));
+    for (int i = 0; i < 3; i++) begin
+      stale_tags.push_back(3'(stimulus.random32()));
+      stale_lasts.push_back(stimulus.chance(50));
+    end
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    power_up(CORE_RESET_CYCLES, 3);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("STATUS %08h in the first cycle after power-up reset", status));
+    check_after_core_reset("power-up");
+
+    // Reset in mid-traffic, START in the first cycle after it
+    begin_query(plan, 1'b1, 1'b0);
+    target = fetches_seen + stimulus.random_range(8, 20);
+    while (fetches_seen < target)
+      @(posedge clk);
+    wait_cycles(stimulus.random_range(0, 30));
+    if (!model.active || model.input_closed)
+      fail("core_reset: query ended before the reset point");
+    next_plan = make_plan(plan.cfg);
+    void'(builder.add_groups(next_plan, 30, 100, 2, 1, 24, 75));
+    pulse_core_reset();
+    foreach (next_plan.headers[i])
+      header_queue.push_back(next_plan.headers[i]);
+    model.start(next_plan.cfg);
+    first_header_edge = -1;
+    ahb_write(REG_CONTROL, 32'h1);
+    $display("core_reset: reset in mid-traffic at cycle %0d, %0d beats dropped after it", cycle, beats_since_reset);
+    end_query(next_plan, "core_reset query started in the first cycle after reset");
+
+    // Reset while bitmaps are back-pressured, then a plain restart after the quiet time
+    plan = make_plan(stimulus.random_config(20));
+    plan.cfg.row_groups = 16'd24;
+    void'(builder.add_groups(plan, 24, 5, 1, 1, 12, 80));
+    bmp_ready_percent = 30;
+    begin_query(plan);
+    target = bitmap_beats + stimulus.random_range(10, 40);
+    while (bitmap_beats < target)
+      @(posedge clk);
+    if (!model.active || model.done())
+      fail("core_reset: second query ended before the reset point");
+    pulse_core_reset();
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("STATUS %08h in the first cycle after core reset", status));
+    check_after_core_reset("mid-output reset");
+
+    bmp_ready_percent = 70;
+    plan = make_plan(stimulus.random_config(20));
+    plan.cfg.row_groups = 16'd12;
+    void'(builder.add_groups(plan, 12, 0, 1, 1, 32, 70));
+    run_query(plan, "core_reset restart");
+  endtask
+
+  // ==========================================================================
+  // Run: fabric_reset
+  // ==========================================================================
+
+  // Disabled range whose registers may take writes during a handshake
+  localparam int SPARE_COLUMN = 3;
+  localparam int SPARE_RANGE  = 3;
+
+  function automatic scan_config fabric_config();
+    scan_config cfg;
+    cfg = stimulus.random_config(10);
+    cfg.range_enable[4 * SPARE_COLUMN + SPARE_RANGE] = 1'b0;
+    return cfg;
+  endfunction
+
+  task automatic fabric_reset_in_traffic(int length);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h2);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'(stimulus.random32()) & 32'hFFFE);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    ahb_ops.add(1'b0, range_low_offset(0, 0));
+    while (ahb_ops.ops.size() > length)
+      void'(ahb_ops.ops.pop_back());
+    while (ahb_ops.ops.size() < length)
+      ahb_ops.add(1'b1, REG_STATUS, 32'h0000_0300);
+    ahb_ops.add(1'b1, REG_ROW_GROUPS, 32'(stimulus.random32()));
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_reset_assert  = 0;
+    ahb_reset_release = length;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      if (ahb_was_read[i] && ahb_read_data[i] !== 32'd0)
+        fail($sformatf("read %0d during hresetn returned %08h", i, ahb_read_data[i]));
+    end
+    if (ahb_read_data[length + 1][STATUS_BUSY] !== 1'b1 || ahb_read_data[length + 1][STATUS_WRITE_IGNORED] !== 1'b1 ||
+        ahb_read_data[length + 1][STATUS_START_REFUSED] !== 1'b0)
+      fail($sformatf("STATUS %08h after hresetn in traffic: expected BUSY and WRITE_IGNORED", ahb_read_data[length + 1]));
+    clear_status_flags();
+  endtask
+
+  // START, then hresetn first sampled low at address phase `offset` after it
+  task automatic fabric_reset_in_start(int offset);
+    query_plan   plan;
+    logic [31:0] spare;
+    logic [31:0] status;
+    bit          started;
+    bit          ignored;
+
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd3;
+    void'(builder.add_groups(plan, 3, 0, 1, 1, 10, 70));
+    write_config(plan.cfg);
+    settle();
+    model.start(plan.cfg);
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+
+    spare = stimulus.random32();
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    for (int i = 0; i < offset + FABRIC_RESET_CYCLES - 1; i++)
+      ahb_ops.add(1'b0, 12'(stimulus.random32()), 32'd0, 3'd2, 2'b00, 1'b1);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, range_high_offset(SPARE_COLUMN, SPARE_RANGE), spare);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b0, range_high_offset(SPARE_COLUMN, SPARE_RANGE));
+    ahb_reset_assert  = offset;
+    ahb_reset_release = offset + FABRIC_RESET_CYCLES;
+    ahb_burst();
+
+    // The write's data phase ends at address phase 1, so an earlier reset cancels it
+    started = (offset >= 2);
+    ignored = ahb_read_data[offset + FABRIC_RESET_CYCLES + 2][STATUS_WRITE_IGNORED];
+    if (ahb_read_data[offset + FABRIC_RESET_CYCLES][STATUS_BUSY] !== started)
+      fail($sformatf("hresetn at phase %0d: first access after it reads STATUS %08h, expected BUSY %0b",
+                     offset, ahb_read_data[offset + FABRIC_RESET_CYCLES], started));
+    if (ignored !== started)
+      fail($sformatf("hresetn at phase %0d: WRITE_IGNORED %0b, expected %0b", offset, ignored, started));
+    if (ignored !== (ahb_read_data[offset + FABRIC_RESET_CYCLES + 3] !== spare))
+      fail($sformatf("hresetn at phase %0d: WRITE_IGNORED %0b but the register reads %08h after writing %08h",
+                     offset, ignored, ahb_read_data[offset + FABRIC_RESET_CYCLES + 3], spare));
+    if (!ignored)
+      dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
+    expect_write_ignored = ignored;
+
+    repeat (30) @(posedge hclk);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== started)
+      fail($sformatf("hresetn at phase %0d: STATUS %08h, expected BUSY %0b", offset, status, started));
+    if (!started)
+      ahb_write(REG_CONTROL, 32'h1);
+    end_query(plan, $sformatf("fabric_reset in start handshake, phase %0d", offset));
+    clear_status_flags();
+  endtask
+
+  // CLOSE, then hresetn first sampled low at address phase `offset` after it
+  task automatic fabric_reset_in_close(int offset);
+    query_plan   plan;
+    logic [31:0] status;
+
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd9;
+    void'(builder.add_groups(plan, 3, 0, 1, 1, 10, 70));
+    begin_query(plan);
+    wait_headers_taken();
+    model.close_command();
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h2);
+    for (int i = 0; i < offset + FABRIC_RESET_CYCLES - 1; i++)
+      ahb_queue_idle();
+    ahb_reset_assert  = offset;
+    ahb_reset_release = offset + FABRIC_RESET_CYCLES;
+    ahb_burst();
+    // A CLOSE whose data phase meets a low edge is lost, a later one may be
+    repeat (60) @(posedge hclk);
+    ahb_read(REG_STATUS, status);
+    if (offset < 2 && status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("hresetn at phase %0d of CLOSE: query ended although the CLOSE was lost", offset));
+    if (status[STATUS_BUSY] === 1'b1)
+      ahb_write(REG_CONTROL, 32'h2);
+    end_query(plan, $sformatf("fabric_reset in close handshake, phase %0d", offset));
+  endtask
+
+  task automatic test_fabric_reset();
+    query_plan plan;
+    int        lengths[3];
+
+    randomize_traffic();
+    answer_min = 10;
+    answer_max = 50;
+
+    // hresetn alone in mid-traffic: accesses during it have no effect
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd50;
+    void'(builder.add_groups(plan, 50, 0, 2, 1, 20, 70));
+    begin_query(plan);
+    lengths = '{FABRIC_RESET_CYCLES, FABRIC_RESET_CYCLES + 1, FABRIC_RESET_CYCLES + 3};
+    foreach (lengths[i]) begin
+      while (header_queue.size() > 40 - 12 * i)
+        @(posedge clk);
+      fabric_reset_in_traffic(lengths[i]);
+    end
+    end_query(plan, "fabric_reset in traffic");
+
+    // Each phase of the start and close handshakes
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    for (int offset = 0; offset < 9; offset++)
+      fabric_reset_in_start(offset);
+    for (int offset = 0; offset < 6; offset++)
+      fabric_reset_in_close(offset);
+  endtask
+
+  // ==========================================================================
+  // Run: both_resets
+  // ==========================================================================
+
+  task automatic after_both_resets(string what);
+    logic [31:0] spare;
+    while (!rst_n)
+      @(posedge clk);
+    spare = stimulus.random32();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, range_high_offset(SPARE_COLUMN, SPARE_RANGE), spare);
+    ahb_ops.add(1'b0, range_high_offset(SPARE_COLUMN, SPARE_RANGE));
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b0;
+    if (ahb_read_data[0][STATUS_BUSY] !== 1'b0 || ahb_read_data[3][STATUS_BUSY] !== 1'b0)
+      fail($sformatf("%s: BUSY after both resets (STATUS %08h, %08h)", what, ahb_read_data[0], ahb_read_data[3]));
+    if (ahb_read_data[2] !== spare || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b0)
+      fail($sformatf("%s: write in the first cycle after both resets lost", what));
+    dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
+    wait_quiet();
+  endtask
+
+  task automatic short_query(string what);
+    query_plan plan;
+    plan = make_plan(dut_config);
+    void'(builder.add_groups(plan, int'(plan.cfg.row_groups), stimulus.random_range(0, 9), 1, 1, 12, 70));
+    begin_query(plan, 1'b0);
+    end_query(plan, what);
+  endtask
+
+  task automatic test_both_resets();
+    query_plan plan;
+    scan_config cfg;
+
+    randomize_traffic();
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    answer_min = 4;
+    answer_max = 30;
+
+    cfg = fabric_config();
+    cfg.row_groups = 16'd2;
+    stale_tags.push_back(3'(stimulus.random32()));
+    stale_lasts.push_back(1'b1);
+    power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
+    after_both_resets("power-up");
+    write_config(cfg);
+    short_query("both_resets first query");
+
+    // Both resets in each phase of the start handshake
+    for (int offset = 0; offset < 9; offset++) begin
+      plan = make_plan(dut_config.copy());
+      void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+      settle();
+      model.start(plan.cfg);
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+      for (int i = 0; i < offset + FABRIC_RESET_CYCLES; i++)
+        ahb_queue_idle();
+      ahb_reset_assert  = offset;
+      ahb_reset_release = offset + FABRIC_RESET_CYCLES;
+      ahb_core_reset    = 1'b1;
+      ahb_burst();
+      after_both_resets($sformatf("start handshake phase %0d", offset));
+      short_query($sformatf("both_resets after start phase %0d", offset));
+    end
+
+    // Both resets in each phase of the close handshake
+    for (int offset = 0; offset < 6; offset++) begin
+      plan = make_plan(dut_config.copy());
+      plan.cfg.row_groups = 16'd6;
+      void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+      write_config(plan.cfg);
+      begin_query(plan, 1'b0);
+      wait_headers_taken();
+      model.close_command();
+      ahb_ops.add(1'b1, REG_CONTROL, 32'h2);
+      for (int i = 0; i < offset + FABRIC_RESET_CYCLES; i++)
+        ahb_queue_idle();
+      ahb_reset_assert  = offset;
+      ahb_reset_release = offset + FABRIC_RESET_CYCLES;
+      ahb_core_reset    = 1'b1;
+      ahb_burst();
+      after_both_resets($sformatf("close handshake phase %0d", offset));
+      dut_config.row_groups = 16'd2;
+      write_config(dut_config);
+      short_query($sformatf("both_resets after close phase %0d", offset));
+    end
+
+    // Both resets as the query ends and its counters cross to hclk
+    for (int offset = 0; offset < 6; offset++) begin
+      plan = make_plan(dut_config.copy());
+      void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+      begin_query(plan, 1'b0);
+      while (!model.done())
+        @(posedge clk);
+      repeat (offset) @(posedge hclk);
+      for (int i = 0; i < FABRIC_RESET_CYCLES; i++)
+        ahb_queue_idle();
+      ahb_reset_assert  = 0;
+      ahb_reset_release = FABRIC_RESET_CYCLES;
+      ahb_core_reset    = 1'b1;
+      ahb_burst();
+      after_both_resets($sformatf("query end phase %0d", offset));
+      short_query($sformatf("both_resets after end phase %0d", offset));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] written [logic [11:0]];
+    logic [11:0] unmapped [$];
+    logic [11:0] address;
+    query_plan   first;
+    query_plan   second;
+    query_plan   third;
+    query_plan   fourth;
+    query_plan   fifth;
+    scan_config  cfg;
+
+    // Reset values
+    expect_register(REG_STATUS, 32'd0, "STATUS after reset");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL");
+    expect_register(REG_PAGES_FETCHED, 32'd0, "PAGES_FETCHED after reset");
+    expect_register(REG_PAGES_DROPPED, 32'd0, "PAGES_DROPPED after reset");
+    expect_register(REG_ROW_GROUPS_SENT, 32'd0, "ROW_GROUPS_SENT after reset");
+    expect_register(REG_HEADERS_REJECTED, 32'd0, "HEADERS_REJECTED after reset");
+    expect_register(REG_STALE_BEATS, 32'd0, "STALE_BEATS after reset");
+
+    // Configuration registers read back with their widths
+    written[REG_COLUMN_ENABLE] = stimulus.random32();
+    written[REG_COMBINE_TABLE] = stimulus.random32();
+    written[REG_RANGE_ENABLE]  = stimulus.random32();
+    written[REG_ROW_GROUPS]    = stimulus.random32();
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 4; r++) begin
+        written[range_low_offset(c, r)]  = stimulus.random32();
+        written[range_high_offset(c, r)] = stimulus.random32();
+      end
+    end
+    foreach (written[a])
+      ahb_ops.add(1'b1, a, written[a]);
+    ahb_burst();
+    foreach (written[a]) begin
+      value = written[a];
+      if (a == REG_COLUMN_ENABLE)
+        value = value & 32'h0000_000F;
+      else if (a == REG_COMBINE_TABLE || a == REG_RANGE_ENABLE || a == REG_ROW_GROUPS)
+        value = value & 32'h0000_FFFF;
+      expect_register(a, value, "configuration read-back");
+    end
+
+    // Unmapped offsets and read-only registers ignore writes
+    unmapped = '{12'h018, 12'h01C, 12'h034, 12'h038, 12'h0FC, 12'h180, 12'h184, 12'h200, 12'h7FC, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
+      address = 12'h200 + 12'(stimulus.random_range(0, 12'hDFF)) & 12'hFFC;
+      unmapped.push_back(address);
+    end
+    foreach (unmapped[i])
+      ahb_ops.add(1'b1, unmapped[i], stimulus.random32());
+    ahb_ops.add(1'b1, REG_PAGES_FETCHED, stimulus.random32());
+    ahb_ops.add(1'b1, REG_STALE_BEATS, stimulus.random32());
+    ahb_ops.add(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+    ahb_burst();
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'd0, "unmapped offset");
+    expect_register(REG_PAGES_FETCHED, 32'd0, "PAGES_FETCHED after a write");
+    expect_register(REG_STALE_BEATS, 32'd0, "STALE_BEATS after a write");
+    expect_register(REG_STATUS, 32'd0, "STATUS after writing ones");
+    foreach (written[a]) begin
+      if (a >= REG_RANGE_BASE) begin
+        expect_register(a, written[a], "range register after unmapped writes");
+        break;
+      end
+    end
+
+    // Transfer attributes: sizes act as 32-bit, IDLE, BUSY and unselected transfers do nothing
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'h0000_ABCE, 3'd0);
+    ahb_ops.add(1'b1, range_low_offset(1, 2), 32'h1234_5678, 3'd1);
+    ahb_ops.add(1'b1, REG_ROW_GROUPS, 32'h0000_0042, 3'd2, 2'b11);
+    ahb_burst();
+    expect_register(REG_COMBINE_TABLE, 32'h0000_ABCE, "byte write");
+    expect_register(range_low_offset(1, 2), 32'h1234_5678, "halfword write");
+    expect_register(REG_ROW_GROUPS, 32'h0000_0042, "SEQ write");
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'h0000_1110, 3'd2, 2'b00);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'h0000_2220, 3'd2, 2'b01);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'h0000_3330, 3'd2, 2'b10, 1'b0);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1, 3'd2, 2'b00);
+    ahb_burst();
+    expect_register(REG_COMBINE_TABLE, 32'h0000_ABCE, "IDLE, BUSY and unselected writes");
+    expect_register(REG_STATUS, 32'd0, "STATUS after an IDLE start");
+
+    // Refused starts
+    cfg = builder.all_columns_config();
+    cfg.combine_table[0] = 1'b1;
+    cfg.row_groups = 16'd3;
+    expect_refused_start(cfg, "registers: table entry 0");
+    cfg.combine_table[0] = 1'b0;
+    cfg.row_groups = 16'd0;
+    expect_refused_start(cfg, "registers: ROW_GROUPS zero");
+
+    // CLOSE while idle is ignored
+    ahb_write(REG_CONTROL, 32'h2);
+
+    // Writes and START while busy; the next query's headers wait behind the first
+    answer_min = 30;
+    answer_max = 60;
+    first = make_plan(builder.all_columns_config());
+    first.cfg.row_groups = 16'd16;
+    void'(builder.add_groups(first, 16, 0, 1, 1, 16, 80));
+    second = make_plan(builder.all_columns_config());
+    second.cfg.column_enable = 4'b0111;
+    second.cfg.row_groups = 16'd10;
+    void'(builder.add_groups(second, 9, 3, 1, 1, 32, 70));
+    void'(builder.add_header(second, 200, 3, 4, 1));
+    void'(builder.add_header(second, 200, 0, 5, 1, TLAST_LATE, 2));
+    void'(builder.add_header(second, 200, 1, 5, 1, TLAST_EARLY, 3));
+    void'(builder.add_header(second, 200, 2, 6, 1));
+
+    // First START with its address phase stretched by wait states: exactly one start
+    write_config(first.cfg);
+    settle();
+    model.start(first.cfg);
+    first_header_edge = -1;
+    foreach (first.headers[i])
+      header_queue.push_back(first.headers[i]);
+    foreach (second.headers[i])
+      header_queue.push_back(second.headers[i]);
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = REG_CONTROL;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    ahb_hready = 1'b0;
+    ahb_hwdata = 32'h1;
+    repeat (3) @(posedge hclk);
+    #0.1;
+    ahb_hready = 1'b1;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h1;
+    @(posedge hclk);
+    expect_register(REG_STATUS, 32'h0000_0001, "STATUS after a START behind wait states");
+
+    wait_cycles(40);
+    ahb_write(REG_COMBINE_TABLE, 32'h0000_F0F0);
+    expect_write_ignored = 1'b1;
+    ahb_write(REG_CONTROL, 32'h1);
+    expect_start_refused = 1'b1;
+    expect_register(REG_COMBINE_TABLE, 32'(first.cfg.combine_table), "COMBINE_TABLE written while busy");
+    ahb_read(REG_STATUS, value);
+    if (value[STATUS_BUSY] !== 1'b1 || value[STATUS_START_REFUSED] !== 1'b1 || value[STATUS_WRITE_IGNORED] !== 1'b1)
+      fail($sformatf("STATUS %08h after a write and a START while busy", value));
+    ahb_write(REG_STATUS, 32'h0000_0100);
+    expect_start_refused = 1'b0;
+    ahb_read(REG_STATUS, value);
+    if (value[STATUS_START_REFUSED] !== 1'b0 || value[STATUS_WRITE_IGNORED] !== 1'b1)
+      fail($sformatf("STATUS %08h after clearing START_REFUSED alone", value));
+    clear_status_flags();
+    ahb_write(REG_ROW_GROUPS, 32'd2);
+    expect_write_ignored = 1'b1;
+    end_query(first, "registers first query", 1'b0);
+    clear_status_flags();
+
+    // Second query, started as soon as the first has ended; its early headers are held
+    write_config(second.cfg);
+    settle();
+    repeat (8) begin
+      @(posedge clk);
+      if (hdr_tready !== 1'b0)
+        fail("hdr_tready high between the close of the input and the next START");
+    end
+    $display("registers: %0d headers of the second query transferred before its START", model.pending.size());
+    #0.2;
+    model.start(second.cfg);
+    ahb_write(REG_CONTROL, 32'h1);
+    wait_cycles(200);
+    ahb_read(REG_PAGES_FETCHED, value);
+    if (value !== 32'd0)
+      fail($sformatf("PAGES_FETCHED reads %0d while BUSY is 1", value));
+    end_query(second, "registers second query");
+    if (!model.page_error || !model.header_error)
+      fail("registers: second query was meant to raise HEADER_ERROR and PAGE_ERROR");
+
+    // START and CLOSE in one write while idle: the CLOSE is ignored
+    third = make_plan(builder.all_columns_config());
+    third.cfg.row_groups = 16'd3;
+    void'(builder.add_groups(third, 3, 0, 1, 1, 8, 100));
+    write_config(third.cfg);
+    settle();
+    model.start(third.cfg);
+    foreach (third.headers[i])
+      header_queue.push_back(third.headers[i]);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h3);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b0, REG_ROW_GROUPS_SENT);
+    ahb_burst();
+    if (ahb_read_data[1] !== 32'h0000_0001 || ahb_read_data[2] !== 32'd0)
+      fail($sformatf("STATUS %08h and ROW_GROUPS_SENT %0d right after START", ahb_read_data[1], ahb_read_data[2]));
+    end_query(third, "registers START with CLOSE while idle");
+
+    // START and CLOSE in one write while busy: the START is refused, the CLOSE taken
+    fourth = make_plan(builder.all_columns_config());
+    fourth.cfg.row_groups = 16'd8;
+    void'(builder.add_groups(fourth, 3, 0, 1, 1, 8, 80));
+    begin_query(fourth);
+    wait_headers_taken();
+    model.close_command();
+    ahb_write(REG_CONTROL, 32'h3);
+    expect_start_refused = 1'b1;
+    end_query(fourth, "registers START with CLOSE while busy");
+    clear_status_flags();
+
+    // CLOSE in the access right after START, with no header
+    fifth = make_plan(builder.all_columns_config());
+    fifth.cfg.row_groups = 16'd4;
+    write_config(fifth.cfg);
+    settle();
+    model.start(fifth.cfg);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h2);
+    ahb_burst();
+    model.close_command();
+    end_query(fifth, "registers CLOSE right after START");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  task automatic power_up(int core_cycles, int fabric_cycles);
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (fabric_cycles) @(posedge hclk);
+        #0.1;
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    // Plans and per-cycle traffic draw from separate streams, so that both
+    // simulators build the same plans whatever order their processes run in
+    stimulus.random_seed(32'(seed));
+    traffic.random_seed(32'(seed) ^ 32'h5A5A_0F0F);
+    builder = new(model, stimulus);
+    model.verbose = $test$plusargs("verbose");
+
+    case (test_name)
+      "workload":     watchdog_cycles = 60000;
+      "width8":       watchdog_cycles = 40000;
+      "latency":      watchdog_cycles = 20000;
+      "random":       watchdog_cycles = 40000;
+      default:        watchdog_cycles = 30000;
+    endcase
+
+    // The two reset runs make their own power-up reset at the minimum length
+    if (test_name != "core_reset" && test_name != "both_resets") begin
+      power_up(24, 4);
+      wait_quiet();
+    end
+
+    case (test_name)
+      "workload":     test_workload();
+      "width8":       test_width8();
+      "latency":      test_latency();
+      "random":       test_random();
+      "skips":        test_skips();
+      "errors":       test_errors();
+      "pages":        test_pages();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_resets":  test_both_resets();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    wait_cycles(20);
+    if (model.expected_beats.size() != 0 || header_queue.size() != 0 || bm_active.size() != 0)
+      fail("run ended with traffic outstanding");
+    if (!failed) begin
+      $display("run %s: %0d cycles, %0d headers, %0d fetches, %0d bitmap beats, %0d stale beats sent",
+               test_name, cycle, headers_accepted, fetches_seen, bitmap_beats, stale_sent);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
