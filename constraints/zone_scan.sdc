@@ -123,6 +123,14 @@ if {$sdc_mode eq "flow"} {
     set_multicycle_path -hold 9 -from [get_ports $test_ports]
     set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
     set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+    # scan_en and test_mode also reach hclk registers, where the crossing bound
+    # below would otherwise hold them to one core period. The test modes time
+    # these paths with both clocks in phase, so the flow gives them the same
+    # ten core periods.
+    set_max_delay [expr {10 * $clk_period}] -from [get_ports $test_ports] -to [get_clocks hclk]
+    # A chain of the top's own logic can end on an hclk register, so scan_out
+    # takes the same ten periods from hclk.
+    set_max_delay [expr {10 * $clk_period}] -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
 } else {
     budget_interface $core $test_budget {scan_en test_mode scan_in[*]} \
                                         {scan_out[*]}
