@@ -1,0 +1,240 @@
+# ============================================================================
+# Makefile    Synthesis and layout of every level
+# ============================================================================
+
+include tools/tools.mk
+
+BUILD       := build
+PARTITIONS  := scan_lane bitmap_merge
+LEVELS      := $(PARTITIONS) zone_scan
+CORNERS     := slow typical fast
+KIT_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Sources and constraints by level
+# ----------------------------------------------------------------------------
+
+scan_lane_RTL    := zone_scan_pkg clock_gate sram_64x256 page_buffer value_unpacker \
+                    range_compare bitmap_packer lane_link scan_lane
+bitmap_merge_RTL := zone_scan_pkg regfile_128x64 bank_arbiter row_group_tracker \
+                    bitmap_combine bitmap_merge
+zone_scan_RTL    := zone_scan_pkg clock_gate synchronizer regfile_64x64 reset_control \
+                    ahb_registers config_bridge header_fifo scan_scheduler page_spine \
+                    bitmap_output zone_scan
+
+scan_lane_VIEWS    := $(KIT_LIB)/fakeram7_64x256.lib
+bitmap_merge_VIEWS := $(KIT_LIB)/fakeregfile_128x64.lib
+zone_scan_VIEWS    := $(KIT_LIB)/fakeregfile_64x64.lib \
+                      $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_slow.lib)
+zone_scan_LEFS     := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
+
+# The flow reads each level's flow mode, which sources the level's budgets
+scan_lane_SDC      ?= constraints/scan_lane.flow.sdc
+bitmap_merge_SDC   ?= constraints/bitmap_merge.flow.sdc
+zone_scan_SDC      ?= constraints/zone_scan.flow.sdc
+$(foreach l,$(LEVELS),$(eval $(l)_SDC_FILES ?= $($(l)_SDC) constraints/$(l).sdc))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the hash of its inputs. The stamp
+# is rewritten only when the hash changes, so a stage is redone when the
+# content of an input changes and never for a date alone.
+define update_sum
+@mkdir -p $(dir $(1))
+@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed inputs: $(1)"; fi
+endef
+
+stage_env = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) BUILD_DIR=$(BUILD) SDC_FILE=$($(1)_SDC)
+
+FLOW_COMMON = flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# level_rules: level
+define level_rules
+
+$(BUILD)/$(1)/1_synth.sum: $(patsubst %,rtl/%.sv,$($(1)_RTL)) tools/synth.tcl $($(1)_SDC_FILES) $($(1)_VIEWS) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
+	printf '%s\n' $(abspath $(patsubst %,rtl/%.sv,$($(1)_RTL))) > $(BUILD)/$(1)/1_synth.f
+	$$(call synth_run,$(1),$(BUILD)/$(1),$($(1)_SDC),$(BUILD)/$(1)/1_synth.f,$($(1)_VIEWS))
+
+$(BUILD)/$(1)/2_1_floorplan.sum: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) flow/$(1).tcl \
+                                 $($(1)_SDC_FILES) $($(1)_LEFS) $($(1)_VIEWS) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.sum
+	$$(call pnr_run,flow/floorplan.tcl,$(BUILD)/$(1)/2_1_floorplan.log,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/2_2_grid.sum: $(BUILD)/$(1)/2_1_floorplan.odb flow/grid.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/2_2_grid.odb: $(BUILD)/$(1)/2_2_grid.sum
+	$$(call pnr_run,flow/grid.tcl,$(BUILD)/$(1)/2_2_grid.log,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/2_3_scan.sum: $(BUILD)/$(1)/2_2_grid.odb flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/2_3_scan.odb: $(BUILD)/$(1)/2_3_scan.sum
+	$$(call pnr_run,flow/scan_swap.tcl,$(BUILD)/$(1)/2_3_scan.log,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/3_1_stitch.sum: $(BUILD)/$(1)/2_3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl \
+                              $($(1)_SDC_FILES) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/3_1_stitch.odb: $(BUILD)/$(1)/3_1_stitch.sum
+	$$(call pnr_run,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_stitch.log,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/3_2_place.sum: $(BUILD)/$(1)/3_1_stitch.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl \
+                             $($(1)_SDC_FILES) $(PNR_HOOKS) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_2_place.sum
+	$$(call pnr_run,flow/place.tcl,$(BUILD)/$(1)/3_2_place.log,$(call stage_env,$(1)))
+
+$(BUILD)/$(1)/3_2_place_picture.sum: $(BUILD)/$(1)/3_2_place.odb flow/picture.tcl flow/$(1).tcl FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/3_2_place.png: $(BUILD)/$(1)/3_2_place_picture.sum
+	$$(call picture_run,flow/picture.tcl,$(BUILD)/$(1)/3_2_place_picture.log,$(call stage_env,$(1)) STAGE=3_2_place)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-grid $(1)-scan $(1)-stitch $(1)-place
+$(1)-synth:     $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
+$(1)-grid:      $(BUILD)/$(1)/2_2_grid.odb
+$(1)-scan:      $(BUILD)/$(1)/2_3_scan.odb
+$(1)-stitch:    $(BUILD)/$(1)/3_1_stitch.odb
+$(1)-place:     $(BUILD)/$(1)/3_2_place.odb $(BUILD)/$(1)/3_2_place.png
+
+endef
+
+# ----------------------------------------------------------------------------
+# Stages from clock tree to GDS
+# ----------------------------------------------------------------------------
+
+FLOW_FINISH = $(FLOW_COMMON) flow/finish.tcl
+
+# The later stages time the fast corner beside the slow one
+zone_scan_FAST_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_fast.lib)
+zone_scan_CTS_EXTRA  := flow/clock_trunk.tcl
+zone_scan_GDS_BLOCKS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+
+# finish_stage: level, stage, script, previous stage, other inputs
+define finish_stage
+
+$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(4).odb flow/$(3) $(FLOW_FINISH) flow/$(1).tcl flow/$(1).finish.tcl \
+                        $($(1)_SDC_FILES) $($(1)_LEFS) $($(1)_VIEWS) $($(1)_FAST_VIEWS) $(PNR_HOOKS) $(5) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	$$(call pnr_run,flow/$(3),$(BUILD)/$(1)/$(2).log,$(call stage_env,$(1)))
+
+endef
+
+# finish_rules: level
+define finish_rules
+
+$(BUILD)/$(1)/final_picture.sum: $(BUILD)/$(1)/final.odb flow/picture.tcl flow/$(1).tcl FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_picture.sum
+	$$(call picture_run,flow/picture.tcl,$(BUILD)/$(1)/final_picture.log,$(call stage_env,$(1)) STAGE=final)
+
+$(BUILD)/$(1)/final_gds.sum: $(BUILD)/$(1)/final.odb flow/gds.py $($(1)_LEFS) $($(1)_GDS_BLOCKS) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_gds.sum
+	$$(call gds_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/final_gds.log)
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-fill $(1)-final $(1)-gds
+$(1)-cts:   $(BUILD)/$(1)/4_1_cts.odb
+$(1)-grt:   $(BUILD)/$(1)/5_1_grt.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-fill:  $(BUILD)/$(1)/5_3_fill.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.png
+$(1)-gds:   $(BUILD)/$(1)/final.gds $(1)-final
+
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),4_1_cts,cts.tcl,3_2_place,$($(l)_CTS_EXTRA))))
+$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),5_1_grt,groute.tcl,4_1_cts)))
+$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),5_2_route,droute.tcl,5_1_grt)))
+$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),5_3_fill,fill.tcl,5_2_route)))
+$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),final,final.tcl,5_3_fill)))
+$(foreach l,$(LEVELS),$(eval $(call finish_rules,$(l))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Each corner's view is written in a session of its own. The LEF comes with
+# the slow view. The views come from the routed partition; VIEW_STAGE=3_2_place
+# gives early views from placement, which let the top be placed first.
+VIEW_STAGE ?= final
+
+# view_rules: partition, corner
+define view_rules
+
+$(BUILD)/$(1)/abstract/$(1)_$(2).sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/abstract.tcl $(FLOW_COMMON) \
+                                      flow/$(1).tcl $($(1)_SDC_FILES) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1) $(2) $(VIEW_STAGE))
+
+$(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(BUILD)/$(1)/abstract/$(1)_$(2).sum
+	$$(call pnr_run,flow/abstract.tcl,$(BUILD)/$(1)/abstract/$(1)_$(2).log,$(call stage_env,$(1)) CORNER=$(2) VIEW_STAGE=$(VIEW_STAGE))
+
+endef
+
+define partition_rules
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_slow.lib
+
+.PHONY: $(1)-abstract
+$(1)-abstract: $(foreach c,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(c).lib)
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+$(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(p),$(c)))))
+$(foreach p,$(PARTITIONS),$(eval $(call partition_rules,$(p))))
+
+# ----------------------------------------------------------------------------
+# Targets over all levels
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan grid scan stitch place abstract cts grt route fill final gds clean FORCE
+synth:     $(foreach l,$(LEVELS),$(l)-synth)
+floorplan: $(foreach l,$(LEVELS),$(l)-floorplan)
+grid:      $(foreach l,$(LEVELS),$(l)-grid)
+scan:      $(foreach l,$(LEVELS),$(l)-scan)
+stitch:    $(foreach l,$(LEVELS),$(l)-stitch)
+place:     $(foreach l,$(LEVELS),$(l)-place) abstract
+abstract:  $(foreach p,$(PARTITIONS),$(p)-abstract)
+cts:       $(foreach l,$(LEVELS),$(l)-cts)
+grt:       $(foreach l,$(LEVELS),$(l)-grt)
+route:     $(foreach l,$(LEVELS),$(l)-route)
+fill:      $(foreach l,$(LEVELS),$(l)-fill)
+final:     $(foreach l,$(LEVELS),$(l)-final)
+gds:       $(foreach l,$(LEVELS),$(l)-gds)
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlists
+# ----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+# ----------------------------------------------------------------------------
+# Checks, CI and models
+# ----------------------------------------------------------------------------
+
+include ci.mk
+include checks.mk
+include model/model.mk
