@@ -87,7 +87,7 @@ budget_interface $core $port_budget \
 
 # Links from the lanes
 budget_interface $core $port_budget \
-    {link_valid[*] link_slot[*] link_column[*] link_word[*] link_half[*] link_data[*] link_last[*] link_error[*]} \
+    {link_valid[*] link_slot[*] link_column[*] link_word[*] link_half[*] link_data[*] link_last[*] link_error[*] link_rows[*]} \
     {link_credit[*]}
 
 # Bitmap output and slot credits

@@ -93,4 +93,4 @@ budget_interface $core $port_budget {} {done_valid done_buffer stale_beat page_e
 
 # Link to the merge
 budget_interface $core $port_budget {link_credit} \
-    {link_valid link_slot[*] link_column[*] link_word[*] link_half link_data[*] link_last link_error}
+    {link_valid link_slot[*] link_column[*] link_word[*] link_half link_data[*] link_last link_error link_rows[*]}

@@ -17,6 +17,7 @@ module bank_arbiter
   input  logic [LANES*32-1:0]     link_data,
   input  logic [LANES-1:0]        link_last,
   input  logic [LANES-1:0]        link_error,
+  input  logic [LANES*10-1:0]     link_rows,
   output logic [LANES-1:0]        link_release,
 
   // Bank write ports
@@ -30,7 +31,8 @@ module bank_arbiter
   output logic [LANES-1:0]        last_write_valid,
   output logic [LANES*5-1:0]      last_write_slot,
   output logic [LANES*2-1:0]      last_write_column,
-  output logic [LANES-1:0]        last_write_error
+  output logic [LANES-1:0]        last_write_error,
+  output logic [LANES*10-1:0]     last_write_rows
 );
 
   localparam int BANKS        = 2 * COLUMNS;
@@ -48,6 +50,7 @@ module bank_arbiter
   logic [31:0]             entry_data   [LANES][LINK_CREDITS];
   logic                    entry_last   [LANES][LINK_CREDITS];
   logic                    entry_error  [LANES][LINK_CREDITS];
+  logic [9:0]              entry_rows   [LANES][LINK_CREDITS];
 
   logic [POINTER_BITS-1:0] write_pointer [LANES];
   logic [POINTER_BITS-1:0] read_pointer  [LANES];
@@ -64,6 +67,7 @@ module bank_arbiter
         entry_data[i][write_pointer[i]]   <= link_data[32*i +: 32];
         entry_last[i][write_pointer[i]]   <= link_last[i];
         entry_error[i][write_pointer[i]]  <= link_error[i];
+        entry_rows[i][write_pointer[i]]   <= link_rows[10*i +: 10];
       end
     end
   end
@@ -102,6 +106,7 @@ module bank_arbiter
   logic [31:0]      head_data   [LANES];
   logic             head_last   [LANES];
   logic             head_error  [LANES];
+  logic [9:0]       head_rows   [LANES];
   logic [1:0]       head_column [LANES];
 
   always_comb begin
@@ -114,6 +119,7 @@ module bank_arbiter
       head_data[i]   = entry_data[i][read_pointer[i]];
       head_last[i]   = entry_last[i][read_pointer[i]];
       head_error[i]  = entry_error[i][read_pointer[i]];
+      head_rows[i]   = entry_rows[i][read_pointer[i]];
       head_bank[i]   = {head_column[i], head_word[i][0]};
     end
   end
@@ -231,6 +237,7 @@ module bank_arbiter
       last_write_slot[5*i +: 5]   <= head_slot[i];
       last_write_column[2*i +: 2] <= head_column[i];
       last_write_error[i]         <= head_error[i];
+      last_write_rows[10*i +: 10] <= head_rows[i];
     end
   end
 

@@ -15,6 +15,7 @@ module bitmap_combine
   input  logic [COLUMNS-1:0]      head_live,
   input  logic [15:0]             head_row_group,
   input  logic                    head_error,
+  input  logic [9:0]              head_rows,
   output logic                    head_sent,
   output logic                    group_sent,
 
@@ -119,8 +120,9 @@ module bitmap_combine
   logic               error_0;
   logic [COLUMNS-1:0] live_0;
   logic               skip_0;
+  logic [9:0]         rows_0;
   logic               last_0;
-  logic               odd_0;
+  logic [2:0]         word_0;
 
   always_ff @(posedge clk) begin
     if (issue && (beat == 3'd0)) begin
@@ -128,19 +130,22 @@ module bitmap_combine
       error_0     <= head_error;
       live_0      <= head_live;
       skip_0      <= head_skip;
+      rows_0      <= head_rows;
     end
   end
 
   always_ff @(posedge clk) begin
     last_0 <= slot_last;
-    odd_0  <= beat[0];
+    word_0 <= beat;
   end
 
   logic [15:0]        row_group_1;
   logic               error_1;
   logic [COLUMNS-1:0] live_1;
   logic               skip_1;
+  logic [9:0]         rows_1;
   logic               last_1;
+  logic [2:0]         word_1;
   logic               odd_1;
 
   always_ff @(posedge clk) begin
@@ -148,9 +153,12 @@ module bitmap_combine
     error_1     <= error_0;
     live_1      <= live_0;
     skip_1      <= skip_0;
+    rows_1      <= rows_0;
     last_1      <= last_0;
-    odd_1       <= odd_0;
+    word_1      <= word_0;
   end
+
+  assign odd_1 = word_1[0];
 
   // ==========================================================================
   // Read data registers
@@ -164,6 +172,7 @@ module bitmap_combine
   logic        skip_2;
   logic        last_2;
   logic [15:0] table_2;
+  logic [63:0] written_2;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
@@ -180,6 +189,14 @@ module bitmap_combine
     table_2     <= skip_1 ? 16'h0000 : combine_table;
   end
 
+  // Rows of the word below the slot's row limit
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 64; i++) begin
+      written_2[i] <= (rows_1[9:6] > {1'b0, word_1})
+                   || ((rows_1[9:6] == {1'b0, word_1}) && (6'(i) < rows_1[5:0]));
+    end
+  end
+
   // ==========================================================================
   // Combine and partial counts
   // ==========================================================================
@@ -189,7 +206,7 @@ module bitmap_combine
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      combined[i] = table_2[{column_data[3][i], column_data[2][i], column_data[1][i], column_data[0][i]}];
+      combined[i] = table_2[{column_data[3][i], column_data[2][i], column_data[1][i], column_data[0][i]}] && written_2[i];
     end
     for (int g = 0; g < 8; g++) begin
       byte_count[g] = count_byte(combined[8*g +: 8]);

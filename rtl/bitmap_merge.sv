@@ -33,6 +33,7 @@ module bitmap_merge
   input  logic [127:0]          link_data,
   input  logic [3:0]            link_last,
   input  logic [3:0]            link_error,
+  input  logic [39:0]           link_rows,
   output logic [3:0]            link_credit,
 
   // Bitmap beats
@@ -70,6 +71,7 @@ module bitmap_merge
   logic [127:0]          link_data_q;
   logic [3:0]            link_last_q;
   logic [3:0]            link_error_q;
+  logic [39:0]           link_rows_q;
   logic                  out_credit_q;
 
   always_ff @(posedge clk) begin
@@ -101,6 +103,7 @@ module bitmap_merge
     link_data_q      <= link_data;
     link_last_q      <= link_last;
     link_error_q     <= link_error;
+    link_rows_q      <= link_rows;
   end
 
   // ==========================================================================
@@ -129,6 +132,7 @@ module bitmap_merge
   logic [19:0]         last_write_slot;
   logic [7:0]          last_write_column;
   logic [3:0]          last_write_error;
+  logic [39:0]         last_write_rows;
 
   bank_arbiter u_arbiter (
     .clk               (clk),
@@ -141,6 +145,7 @@ module bitmap_merge
     .link_data         (link_data_q),
     .link_last         (link_last_q),
     .link_error        (link_error_q),
+    .link_rows         (link_rows_q),
     .link_release      (link_release),
     .write_enable      (write_enable),
     .write_address     (write_address),
@@ -150,7 +155,8 @@ module bitmap_merge
     .last_write_valid  (last_write_valid),
     .last_write_slot   (last_write_slot),
     .last_write_column (last_write_column),
-    .last_write_error  (last_write_error)
+    .last_write_error  (last_write_error),
+    .last_write_rows   (last_write_rows)
   );
 
   // ==========================================================================
@@ -162,6 +168,7 @@ module bitmap_merge
   logic [3:0]  head_live;
   logic [15:0] head_row_group;
   logic        head_error;
+  logic [9:0]  head_rows;
   logic        head_sent;
   logic        group_sent;
   logic        slot_freed;
@@ -178,11 +185,13 @@ module bitmap_merge
     .last_write_slot   (last_write_slot),
     .last_write_column (last_write_column),
     .last_write_error  (last_write_error),
+    .last_write_rows   (last_write_rows),
     .head_slot         (head_slot),
     .head_ready        (head_ready),
     .head_live         (head_live),
     .head_row_group    (head_row_group),
     .head_error        (head_error),
+    .head_rows         (head_rows),
     .head_sent         (head_sent),
     .group_sent        (group_sent),
     .slot_free         (slot_freed)
@@ -209,6 +218,7 @@ module bitmap_merge
     .head_live      (head_live),
     .head_row_group (head_row_group),
     .head_error     (head_error),
+    .head_rows      (head_rows),
     .head_sent      (head_sent),
     .group_sent     (group_sent),
     .read_enable    (read_enable),

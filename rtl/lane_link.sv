@@ -16,6 +16,7 @@ module lane_link
   input  logic         half_error,
   input  logic [1:0]   half_column,
   input  logic [4:0]   half_slot,
+  input  logic [9:0]   half_rows,
 
   // Queue space
   input  logic         reserve,
@@ -30,13 +31,14 @@ module lane_link
   output logic [31:0]  link_data,
   output logic         link_last,
   output logic         link_error,
+  output logic [9:0]   link_rows,
   input  logic         link_credit
 );
 
   // Entries are reserved when the group that completes a half-word is issued,
   // so the queue never overflows however deep the unpacker pipeline is.
   localparam int DEPTH       = 4;
-  localparam int ENTRY_BITS  = 45;
+  localparam int ENTRY_BITS  = 55;
 
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [1:0]                       write_pointer;
@@ -79,10 +81,10 @@ module lane_link
 
   always_ff @(posedge clk) begin
     if (half_valid) begin
-      entry[write_pointer] <= {half_slot, half_column, half_index, half_data, half_last, half_last && half_error};
+      entry[write_pointer] <= {half_slot, half_column, half_index, half_data, half_rows, half_last, half_last && half_error};
     end
     if (send) begin
-      {link_slot, link_column, link_word, link_half, link_data} <= entry[read_pointer][ENTRY_BITS-1:2];
+      {link_slot, link_column, link_word, link_half, link_data, link_rows} <= entry[read_pointer][ENTRY_BITS-1:2];
     end
   end
 

@@ -5,33 +5,35 @@
 module row_group_tracker
   import zone_scan_pkg::*;
 (
-  input  logic               clk,
-  input  logic               core_reset,
+  input  logic                clk,
+  input  logic                core_reset,
 
   // Descriptor of a closed row group
-  input  logic               desc_valid,
-  input  logic [4:0]         desc_slot,
-  input  logic [15:0]        desc_row_group,
-  input  logic [COLUMNS-1:0] desc_live,
-  input  logic               desc_error,
+  input  logic                desc_valid,
+  input  logic [4:0]          desc_slot,
+  input  logic [15:0]         desc_row_group,
+  input  logic [COLUMNS-1:0]  desc_live,
+  input  logic                desc_error,
 
   // Last half-words written to the banks
-  input  logic [LANES-1:0]   last_write_valid,
-  input  logic [LANES*5-1:0] last_write_slot,
-  input  logic [LANES*2-1:0] last_write_column,
-  input  logic [LANES-1:0]   last_write_error,
+  input  logic [LANES-1:0]    last_write_valid,
+  input  logic [LANES*5-1:0]  last_write_slot,
+  input  logic [LANES*2-1:0]  last_write_column,
+  input  logic [LANES-1:0]    last_write_error,
+  input  logic [LANES*10-1:0] last_write_rows,
 
   // Head slot
-  output logic [4:0]         head_slot,
-  output logic               head_ready,
-  output logic [COLUMNS-1:0] head_live,
-  output logic [15:0]        head_row_group,
-  output logic               head_error,
-  input  logic               head_sent,
+  output logic [4:0]          head_slot,
+  output logic                head_ready,
+  output logic [COLUMNS-1:0]  head_live,
+  output logic [15:0]         head_row_group,
+  output logic                head_error,
+  output logic [9:0]          head_rows,
+  input  logic                head_sent,
 
   // Oldest slot, freed once its last beat leaves
-  input  logic               group_sent,
-  output logic               slot_free
+  input  logic                group_sent,
+  output logic                slot_free
 );
 
   // ==========================================================================
@@ -44,21 +46,42 @@ module row_group_tracker
   logic [SLOTS-1:0]   group_error;
   logic [COLUMNS-1:0] complete    [SLOTS];
   logic [SLOTS-1:0]   page_error;
+  logic [9:0]         row_limit   [SLOTS];
   logic [SLOTS-1:0]   ready;
   logic [4:0]         free_slot;
 
   // Completions per slot
   logic [COLUMNS-1:0] finished      [SLOTS];
   logic [SLOTS-1:0]   finished_error;
+  logic [9:0]         finished_rows [SLOTS];
+  logic [9:0]         lane_rows     [LANES];
+
+  // Each lane takes the least row limit of the completions for its slot in
+  // this cycle, so the lanes that meet in one slot offer the same value.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_rows[i] = last_write_rows[10*i +: 10];
+      for (int j = 0; j < LANES; j++) begin
+        if ((j != i)
+            && last_write_valid[j]
+            && (last_write_slot[5*j +: 5] == last_write_slot[5*i +: 5])
+            && (last_write_rows[10*j +: 10] < lane_rows[i])) begin
+          lane_rows[i] = last_write_rows[10*j +: 10];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       finished[s]       = '0;
       finished_error[s] = 1'b0;
+      finished_rows[s]  = '0;
       for (int i = 0; i < LANES; i++) begin
         if (last_write_valid[i] && (last_write_slot[5*i +: 5] == 5'(s))) begin
           finished[s][last_write_column[2*i +: 2]] = 1'b1;
           finished_error[s] = finished_error[s] | last_write_error[i];
+          finished_rows[s]  = finished_rows[s] | lane_rows[i];
         end
       end
     end
@@ -81,6 +104,7 @@ module row_group_tracker
         group_error[s] <= 1'b0;
         complete[s]    <= '0;
         page_error[s]  <= 1'b0;
+        row_limit[s]   <= 10'd512;
         ready[s]       <= 1'b0;
       end
       else if (group_sent && (free_slot == 5'(s))) begin
@@ -88,6 +112,7 @@ module row_group_tracker
         group_error[s] <= 1'b0;
         complete[s]    <= '0;
         page_error[s]  <= 1'b0;
+        row_limit[s]   <= 10'd512;
         ready[s]       <= 1'b0;
       end
       else begin
@@ -97,6 +122,9 @@ module row_group_tracker
         end
         complete[s]   <= complete[s] | finished[s];
         page_error[s] <= page_error[s] | finished_error[s];
+        if ((finished[s] != '0) && (finished_rows[s] < row_limit[s])) begin
+          row_limit[s] <= finished_rows[s];
+        end
         ready[s]      <= described[s] && ((live[s] & ~complete[s]) == '0);
       end
     end
@@ -128,6 +156,7 @@ module row_group_tracker
   assign head_live      = live[head_slot];
   assign head_row_group = row_group[head_slot];
   assign head_error     = group_error[head_slot] | page_error[head_slot];
+  assign head_rows      = row_limit[head_slot];
   assign slot_free      = group_sent;
 
 endmodule

@@ -45,6 +45,7 @@ module scan_lane
   output logic [31:0]   link_data,
   output logic          link_last,
   output logic          link_error,
+  output logic [9:0]    link_rows,
   input  logic          link_credit
 );
 
@@ -129,6 +130,7 @@ module scan_lane
   logic [1:0]                          value_column_ahead;
   logic [4:0]                          value_slot;
   logic                                value_error;
+  logic [9:0]                          value_rows;
 
   logic                                match_valid;
   logic [VALUES_PER_CYCLE-1:0]         match_bits;
@@ -136,6 +138,7 @@ module scan_lane
   logic [1:0]                          match_column;
   logic [4:0]                          match_slot;
   logic                                match_error;
+  logic [9:0]                          match_rows;
 
   logic                                half_valid;
   logic [31:0]                         half_data;
@@ -144,6 +147,7 @@ module scan_lane
   logic                                half_error;
   logic [1:0]                          half_column;
   logic [4:0]                          half_slot;
+  logic [9:0]                          half_rows;
 
   page_buffer u_page_buffer (
     .clk             (clk),
@@ -202,7 +206,8 @@ module scan_lane
     .value_column       (value_column),
     .value_column_ahead (value_column_ahead),
     .value_slot         (value_slot),
-    .value_error        (value_error)
+    .value_error        (value_error),
+    .value_rows         (value_rows)
   );
 
   range_compare u_range_compare (
@@ -246,6 +251,12 @@ module scan_lane
     .half_slot    (half_slot)
   );
 
+  // Row limit follows the compare and packer stages
+  always_ff @(posedge clk) begin
+    match_rows <= value_rows;
+    half_rows  <= match_rows;
+  end
+
   lane_link u_lane_link (
     .clk         (clk),
     .reset       (reset),
@@ -256,6 +267,7 @@ module scan_lane
     .half_error  (half_error),
     .half_column (half_column),
     .half_slot   (half_slot),
+    .half_rows   (half_rows),
     .reserve     (link_reserve),
     .space       (link_space),
     .link_valid  (link_valid),
@@ -266,6 +278,7 @@ module scan_lane
     .link_data   (link_data),
     .link_last   (link_last),
     .link_error  (link_error),
+    .link_rows   (link_rows),
     .link_credit (link_credit_q)
   );
 

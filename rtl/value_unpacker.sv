@@ -38,7 +38,8 @@ module value_unpacker
   output logic [1:0]                          value_column,
   output logic [1:0]                          value_column_ahead,
   output logic [4:0]                          value_slot,
-  output logic                                value_error
+  output logic                                value_error,
+  output logic [9:0]                          value_rows
 );
 
   localparam int ROWS        = 512;
@@ -359,6 +360,7 @@ module value_unpacker
   logic [1:0]                                 part_column;
   logic [4:0]                                 part_slot;
   logic                                       part_error;
+  logic [3:0]                                 part_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -384,6 +386,22 @@ module value_unpacker
   end
 
   assign value_column_ahead = part_column;
+
+  // Live rows of the page so far
+  always_comb begin
+    part_count = '0;
+    for (int i = 0; i < VALUES_PER_CYCLE; i++) begin
+      part_count = part_count + 4'(part_live[i]);
+    end
+  end
+
+  // The live rows of a page are a prefix, so their count is the page's row
+  // limit. It is final with the last group and stays off the compare path.
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      value_rows <= ((part_row == 9'd0) ? 10'd0 : value_rows) + 10'(part_count);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < VALUES_PER_CYCLE; i++) begin

@@ -405,6 +405,7 @@ module zone_scan
   logic [32*LANES-1:0]   link_data;
   logic [LANES-1:0]      link_last;
   logic [LANES-1:0]      link_error;
+  logic [10*LANES-1:0]   link_rows;
   logic [LANES-1:0]      link_credit;
   logic [LANES-1:0]      lane_link_credit;
   logic [4*LANES-1:0]    lane_scan_out;
@@ -455,6 +456,7 @@ module zone_scan
     .link_data       (link_data[0 +: 32]),
     .link_last       (link_last[0]),
     .link_error      (link_error[0]),
+    .link_rows       (link_rows[0 +: 10]),
     .link_credit     (lane_link_credit[0])
   );
 
@@ -489,6 +491,7 @@ module zone_scan
     .link_data       (link_data[32 +: 32]),
     .link_last       (link_last[1]),
     .link_error      (link_error[1]),
+    .link_rows       (link_rows[10 +: 10]),
     .link_credit     (lane_link_credit[1])
   );
 
@@ -523,6 +526,7 @@ module zone_scan
     .link_data       (link_data[64 +: 32]),
     .link_last       (link_last[2]),
     .link_error      (link_error[2]),
+    .link_rows       (link_rows[20 +: 10]),
     .link_credit     (lane_link_credit[2])
   );
 
@@ -557,6 +561,7 @@ module zone_scan
     .link_data       (link_data[96 +: 32]),
     .link_last       (link_last[3]),
     .link_error      (link_error[3]),
+    .link_rows       (link_rows[30 +: 10]),
     .link_credit     (lane_link_credit[3])
   );
 
@@ -609,6 +614,7 @@ module zone_scan
   logic [63:0]  link_near_data;
   logic [1:0]   link_near_last;
   logic [1:0]   link_near_error;
+  logic [19:0]  link_near_rows;
   logic [1:0]   link_near_credit;
 
   always_ff @(posedge clk) begin
@@ -631,6 +637,7 @@ module zone_scan
         link_near_data[32*lane +: 32] <= link_data[32*lane +: 32];
         link_near_last[lane]          <= link_last[lane];
         link_near_error[lane]         <= link_error[lane];
+        link_near_rows[10*lane +: 10] <= link_rows[10*lane +: 10];
       end
     end
   end
@@ -695,6 +702,7 @@ module zone_scan
     .link_data      ({link_data[127:64], link_near_data}),
     .link_last      ({link_last[3:2], link_near_last}),
     .link_error     ({link_error[3:2], link_near_error}),
+    .link_rows      ({link_rows[39:20], link_near_rows}),
     .link_credit    (link_credit),
     .out_valid      (out_valid),
     .out_data       (out_data),
