@@ -7,10 +7,15 @@ chesterlite-scan design review
 
 The architecture was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found
-then. Rows S1 to S5 come from the review of the changes that followed. Every fix is part of
-the Specification and the Interface specification. The last column names the bench run
-(+test=NAME), the model run by make model (Protocol models) or the flow run that checks the
-case. The findings are given in the following table.
+then. Rows S1 to S6 come from the review of the changes that followed, and rows M1 to M7 from
+the counterexamples and decisions of the protocol models (Protocol models, sections 6 and 7).
+Every fix is part of the Specification and the Interface specification. The last column
+names the bench run (+test=NAME), the model run by make model or the flow run that checks
+the case, and says so where that check has not run yet. The findings are given in the
+following table.
+
+The pages run failed in its last run with both simulators, with a bitmap mismatch in a row
+group in error. The rows that name it are not covered until it passes.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
@@ -22,16 +27,16 @@ case. The findings are given in the following table.
    only once it has been sent and drained.", "skips; slot_protocol model"
    R2, "At 8 bits with a 40-cycle answer the refill of a buffer takes 74 cycles against 64 of
    decode, so lanes idle and 32 rows per cycle is not sustained.", high, "Peak and sustained
-   rate stated apart, with the sustained rate as a function of the answer time.", "width8;
-   workload"
+   rate stated apart, with the sustained rate as a function of the answer time.", "width8
+   (31,661 against 27,675); workload (31,601 against 28,000)"
    R3, "With one enabled column and table entry 0 set, a dropped page gave eight all-ones beats
    instead of a skip. With two columns and one dropped, a skip went out where eight zero beats
    were due.", medium, "Skip only when every enabled column is dropped. A START with entry 0 set
    is refused and flagged.", "skips"
    R4, "A 1-bit page is read in two cycles, page-done leaves early, and the next dispatch
    overwrites the width, column and slot of the page still being decoded.", medium, "The
-   unpacker copies the page's description when it reads the first word.", "pages;
-   scheduler_pipeline model"
+   unpacker copies the page's description when it reads the first word.", "pages; both
+   models"
    R5, "Headers sent column by column fill every slot with row groups that cannot complete, and
    the engine deadlocks. A late header breaks row-group order.", medium, "Header order is part
    of the interface. A higher row group closes the open one, and its missing columns are dropped
@@ -59,15 +64,16 @@ case. The findings are given in the following table.
    trip.", "random, seeds 1 and 2"
    R11, "A clock trunk of twice the minimum wire width breaks the kit's M4.W.3 to M7.W.3 rules,
    which stock blocks do not break.", high, "Double spacing at minimum width.", "top-level
-   sign-off DRC"
+   sign-off DRC, not yet run"
    R12, "The late change's 550 ps and 500 ps port budgets were claimed met by wire length alone,
    and the margin was never measured.", medium, "Port registers balanced to the mean clock
    arrival. The base layout is timed with the late budgets and pin sites from the first
-   clock-tree run.", "flow reports at the clock-tree and route stages of the base top"
+   clock-tree run.", "flow reports at the clock-tree and route stages of the base top, not
+   yet run"
    R13, "The first regions hold only a few percent more cells than the estimates at 50%, while
-   the cell limits allow twice the estimates.", medium, "VALUES_PER_CYCLE and the regions are
-   set from trial synthesis, and the outline joins the limits at RTL freeze.", "trial synthesis
-   record; utilization check"
+   the cell limits allow twice the estimates.", medium, "VALUES_PER_CYCLE = 8 from trial
+   synthesis. Regions resized for 50% after the scan swap, outline kept at 720 x 120
+   um.", "trial synthesis; Placement of every level, first"
    S1, "If hdr_tready stays high between queries, a second query's header that arrives before
    its START reaches the core is filtered with the first query's ranges.", high, "ROW_GROUPS
    closes the header input after the last row group, and a START is taken only when
@@ -83,3 +89,36 @@ case. The findings are given in the following table.
    are blocked while it is low.", "fabric_reset"
    S5, "A truncated page's row group leaves without its error flag.", medium, "A page-error bit
    on the lane-to-merge link sets the row group's error flag.", "pages"
+   S6, "At placement the FIFO head select and the zone-map test missed setup by 271.5 ps in
+   one cycle, and the last-row-group compare by 44.8 ps. In a trial, bmp_tready to the
+   end-of-row-group pulse missed by 22.8 ps.", medium, "Head header in a register of its own,
+   limits selected by a registered one-hot column, last-row-group test one cycle ahead. Two
+   stages on the end-of-row-group pulse, so BUSY falls a cycle later. Payload registers of
+   fetch\_ and bmp\_ behind clock gates.", "Top placement: scan ports and RTL paths;
+   latency (header to fetch 3)"
+   M1, "START then CLOSE with no header. close_sync rose while the configuration loaded, the
+   edge was missed and the query never ended.", high, "The core takes CLOSE as a level while
+   its header input is open.", "errors (CLOSE with no header); slot_protocol model"
+   M2, "An overlong 1-bit page sent both half-words before its surplus beat and tlast, so its
+   row group left without the error flag.", medium, "The lane holds a page's last half-word
+   until the page's tlast is accepted.", "pages (surplus beat delayed); slot_protocol model"
+   M3, "The unpacker took the error flag of the next page on the same buffer, so a clean row
+   group left in error.", medium, "The error flag is copied with width, column and slot at the
+   first word read. The RTL takes it at the last word read, after tlast and before the
+   release, which is an open point.", "pages; slot_protocol model"
+   M4, "With the input closed at the allocation stage, hdr_tready stayed high behind the last
+   header and a header of the next query was taken.", high, "The input closes at the port.
+   hdr_tready falls on the edge that accepts the last header of the ROW_GROUPS-th row group,
+   and CLOSE lowers it at once.", "registers; scheduler_pipeline model"
+   M5, "With four dispatch stages, a first beat answered a cycle after its fetch reached the
+   lane before its dispatch and was dropped as stale.", high, "The dispatch path to a lane is
+   never longer than the path through fetch\_, one cycle of answer and
+   page\_.", "scheduler_pipeline model"
+   M6, "A core reset before the acknowledge crossed lost it, and a header of the aborted query
+   was taken by the next one.", high, "The request stays high, the core restarts the same query
+   after the quiet time and BUSY does not fall. A reset after the crossing aborts the
+   query.", "core_reset (restart); slot_protocol model"
+   M7, "The quiet time can end while an answer is still in flight if the buffer manager pauses
+   between beats of a page.", medium, "page_tvalid never stays low for QUIET_CYCLES while an
+   answer is outstanding, between beats as well as before the first.", "slot_protocol model;
+   interface rule on the buffer manager"

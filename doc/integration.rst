@@ -24,7 +24,7 @@ Interface              Edge       Site                                   Budget
 =====================  =========  =====================================  ==============
 hdr\_ (128-bit in)     North      West end, above the top west region    400 ps
 fetch\_ (64-bit out)   North      West end, beside the header pins       450 ps
-page\_ (256-bit in)    North      Centred on x = 320 um                  450 ps
+page\_ (256-bit in)    North      Centred on x = 334 um                  450 ps
 bmp\_ (64-bit out)     East       Centred on y = 60 um                   400 ps
 AHB-Lite, hresetn      West       Near the middle                        1.1 ns
 clk, hclk, rst_n       West       clk at y = 60 um                       rst_n async
@@ -61,9 +61,11 @@ specification states in full.
   error, and the page's tag stays in use until its tlast arrives.
 * Beats of one page arrive in order, tagged with the page_tid of its fetch. Pages may
   interleave.
-* Every page ends within the limit of the Interface specification, section 6.4, counted
-  from its fetch transfer. After a core reset the block drops page data until page_tvalid
-  has been low for the quiet time, and this limit makes sure that no old beat can follow.
+* page_tvalid never stays low for the quiet time while an answer is outstanding, between
+  the beats of a page as well as before its first beat (Interface specification, section
+  6.4). After a core reset the block drops page data until page_tvalid has been low for the
+  quiet time, and this rule makes sure that no old beat can follow. Ending every page within
+  256 cycles of its fetch meets it.
 * After a core reset the buffer manager may keep answering old fetches. Those beats are
   dropped, and fetches resume only after the quiet time.
 * The sustained rate depends on the answer time, from a fetch's presentation to its page's
@@ -71,8 +73,9 @@ specification states in full.
   section 7.3. At 8-bit pages an answer time above 30 cycles costs rate.
 * Headers of a row group arrive together, one per enabled column, and row groups arrive in
   increasing order. Headers that break these rules are rejected and counted.
-* Headers of the next query may be presented at any time. They are accepted only after the
-  current query's input has closed and the next START has been loaded.
+* Headers of the next query are presented only after the current query's last header or
+  after its CLOSE, because a query whose last row group misses a header would otherwise take
+  or reject them. They are accepted only after the next START has been loaded.
 
 5 Software sequence
 ===================

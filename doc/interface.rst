@@ -15,8 +15,7 @@ gives every rule that can be seen at the ports and registers.
 =======
 
 The ports are listed in the following table. Every input is registered inside the block,
-every stream output is driven from a flop, and ahb_hrdata is selected from registers by the
-registered address.
+and every stream output and ahb_hrdata is driven from a flop.
 
 =============  ===  =====  ======  ====================================================
 Port           Dir  Width  Clock   Description
@@ -175,15 +174,21 @@ row group's error flag is set. A header that waits for a slot or a buffer holds 
 behind it, and hdr_tready falls when the header FIFO (64 headers) is full.
 
 Headers are assigned to queries in order. Every header up to the one that completes the
-ROW_GROUPS-th row group belongs to the running query. A later header belongs to the next
-query even if it was transferred before hdr_tready fell, and it is processed only after that
-query's START has been loaded. A query with fewer row groups than ROW_GROUPS, or whose last
-row group misses a header, is ended by CLOSE (section 5.4). After CLOSE has taken effect,
-every header transferred before hdr_tready fell belongs to the closed query.
+ROW_GROUPS-th row group belongs to the running query. hdr_tready falls on the edge that
+transfers that header, so no later header is transferred in the query. While the next header
+could be that one, hdr_tready is high at most every other cycle. A header that would open
+row group ROW_GROUPS + 1 is transferred, belongs to the next query, and is processed only
+after that query's START has been loaded. The buffer manager presents the next query's
+headers only after this query's last header or after CLOSE, because a query whose last row
+group misses a header would otherwise take or reject them. A query with fewer row groups
+than ROW_GROUPS, or whose last row group misses a header, is ended by CLOSE (section 5.4).
+After CLOSE has taken effect, every header transferred before hdr_tready fell belongs to the
+closed query.
 
 hdr_tready is low from a core reset until a START has been loaded and broadcast, and low
-again from the close of the input to the next loaded START. The query ends when its input is
-closed and every closed row group has left at bmp\_ (its last beat transferred).
+again from the close of the input to the next loaded START. CLOSE lowers it on the next clk
+edge once it has reached the core. The query ends when its input is closed and every closed
+row group has left at bmp\_ (its last beat transferred).
 
 4.3 Slots and buffers
 ---------------------
@@ -217,7 +222,9 @@ tlast on beat b, before the 2w-th     The page ends at b and is in error. A row 
 2w-th beat without tlast              The page ends by count and may be decoded. Later
                                       beats of the tag up to and including tlast are
                                       dropped, not counted as stale. The page is in error
-                                      and the tag stays in use until tlast
+                                      and the tag stays in use until tlast. Its bitmap is
+                                      correct, and its row group is flagged in error
+                                      however late the tlast comes
 Beat of a tag with no page filling    Dropped, STALE_BEATS incremented, STALE_DATA set.
 and no surplus beats awaited          This covers a tag never fetched and a page already
                                       ended by its tlast
@@ -240,7 +247,10 @@ bmp_tready, and no beat is lost or repeated.
 
 Inside the merge, the half-words from the four lanes are written to eight banks, and each
 bank takes one half-word per cycle in round-robin order among the lanes. The arbitration
-changes only the time at which a row group leaves, never its bits.
+changes only the time at which a row group leaves, never its bits. A page's last half-word
+also carries its row limit, the number of rows whose last bit lies in a written beat (512
+for a complete page). The merge clears the selection bit of every row at or above the least
+row limit among the row group's live pages.
 
 5 Registers
 ===========
@@ -304,8 +314,12 @@ The AHB-Lite accesses follow these rules.
   phase. IDLE and BUSY transfers have no effect.
 * ahb_haddr[11:2] selects the word. ahb_haddr[1:0] and ahb_hsize are ignored.
 * Every access completes with no wait state and an OKAY response.
-* A read in the access right after a write returns the written value. This includes a STATUS
-  read right after an accepted START, which shows BUSY = 1.
+* Read data is captured when the read's address phase ends, and ahb_hrdata is 0 outside a
+  read's data phase.
+* A read in the access right after a taken write to the same register returns ahb_hwdata,
+  masked to the register's field width. After an ignored write it returns the old value.
+* A STATUS read in the access right after an accepted START shows BUSY = 1 and the status
+  copies 0. After a write to STATUS it shows the flags as that write left them.
 * Reads of unmapped offsets return 0. Writes to unmapped offsets and to read-only registers
   are ignored with no flag.
 * A write to a configuration register while BUSY is 1 is ignored and sets WRITE_IGNORED.
@@ -320,16 +334,19 @@ A write to CONTROL is judged against BUSY as it reads in the write's data phase.
   at once. The query runs with the configuration as it stood at the START.
 * START with BUSY = 1, COMBINE_TABLE[0] = 1 or ROW_GROUPS = 0 is refused. It sets
   START_REFUSED and has no other effect.
-* CLOSE with BUSY = 1 is held until the query's configuration has been loaded, so it is never
-  lost. Once every header accepted so far has been processed, the open row group is closed
-  (missing columns dropped, error flag set) and the input closes. With no open row group,
-  CLOSE only closes the input. A second CLOSE has no further effect.
+* CLOSE with BUSY = 1 is held until the query's configuration has been loaded, so it is
+  never lost, and it never reaches the next query. Once every header accepted so far has
+  been processed, the open row group is closed (missing columns dropped, error flag set) and
+  the input closes. With no open row group, CLOSE only closes the input. A second CLOSE has
+  no further effect.
 * CLOSE with BUSY = 0 is ignored, with no flag.
 * A write with both START and CLOSE is judged as two commands against the same BUSY. When
   BUSY is 0 the START is taken or refused and the CLOSE is ignored. When BUSY is 1 the START
   is refused and the CLOSE is taken.
 * BUSY falls when the query has ended (section 4.2), after the acknowledge has crossed to
-  hclk. It also falls after a core reset aborts the query (section 6.1).
+  hclk. With the input already closed, the acknowledge falls 4 clk cycles after the
+  transfer of the query's last bmp\_ beat, and BUSY 2 or 3 hclk cycles after that. BUSY also falls after a core reset aborts the query
+  (section 6.1).
 
 6 Resets
 ========
@@ -344,9 +361,9 @@ these.
 
 * The query is aborted. No further fetch or bitmap beat of it leaves, and a row group cut
   short at bmp\_ ends without bmp_tlast. Headers accepted but not yet processed are lost.
-* BUSY falls, unless the hclk side still holds the request of a START that it has not yet
-  seen acknowledged. Such a START is taken after the quiet time, with the configuration held
-  since the START, and BUSY stays 1.
+* BUSY falls if the acknowledge of the START had crossed to hclk before the reset. If it had
+  not, the hclk side still holds the request, the core starts the same query after the quiet
+  time with the configuration held since the START, and BUSY stays 1.
 * After the release page_tready is high, but every beat is dropped and counted until the
   quiet time has passed (section 6.4), and no fetch is issued. hdr_tready stays low until a
   START has been loaded. A START accepted during the quiet time is taken when it ends.
@@ -356,9 +373,9 @@ these.
 6.2 Fabric reset
 ----------------
 
-While hresetn is low, ahb_hreadyout is 1, ahb_hresp is OKAY and ahb_hrdata is 0, and an
-access has no effect. A write, START or CLOSE whose data phase ends on a low edge is lost.
-The effects are these.
+While hresetn is low, ahb_hreadyout is 1, ahb_hresp is OKAY and an access has no effect.
+ahb_hrdata is 0 from the first hclk edge at which hresetn is low. A write, START or CLOSE
+whose data phase ends on a low edge is lost. The effects are these.
 
 * START_REFUSED, WRITE_IGNORED, the start and close requests and the status copies are
   cleared. The status copies read 0 until they are next copied.
@@ -394,8 +411,9 @@ Buffer manager, page_tvalid low while a beat is owed  Fewer than 256 clk cycles
 ====================================================  ==========================
 
 The quiet-time count starts when the core leaves reset, and every cycle with page_tvalid
-high restarts it. The last rule holds when the buffer manager ends every page within 256
-cycles of its fetch.
+high restarts it. The last rule applies while any answer is outstanding, between the beats
+of a page as well as before its first beat. It holds when the buffer manager ends every page
+within 256 cycles of its fetch.
 
 6.5 Stale data after a reset
 ----------------------------
@@ -433,20 +451,23 @@ accepted                              after the START sees BUSY = 1, so a config
 START and CLOSE in one write          Section 5.4, both judged against the same BUSY
 Configuration write in the cycle      Judged by BUSY in the write's data phase. BUSY 1
 BUSY falls                            ignores and flags it, BUSY 0 writes it. A STATUS read
-                                      in that cycle shows the same BUSY
+                                      in the next access shows the same BUSY, because its
+                                      data is captured as the write's data phase ends
 Header in the cycle CLOSE takes       CLOSE takes effect at the edge at which hdr_tready
 effect                                falls. A header transferred before that edge belongs
                                       to the query and is processed before the close
 CLOSE as the ROW_GROUPS-th row group  The row group is closed once, and the input is closed
 completes                             once. The CLOSE has no further effect
-Core reset during a start handshake   The START is taken after the quiet time if the hclk
-                                      side still holds its request then, otherwise the
+Core reset during a start handshake   Before the acknowledge has crossed to hclk, the
+                                      request stays high and the same query starts after
+                                      the quiet time, with BUSY 1. After the crossing the
                                       query is aborted and BUSY falls (section 6.1)
 hresetn during a start handshake      A START accepted before the first low edge runs with
                                       its configuration and BUSY reads 1 after the reset.
                                       A START whose data phase meets a low edge is lost
-Write, then read of the same          The read returns the written value
-register in the next access
+Write, then read of the same          The read returns ahb_hwdata, masked to the field
+register in the next access           width, if the write was taken, otherwise the old
+                                      value
 Beats of different pages in one       Cannot meet, one beat per cycle. Beats of different
 stream                                pages may interleave in any order
 ====================================  =====================================================

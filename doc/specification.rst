@@ -20,10 +20,11 @@ per row. The merge partition holds the column bitmaps of up to 32 row groups, co
 row by row and sends each row group on a 64-bit stream in row-group order, as eight beats of
 64 rows, or as one skip record when every enabled column was dropped.
 
-The block is built in the ASAP7 kit for 1.0 GHz at the slow corner, with about 110,000
-placed cells and 18 SRAM macros in a top level (zone_scan), four lane partitions (scan_lane)
-and one merge partition (bitmap_merge). Everything seen at the ports and registers is
-specified in the Interface specification, to which this document refers by section.
+The block is built in the ASAP7 kit for 1.0 GHz at the slow corner, with 106,089 placed
+cells (section 12) and 18 SRAM macros in a top level (zone_scan), four lane partitions
+(scan_lane) and one merge partition (bitmap_merge). Everything seen at the ports and
+registers is specified in the Interface specification, to which this document refers by
+section.
 
 1.1 A query
 -----------
@@ -73,11 +74,15 @@ bitmap_combine     bitmap_merge  clk    Table lookup, population count, beats
 2.1 Top level
 -------------
 
-ahb_registers holds the configuration, the command bits and the status. The address is
-registered at the end of the address phase, the read data is selected from the registers in
-the data phase, and a write lands at the end of its data phase. The configuration holding
-registers carry no reset, so that a fabric reset can never change what the core is copying
-(section 5.2).
+ahb_registers holds the configuration, the command bits and the status. The address of an
+access is registered at the end of its address phase, and a write lands at the end of its
+data phase. ahb_hrdata is a register. It is loaded when a read's address phase ends, and it
+is 0 in every other cycle and while hresetn is low. On that edge the write whose data phase
+ends has not yet landed, so the read takes the values that the write leaves. A read of the
+word being written returns ahb_hwdata, masked to the field width, if the write is taken. A
+STATUS read takes the next values of its bits, so in the cycle of an accepted START it shows
+BUSY = 1 and the status copies 0. The configuration holding registers carry no reset, so
+that a fabric reset can never change what the core is copying (section 5.2).
 
 config_bridge runs the four-phase start handshake of section 5.1. On the start it loads the
 core's shadow registers from the holding registers in one cycle, clears the query's counters
@@ -88,7 +93,14 @@ partition.
 
 reset_control holds the rst_n synchronizer, its test-mode bypass and the reset pipeline
 (section 4.2). header_fifo stores 64 headers, bits 63:0 in one macro and bits 127:64 in the
-other, with a bypass when it is empty.
+other, with a bypass when it is empty. The oldest header sits in a head register of its own,
+so the zone-map test starts from flops.
+
+The header input closes at the port. A copy of the row-group count and seen columns at the
+FIFO input follows the accepted headers with the scheduler's rejection rules, and it lowers
+hdr_tready on the edge that accepts the last header of the ROW_GROUPS-th row group. Because
+hdr_tready is a register, it is high at most every other cycle while the next header could
+be that one. CLOSE lowers hdr_tready on the next edge.
 
 scan_scheduler takes one header per cycle in four steps: read of the FIFO head, the range
 test (for each of four ranges, low <= max and min <= high), the order check with slot and
@@ -114,17 +126,20 @@ read and written in the same cycle.
 value_unpacker issues reads of the ENDED buffer, registers the macro output into a two-word
 window, aligns the window in a coarse and a fine shift, and extracts VALUES_PER_CYCLE values
 of w bits, zero-extended to 32 bits. A value may straddle two words. The page's width,
-column and slot are copied into the unpacker when its first word is read, so a new dispatch
-can rewrite the buffer's description right after page-done. The read of a page's last word
-waits for its tlast, so that the page's error state is final before its last half-word
-leaves.
+column, slot and error flag are copied into the unpacker when its first word is read, and
+the flag then follows the buffer's flag only until the page's tlast. After page-done the
+buffer's description and flags belong to the next page, which a new dispatch can start at
+once. The lane holds a page's last half-word until the page's tlast has been accepted, by
+holding back the read of its last word, so link_error also reports a mismatch found from
+surplus beats. The bitmap of an overlong page is correct and is flagged in error.
 
 range_compare tests every value against the four ranges of its column (four low and four
 high comparisons per value), from the lane's own copy of all ranges. bitmap_packer packs the
 row bits least significant first into 32-bit half-words. lane_link sends each half-word with
 its slot, column, word and half, and marks the 16th with link_last and, if the page was in
-error, link_error. It sends only with a credit. page-done leaves the lane when the last word
-has been read and the page's tlast has been accepted.
+error, link_error. The 16th also carries link_rows (10 bits), the page's count of written
+rows, which the unpacker sums from its live rows. It sends only with a credit. page-done
+leaves the lane when the last word has been read and the page's tlast has been accepted.
 
 2.3 Merge
 ---------
@@ -148,28 +163,43 @@ cycles to turn round. The links that can back up (lane to merge, merge to bitmap
 credits, with the receiving buffer sized to the round trip. The others never back up. Each
 channel stage counts against the latency budgets of section 7.
 
+A page's first beat must never reach a lane before its dispatch. The registers from the
+allocation stage to a lane's buffer state therefore never outnumber those from the
+allocation stage through fetch\_, one cycle of answer and page\_ to that lane's buffer
+write. A dispatch passes two registers to lanes 0 and 1 and three to lanes 2 and 3, against
+four registers and at least one cycle of answer on the page path.
+
 3 Size
 ======
 
 VALUES_PER_CYCLE is the number of values each lane decodes per cycle. It is a constant of
 the common package (zone_scan_pkg), because sign-off allows no parameter override at an
-instance. The RTL works for every value from 4 to 8. It is planned at 8 and is set from
-trial synthesis. The peak rate is 4 x VALUES_PER_CYCLE rows per cycle for widths up to 8
-bits. The estimates and cell limits of each level are given in the following table. Each
-limit is twice the estimate, because synthesis settings alone move the count by half.
+instance. The RTL works for every value from 4 to 8, and the peak rate is 4 x
+VALUES_PER_CYCLE rows per cycle for widths up to 8 bits.
 
-=========================  =========  ===============  ==========  ===============
-Level                      Instances  Estimated cells  Cell limit  Macros
-=========================  =========  ===============  ==========  ===============
-scan_lane                  4          20,000 each      40,000      2 x 64x256
-bitmap_merge               1          18,000           36,000      8 x 128x64
-zone_scan, own logic       1          12,000           24,000      2 x 64x64
-Total                                 110,000                      18
-=========================  =========  ===============  ==========  ===============
+VALUES_PER_CYCLE is set to 8. Trial synthesis gave a lane 10,924 cells at 4 and 15,416 at 8,
+and the whole block 87,943 at 8, so every value from 4 to 8 leaves the block short of the
+110,000 cells of the estimate, and 8 comes nearest. No logic was added to make up the
+difference. Only the unpacker, comparators and packer grow with VALUES_PER_CYCLE, which is
+why a lane at 4 keeps 71% of its count at 8.
 
-The unpacker, comparators and packer grow roughly with VALUES_PER_CYCLE and the rest of the
-lane does not, so a lane at 4 is expected at a little over half its estimate. The measured
-counts come from trial synthesis (section 12).
+The estimates, cell limits and measured counts of each level are given in the following
+table. Each limit is twice the estimate, because synthesis settings alone move the count by
+half. The runs behind the measured counts are named in section 12.
+
+=====================  =========  ========  ==========  =========  =======  ==========
+Level                  Instances  Estimate  Cell limit  Trial      Placed   Macros
+                                                        synthesis
+=====================  =========  ========  ==========  =========  =======  ==========
+scan_lane              4          20,000    40,000      15,416     17,694   2 x 64x256
+bitmap_merge           1          18,000    36,000      9,991      11,643   8 x 128x64
+zone_scan, own logic   1          12,000    24,000      17,100     23,670   2 x 64x64
+Total                             110,000               87,943     106,089  18
+=====================  =========  ========  ==========  =========  =======  ==========
+
+Counts are per instance. The trial synthesis total is one run of the whole block. The top's
+own logic came out well above its estimate, and after the fixes of its timing paths its
+placed count is 330 cells short of its limit.
 
 The macros are the kit's, behind wrappers, as the following table shows. Their Liberty views
 are typical only. Sign-off derates them by 10%, and every figure that rests on them is an
@@ -208,11 +238,11 @@ with 5% OCV for setup, and also at FF for hold. Two ports set the three modes: f
 --------------
 
 rst_n is asynchronous and active low. It passes a two-flop synchronizer (plain flops behind
-the synchronizer wrapper) and then a register pipeline of the same depth (RESET_STAGES) to
-every unit, so that every unit leaves reset on the same edge. It is used as a synchronous
-active-high reset (core_reset), because ASAP7 has no scan flop with an asynchronous reset.
-In test_mode the port drives the pipeline directly. Control registers are reset. Datapath
-registers, macros and the shadow configuration are not.
+the synchronizer wrapper) and then a register pipeline of the same depth to every unit
+(RESET_STAGES = 3), so that every unit leaves reset on the same edge. It is used as a
+synchronous active-high reset (core_reset), because ASAP7 has no scan flop with an
+asynchronous reset. In test_mode the port drives the pipeline directly. Control registers
+are reset. Datapath registers, macros and the shadow configuration are not.
 
 A core reset alone aborts the query. The core drops its acknowledge at once, clears its
 slots, buffers, credits, FIFO pointers, counters and flags, and lowers every tready and
@@ -306,12 +336,20 @@ counters and flags and raises ack. The hclk side lowers req once it sees ack_syn
 when the query has ended and req_sync is low. BUSY is req OR ack_sync, so it is continuous
 from the START to the end of the query. The hclk side holds the configuration from the START
 until the handshake completes, because writes are refused while BUSY is 1. The core takes
-the request as a level, not as an edge, so a request that survives a core reset is taken
-after the quiet time.
+the request as a level, not as an edge. A core reset before ack has crossed to hclk
+therefore leaves req high, so the core starts the same query again after the quiet time and
+BUSY does not fall. A core reset after the crossing aborts the query, and BUSY falls.
 
 A CLOSE written while BUSY is 1 sets close_req, which stays set until BUSY is 0. The core
-takes close_sync as a level once its header input is open, so a CLOSE written in the access
-right after START is held until the broadcast has ended and is never lost.
+takes close_sync as a level, not as an edge, while its header input is open, so a CLOSE
+written in the access right after START is held until the broadcast has ended and is never
+lost. close_req is cleared while BUSY is 0, and the broadcast of 34 words outlasts the close
+synchronizer, so the CLOSE of one query never reaches the next.
+
+The end of each row group at bmp\_ reaches the bridge's count through three registers, two
+in bitmap_output (the first next to the pins) and one channel stage. When the input has
+already closed, ack therefore falls on the fourth clk edge after the edge that transfers the
+query's last beat, and BUSY falls two or three hclk edges later through ack_sync.
 
 5.2 Qualified copies
 --------------------
@@ -331,21 +369,24 @@ for the exception. No blanket false path is used.
 6.1 Area
 --------
 
-Areas are taken at 0.15 um2 per cell, scan flops included, and regions are sized for 50%
-utilization of cells and macros over the region. The derivation is given in the following
-table.
+Regions are sized for 50% utilization of cells and macros over the region after the scan
+swap. The first regions were derived from the estimates of section 3 at 0.15 um2 per cell.
+They were resized from trial synthesis, because the lane and the merge came out below their
+estimates and the top's own logic above, and the outline stays 720 x 120 um. The first and
+final regions are given in the following table, with the cell area and utilization of the
+placement run "Placement of every level, first", section 1.
 
-============  =======  ==========  ==========  ===========  ==========  ===========
-Level         Cells    Cells um2   Macros um2  Need at 50%  Region um2  Utilization
-============  =======  ==========  ==========  ===========  ==========  ===========
-scan_lane     20,000   3,000       3,112       12,224       12,480      49.0%
-bitmap_merge  18,000   2,700       2,247       9,895        10,368      47.7%
-zone_scan     12,000   1,800       468         4,536        4,800       47.3%
-============  =======  ==========  ==========  ===========  ==========  ===========
+===============  ==========  ==========  =========  ==========  ===========
+Region           First (um)  Final (um)  Cells um2  Macros um2  Utilization
+===============  ==========  ==========  =========  ==========  ===========
+scan_lane        130 x 96    132 x 96    3,120      3,112       51%
+bitmap_merge     108 x 96    90 x 96     1,966      2,247       51%
+Top west region  40 x 120    50 x 120    3,817      468         none apart
+===============  ==========  ==========  =========  ==========  ===========
 
-At 50% the first regions hold about 20,850 cells per lane and 19,580 in the merge, only a
-few percent above the estimates, so they are resized from the areas of trial synthesis
-(section 12). The top's channel stages and output FIFO sit in the channels.
+The top's channel stages and output FIFO sit in the channels, so the top west region has no
+utilization of its own. The top holds 75% of its core with the partitions counted as
+macros.
 
 6.2 Outline and regions
 -----------------------
@@ -356,21 +397,21 @@ flash channels to the south. The regions are given in the following table, west 
 ===================  =====================  ===========  ===========================
 Region               x (um)                 y (um)       Holds
 ===================  =====================  ===========  ===========================
-Top west region      0 to 40                0 to 120     AHB, bridge, FIFO, scheduler
-u_lane0 to u_lane3   48 + 138 i, 130 wide   12 to 108    Lanes
-u_merge              600 to 708             12 to 108    Merge
+Top west region      0 to 50                0 to 120     AHB, bridge, FIFO, scheduler
+u_lane0 to u_lane3   58 + 140 i, 132 wide   12 to 108    Lanes
+u_merge              618 to 708             12 to 108    Merge
 East channel         708 to 720             12 to 108    bitmap_output
-North channel        40 to 720              108 to 120   Spine, dispatch, config
-South channel        40 to 720              0 to 12      Links, done, clock trunk
+North channel        50 to 720              108 to 120   Spine, dispatch, config
+South channel        50 to 720              0 to 12      Links, done, clock trunk
 Vertical channels    Gaps, 8 wide           12 to 108    Partition separation
 ===================  =====================  ===========  ===========================
 
-The regions (65,088 um2) and channels (21,312 um2) fill the outline, and cells and macros
-cover 37% of the die.
+The regions (65,328 um2) and channels (21,072 um2) fill the outline, and cells and macros
+cover 39% of the die after placement.
 
 Macro signal pins lie on the west edge on M4, so macros are placed R0 (pins west) or MY
 (pins east), facing their logic. In each lane the page buffers sit in the north-west (MY)
-and north-east (R0) corners, with 63.5 um between them for the unpacker. In the merge the
+and north-east (R0) corners, with 65.5 um between them for the unpacker. In the merge the
 banks sit in mirrored pairs along the north and south edges, each facing a logic column,
 with the links entering the west edge and the output leaving the east edge. The header FIFO
 macros sit in the north-west corner, next to the header pins.
@@ -387,8 +428,8 @@ widest cross-sections are given in the following table.
 =======================  ==============================================  =====  =====
 Channel, position        Signals                                         Wires  Share
 =======================  ==============================================  =====  =====
-North, x = 182 um        Page beat and tag 261, dispatch 42, config 39   342    78%
-South, west of u_merge   Links with credits 188, descriptors 28          216    49%
+North, x = 194 um        Page beat and tag 261, dispatch 42, config 39   342    78%
+South, west of u_merge   Links with credits 228, descriptors 28          256    59%
 =======================  ==============================================  =====  =====
 
 The lanes take page data, dispatch and configuration on their north edge, so the north
@@ -407,7 +448,7 @@ on M4 along the west and east edges. The pin sites are given in the following ta
 Interface             Pins  Edge       Site                          Span um
 ====================  ====  =========  ============================  ========
 hdr\_ and fetch\_     196   North      Above the top west region     28.2
-page\_                262   North      Centred on x = 320            37.7
+page\_                262   North      Centred on x = 334            37.7
 bmp\_ (base)          92    East       Centred on y = 60             13.2
 bmp\_ (late change)   92    South      East fifth, centred x = 648   13.2
 AHB and hresetn       87    West       Beside the clock pins         12.5
@@ -458,12 +499,14 @@ clk enters at the middle of the west edge and runs as a buffered trunk through t
 region into the south channel and east to the merge, about 710 um. The trunk is built by
 script with a non-default rule of double spacing at minimum width. Twice the minimum width
 would break the kit's M4.W.3 to M7.W.3 rules, which stock blocks do not break. Each
-partition takes clk at a pin at the middle of its south edge (x = 113, 251, 389, 527 and 654
+partition takes clk at a pin at the middle of its south edge (x = 124, 264, 404, 544 and 663
 um). The tree builder balances below the trunk and uses the partitions' insertion delays
 from their timing views. The top's port registers are balanced to the mean arrival at the
 top's registers rather than given short branches. hclk has a local tree inside the top west
 region. Clock gates are ICGx1 cells behind the clock_gate wrapper, with the test enable on
-scan_en.
+scan_en. They clock the shadow configuration, the fetch payload register and the bitmap
+payload register, so that a tready pin drives one gate enable instead of every load enable
+of its port.
 
 7 Latency and throughput
 ========================
@@ -542,18 +585,21 @@ The quiet time must be longer than any stretch of low page_tvalid that can still
 by a stale beat. Such a beat belongs to a fetch transferred before the core entered reset,
 so before the first cycle that the count can include. Beats that wait for page_tready during
 the reset hold page_tvalid high, so the count cannot run past them. The buffer manager must
-therefore never leave page_tvalid low for 256 or more consecutive cycles while it still owes
-a beat of a fetch that it has received. A buffer manager that ends every page within 256
-cycles of its fetch meets that rule (Interface specification, section 6.4). Answers of up to
-40 cycles with pages of up to 64 beats end near 170 cycles even at half the port's rate. A
-start accepted during the quiet time is taken when it ends.
+therefore never leave page_tvalid low for QUIET_CYCLES consecutive cycles while an answer
+is outstanding, between the beats of a page as well as before its first beat. A buffer
+manager that ends every page within 256 cycles of its fetch meets that rule (Interface
+specification, section 6.4). Answers of up to 40 cycles with pages of up to 64 beats end
+near 170 cycles even at half the port's rate. A start accepted during the quiet time is
+taken when it ends.
 
 9 Scan and test
 ===============
 
-Every flop is a scan flop (SDFH). There are 24 chains of at most about 1,200 flops, four in
-each partition and four in the top's own logic, and each stays within its level. A load
-takes about 12 us at 100 MHz. The chains' ports are listed in the Interface specification,
+Every flop is a scan flop (SDFH). There are 24 chains, four in each partition and four in
+the top's own logic, and each stays within its level. The chains were sized for about 1,200
+flops. A lane's chains hold 1,093 flops each and the merge's 715 to 718, but the top's own
+logic holds 5,189 scan flops, so its chains hold 1,177 to 1,338 and exceed that size. A load
+takes about 13.4 us at 100 MHz. The chains' ports are listed in the Interface specification,
 section 2 (Ports). The chains are stitched after placement, and scan_out is tied to 0 in the
 RTL. No chain ends on a synchronizer's first stage. In test_mode the rst_n synchronizer is
 bypassed by the port. Clock gates take their test enable from scan_en, so they are open
@@ -589,25 +635,43 @@ scheduler_pipeline model follows the scheduler's tables cycle by cycle with only
 and bypasses stated here. That document records what the models found, what their sizes
 leave out, and the tests made from their counterexamples.
 
-12 Values to be measured
-========================
+12 Measured values
+==================
 
-The values in the following table come from the RTL and trial synthesis. Each row states its
-source and the figure once it exists. DONE_PIPE was measured by the simulator in the latency
-run, with a probe on u_lane0's done_valid, at VALUES_PER_CYCLE = 8. Most of it is the decode
-of the page's first word (32 cycles), because the lane reads the second word only when the
-unpacker's window needs it. Both figures come from RTL that is not yet frozen, and they are
-measured again at RTL freeze.
+The values in the following table were measured on RTL that is not yet frozen, and they are
+measured again once it is. Trial synthesis maps each level alone, and the whole block in one
+run, at SS before the layout flow. The bench figures come from the runs of the self-checking
+testbench at VALUES_PER_CYCLE = 8. DONE_PIPE was measured in the latency run with a probe on
+u_lane0's done_valid. Most of it is the decode of the page's first word (32 cycles), because
+the lane reads the second word only when the unpacker's window needs it.
 
-====================================  ====================================  ===============
-Value                                 Source                                Figure
-====================================  ====================================  ===============
-DONE_PIPE (section 7.1)               Latency run, probe on u_lane0         36 cycles
-RESET_STAGES (section 4.2)            RTL, reset_control                    3 stages
-VALUES_PER_CYCLE, final               Trial synthesis                       8 (planned)
-Cells per level                       Trial synthesis                       to be measured
-Lane region, final size               Trial synthesis, 50% utilization      to be measured
-Merge region, final size              Trial synthesis, 50% utilization      to be measured
-Top west region, final size           Trial synthesis, 50% utilization      to be measured
-Flops per scan chain                  Scan insertion                        to be measured
-====================================  ====================================  ===============
+==========================  ============================  ==================================
+Value                       Figure                        Run
+==========================  ============================  ==================================
+VALUES_PER_CYCLE            8                             Trial synthesis (section 3)
+Cells, scan_lane            15,416 (10,924 at 4)          Trial synthesis
+Cells, bitmap_merge         9,991                         Trial synthesis
+Cells, top's own logic      17,100                        Trial synthesis
+Cells, whole block          87,943                        Trial synthesis, one run
+Placed cells, scan_lane     17,694                        Clean rebuild through placement
+Placed cells, bitmap_merge  11,643                        Clean rebuild through placement
+Placed cells, top's own     23,670                        Top placement: scan ports and RTL
+                                                          paths, section 3
+Placed cells, whole block   106,089                       The two runs above
+Regions (um)                Lane 132 x 96, merge 90 x     Placement of every level, first,
+                            96, top west 50 x 120         section 2
+Flops per scan chain        Lane 4 x 1,093, merge 718,    Placement of every level, first,
+                            718, 718, 715, top 1,338,     scan stitching
+                            1,177, 1,338, 1,336
+RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
+DONE_PIPE (section 7.1)     36 cycles                     Latency run
+header_to_fetch_cycles      3 (bound 7)                   Latency run
+done_to_dispatch_cycles     3 (bound 6)                   Latency run
+Workload rate               31,601 rows per 1,000         Workload run, Verilator (31,676 in
+                            cycles (required 28,000)      the simulator)
+Workload peak window        32,000 (required 32,000)      Workload run
+width8 rate                 31,661 (stated 27,675)        width8 run
+==========================  ============================  ==================================
+
+The clean rebuild synthesized the lane and the merge to the same counts as the first
+placement of every level, whose placed counts are 17,749 and 11,693.
