@@ -79,6 +79,17 @@ stage  = "layout"
 reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+# The partition has no reset bypass or other test logic of its own, but keeps
+# test_mode so that every level offers the same test interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test port kept for a uniform test interface; the partition has no test-mode logic"
+
+# ============================================================================
 # Power
 # ============================================================================
 
