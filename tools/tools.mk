@@ -11,6 +11,7 @@ PNR            := laypnr
 SIMULATOR_CMD  := poppy sim
 EQUIV          := eqcheck
 LAYOUT_VIEWER  := openroad
+GDS_PYTHON     ?= $(PYTHON_EXE)
 
 THREADS        := 4
 PNR_HOOKS      := $(CURDIR)/tools/pnr_hooks.tcl
@@ -35,6 +36,13 @@ endef
 define picture_run
 $(3) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); false; }
+endef
+
+# gds_run: level, results folder, log; the stream is written from the
+# results folder, since the DEF's library paths count from there
+define gds_run
+cd $(2) && $(GDS_PYTHON) $(CURDIR)/flow/gds.py --top $(1) --def final.def --out final.gds \
+  --build $(CURDIR)/$(BUILD) > $(CURDIR)/$(3) 2>&1 || { tail -20 $(CURDIR)/$(3); false; }
 endef
 
 # ----------------------------------------------------------------------------
