@@ -238,3 +238,4 @@ include tools/equiv.mk
 include ci.mk
 include checks.mk
 include model/model.mk
+include timing.mk

@@ -6,6 +6,16 @@ source [file dirname [info script]]/common.tcl
 
 load_stage $::env(VIEW_STAGE)
 
+# A routed stage is timed on its extracted wires and its built clock tree
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built $routed
+
 set views_dir $results_dir/abstract
 file mkdir $views_dir
 
@@ -18,7 +28,14 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename constraints_driving_cell set_driving_cell
 
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views_dir/${design}_$corner.spef
+  read_spef $views_dir/${design}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # One corner is loaded in each session, so the view holds that corner's
 # clock to output and nothing of the others

@@ -28,6 +28,9 @@ set macro_rows [list fakeregfile_128x64 [list \
   {north_west MY}  [list $west_pair_r0 north R0]  [list $east_pair_my north MY]  {north_east R0} \
   {south_west MY}  [list $west_pair_r0 south R0]  [list $east_pair_my south MY]  {south_east R0} \
 ]]
+
+# Strip in um beside each memory's pin edge kept free of logic; none here
+set pin_edge_strip 0
 set macro_halo      2.0
 
 # Links enter the west edge and bitmap beats leave the east edge, both in

@@ -19,6 +19,9 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets its own buffer, as the sign-off's electrical
+# check asks; some inputs otherwise fan out straight into logic
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
@@ -58,5 +61,13 @@ puts "place: placed cells $cells"
 puts "place: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 puts "place: total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
 report_design_area
+
+# Placement blockages
+# The soft strips beside the macros' pin edges served global placement only,
+# and the DEF reader of the layout viewer and of the sign-off tools refuses a
+# soft placement blockage, so they go before the placed DEF is written.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 save_stage 3_2_place

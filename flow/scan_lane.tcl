@@ -25,6 +25,9 @@ set macro_rows {
     {north_east R0}
   }
 }
+# Strip in um beside each memory's pin edge that global placement keeps
+# free, where the nets of 520 pins start
+set pin_edge_strip 4.0
 set macro_halo      2.0
 
 # Page data, dispatch and configuration enter between the page buffers;

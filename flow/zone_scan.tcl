@@ -50,18 +50,27 @@ set macro_rows {
     {21.44 north  R0}
   }
 }
+
+# Strip in um beside each memory's pin edge kept free of logic; none here
+set pin_edge_strip 0
 set macro_halo      1.0
 
 # Page pins sit over the gap between u_lane1 and u_lane2, which halves the
 # spine. No pin enters the east fifth of the south edge, which is kept for
 # the later move of the bitmap bus.
 set page_centre     [expr {$lane_x0 + 2 * $lane_pitch - $channel_width / 2}]
+
+# The page pins spread 40 um either side of the gap. Within 16 um, the
+# page nets and their hold buffers overfilled the north channel's
+# horizontal tracks at the ends of the pin row (31 edges, 113% of what
+# detailed routing can fill).
+set page_reach      40.0
 set bitmap_centre   [expr {$die_height / 2}]
 set south_free_from [expr {0.8 * $die_width}]
 
 set pin_regions [list \
   top     {hdr_* fetch_*}                               {2 38} \
-  top     {page_*}                                      [list [expr {$page_centre - 16}] [expr {$page_centre + 16}]] \
+  top     {page_*}                                      [list [expr {$page_centre - $page_reach}] [expr {$page_centre + $page_reach}]] \
   right   {bmp_*}                                       [list [expr {$bitmap_centre - 10}] [expr {$bitmap_centre + 10}]] \
   left    {ahb_* hresetn hclk rst_n scan_en test_mode}  * \
   bottom  {scan_in* scan_out*}                          [list 2 [expr {$south_free_from - 8}]] \
