@@ -11,13 +11,16 @@ design  = "designs/bitmap_merge.json"
 
 # The layout stage can be moved back for a partial run, as in
 # signoff run signoff/bitmap_merge.toml --only placement,macros -D stage=3_2_place
+# A build made in another folder (make BUILD=...) is judged with
+# -D level_dir=FOLDER/bitmap_merge.
 [vars]
 stage = "final"
+level_dir = "build/bitmap_merge"
 
 [files]
-synth = "build/bitmap_merge/1_synth.v"
-def   = "build/bitmap_merge/$stage.def"
-gds   = "build/bitmap_merge/final.gds"
+synth = "$level_dir/1_synth.v"
+def   = "$level_dir/$stage.def"
+gds   = "$level_dir/final.gds"
 
 # ============================================================================
 # Modes

@@ -11,13 +11,16 @@ design  = "designs/scan_lane.json"
 
 # The layout stage can be moved back for a partial run, as in
 # signoff run signoff/scan_lane.toml --only placement,macros -D stage=3_2_place
+# A build made in another folder (make BUILD=...) is judged with
+# -D level_dir=FOLDER/scan_lane.
 [vars]
 stage = "final"
+level_dir = "build/scan_lane"
 
 [files]
-synth = "build/scan_lane/1_synth.v"
-def   = "build/scan_lane/$stage.def"
-gds   = "build/scan_lane/final.gds"
+synth = "$level_dir/1_synth.v"
+def   = "$level_dir/$stage.def"
+gds   = "$level_dir/final.gds"
 
 # ============================================================================
 # Modes

@@ -1,0 +1,24 @@
+run,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2
+A1,scan_lane,5_1_grt (5_2_route stopped DRT-0073),18.9,0,15.0,0,,3460.7
+A1,bitmap_merge,5_1_grt (5_2_route stopped DRT-0073),46.3,0,15.0,0,,2130.1
+A2,scan_lane,4_1_cts (5_1_grt stopped on overflow),,,,1,,
+A2,bitmap_merge,5_2_route (extraction stopped RCX-0577),,,,0,1815,
+A3,scan_lane,5_2_route,31.4,0,9.9,0,0,3496.0
+A3,bitmap_merge,5_2_route,49.8,0,9.8,0,0,2139.3
+A4,scan_lane,final,20.1,0,13.3,0,0,3558.1
+A4,bitmap_merge,final,29.5,0,10.4,0,0,2769.1
+A5,scan_lane,4_1_cts (5_1_grt stopped on overflow),,,,1,,
+A5,bitmap_merge,5_2_route (extraction stopped RCX-0577),,,,0,63,
+A6,scan_lane,final,15.7,0,12.5,0,0,3583.8
+A6,bitmap_merge,final,30.7,0,12.0,0,0,2759.3
+T2,zone_scan,4_1_cts,33.7,0,-13518.1,,,4225.7
+T3,zone_scan,4_1_cts,28.9,0,-13529.0,,,4217.5
+T4,zone_scan,4_1_cts,21.0,0,-13632.4,,,4258.0
+T6,zone_scan,4_1_cts (stopped RSZ-0060 at the 40% buffer cap),,,,,,
+T7,zone_scan,4_1_cts (5_1_grt stopped on overflow),0.9,0,-13601.9,31,,4716.0
+T8,zone_scan,4_1_cts (5_1_grt stopped on overflow),5.2,0,-13589.5,1,,4641.5
+A7,scan_lane,final,27.6,0,12.0,0,0,3583.4
+A7,bitmap_merge,final,28.2,0,12.1,0,0,2768.8
+T9,zone_scan,4_1_cts (5_1_grt stopped on overflow),1.5,0,-13577.9,8,,4657.8
+T10,zone_scan,5_1_grt,-40.1,-1832.2,-13607.4,0,,5585.7
+T10,zone_scan,final,19.7,0,8.3 (without the 1210 constraint ends; -13609.7 with them),0,0,5663.6
