@@ -119,10 +119,14 @@ if {$sdc_mode eq "flow"} {
     # the die for 1 GHz nor leaves shift hold unrepaired.
     set test_ports {scan_en test_mode scan_in[*]}
     budget_interface $core 4000 $test_ports {scan_out[*]}
-    set_multicycle_path -setup 10 -from [get_ports $test_ports]
-    set_multicycle_path -hold 9 -from [get_ports $test_ports]
-    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+    # The multicycles hold for core captures only. Paths into hclk registers
+    # are bounded by the set_max_delay below and keep the hold check of
+    # in-phase clocks, as in the test modes.
+    set_multicycle_path -setup 10 -from [get_ports $test_ports] -to [get_clocks clk]
+    set_multicycle_path -hold 9 -from [get_ports $test_ports] -to [get_clocks clk]
+    # Likewise only chains that end on a core register.
+    set_multicycle_path -setup 10 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 9 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
     # scan_en and test_mode also reach hclk registers, where the crossing bound
     # below would otherwise hold them to one core period. The test modes time
     # these paths with both clocks in phase, so the flow gives them the same
