@@ -174,6 +174,9 @@ package scan_reference_pkg;
     // Headers transferred after the input closed, held for the next query
     logic [127:0]    pending[$];
 
+    // Starts and aborts so far, so that a check can tell one query from the next
+    int              epoch;
+
     // First stimulus fault found, empty while none
     string fault;
     bit    verbose;
@@ -181,6 +184,7 @@ package scan_reference_pkg;
     function new();
       cfg   = new();
       fault = "";
+      epoch = 0;
       active = 1'b0;
       clear_query();
     endfunction
@@ -211,15 +215,17 @@ package scan_reference_pkg;
       logic [127:0] held[$];
       cfg = config_in.copy();
       clear_query();
+      epoch++;
       active = 1'b1;
       held = pending;
       pending.delete();
       foreach (held[i])
-        header(held[i]);
+        void'(header(held[i]));
     endfunction
 
     // A core reset loses every header not yet processed
     function void abort();
+      epoch++;
       active = 1'b0;
       pending.delete();
       clear_query();
@@ -243,8 +249,10 @@ package scan_reference_pkg;
         stale_data = 1'b1;
     endfunction
 
-    // Header acceptance
-    function void header(logic [127:0] value);
+    // Header acceptance, returning 1 when the header closes the input. Every
+    // path returns its own constant, because Verilator 5.046 dropped a flag
+    // that was cleared on entry and set on one path.
+    function bit header(logic [127:0] value);
       int          column;
       logic [15:0] row_group;
 
@@ -254,32 +262,31 @@ package scan_reference_pkg;
       if (!active) begin
         if (fault == "")
           fault = $sformatf("header (row group %0d) accepted with no query loaded", row_group);
-        return;
+        return 1'b0;
       end
       if (input_closed) begin
         if (closed_by_command && fault == "")
           fault = $sformatf("header (row group %0d) accepted after CLOSE took effect", row_group);
         pending.push_back(value);
-        return;
+        return 1'b0;
       end
 
       if (!cfg.column_enable[column]) begin
         reject();
-        return;
+        return 1'b0;
       end
 
       if (have_group && row_group < current_row_group) begin
         reject();
-        return;
+        return 1'b0;
       end
 
       if (have_group && row_group == current_row_group) begin
         if (!group_open || seen[column]) begin
           reject();
-          return;
+          return 1'b0;
         end
-        add_column(column, value);
-        return;
+        return add_column(column, value);
       end
 
       // A header that would open row group ROW_GROUPS + 1 closes the input and waits
@@ -288,10 +295,10 @@ package scan_reference_pkg;
       if (groups_opened >= int'(cfg.row_groups)) begin
         input_closed = 1'b1;
         pending.push_back(value);
-        return;
+        return 1'b1;
       end
       open_group(row_group);
-      add_column(column, value);
+      return add_column(column, value);
     endfunction
 
     function void reject();
@@ -308,7 +315,7 @@ package scan_reference_pkg;
       groups_opened++;
     endfunction
 
-    function void add_column(int column, logic [127:0] value);
+    function bit add_column(int column, logic [127:0] value);
       logic [39:0] address;
       int          width;
 
@@ -320,7 +327,7 @@ package scan_reference_pkg;
         if (!pages.exists(address)) begin
           if (fault == "")
             fault = $sformatf("stimulus: no page for address %010h", address);
-          return;
+          return 1'b0;
         end
         live[column]       = 1'b1;
         widths[column]     = width;
@@ -335,9 +342,12 @@ package scan_reference_pkg;
       // A complete group closes at once: any further header of it is rejected anyway
       if (seen == cfg.column_enable) begin
         close_group();
-        if (groups_opened >= int'(cfg.row_groups))
+        if (groups_opened >= int'(cfg.row_groups)) begin
           input_closed = 1'b1;
+          return 1'b1;
+        end
       end
+      return 1'b0;
     endfunction
 
     // CLOSE command

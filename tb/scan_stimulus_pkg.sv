@@ -228,6 +228,7 @@ package scan_stimulus_pkg;
     int          pause_index;
     int          pause_cycles;
     longint      present_edge;
+    longint      transfer_edge;
 
     function new(logic [39:0] address_in, logic [2:0] tag_in, scan_page page_in);
       address      = address_in;
@@ -239,6 +240,7 @@ package scan_stimulus_pkg;
       pause_index  = -1;
       pause_cycles = 0;
       present_edge = 0;
+      transfer_edge = 0;
     endfunction
   endclass
 

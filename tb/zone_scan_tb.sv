@@ -174,6 +174,7 @@ module zone_scan_tb;
   int fetch_ready_percent  = 100;
   int bmp_ready_percent    = 100;
   bit page_interleave      = 1'b1;
+  bit page_prefer_new      = 1'b0;
   int page_gap_percent     = 0;
   int answer_min           = 24;
   int answer_max           = 40;
@@ -203,6 +204,7 @@ module zone_scan_tb;
   page_delivery bm_presented;
   bit     bm_presented_stale = 1'b0;
   bit     bm_tag_busy [8];
+  bit     tag_used    [8];
   longint tlast_edge  [8];
   logic [2:0] stale_tags[$];
   bit     stale_lasts[$];
@@ -220,9 +222,27 @@ module zone_scan_tb;
   int     page_lanes[$];
   int     page_groups[$];
 
+  // Per fetch, per first beat and per row group at bmp_, cleared at each query
+  logic [2:0] fetch_tags[$];
+  longint     fetch_edges[$];
+  longint     redispatch_gaps[$];
+  logic [2:0] first_beat_tags[$];
+  longint     first_beat_gaps[$];
+  longint     group_first_edges[$];
+  bit         group_errors[$];
+  bit         group_error_all[$];
+  longint     group_start_edge = 0;
+  bit         group_error_and  = 1'b1;
+  bit         group_error_or   = 1'b0;
+
+  // Header that closed the input, checked against hdr_tready until the next query
+  longint header_close_edge  = -1;
+  int     header_close_epoch = -1;
+
   int     reset_low_count   = 0;
   int     reset_high_count  = 0;
   bit     reset_seen        = 1'b0;
+  bit     reset_acted       = 1'b0;
   int     quiet_count       = 0;
   bit     quiet_done        = 1'b0;
   int     beats_since_reset = 0;
@@ -238,9 +258,18 @@ module zone_scan_tb;
     bit transfer;
     bit holding;
 
+    if (header_close_edge >= 0 && header_close_epoch == model.epoch && model.active &&
+        cycle > header_close_edge && hdr_tready === 1'b1)
+      fail("hdr_tready high after the header that closed the input, before the next START");
+
     transfer = hdr_tvalid && (hdr_tready === 1'b1);
     if (transfer) begin
-      model.header(hdr_tdata);
+      if ($test$plusargs("trace_headers"))
+        $display("header at %0d: row group %0d column %0d", cycle, hdr_tdata[127:112], hdr_tdata[110:109]);
+      if (model.header(hdr_tdata)) begin
+        header_close_edge  = cycle;
+        header_close_epoch = model.epoch;
+      end
       if (model.fault != "")
         fail(model.fault);
       if (first_header_edge < 0)
@@ -313,8 +342,14 @@ module zone_scan_tb;
       delivery.pause_index  = delivery_pause_index[address];
       delivery.pause_cycles = delivery_pause_cycles[address];
     end
+    delivery.transfer_edge = cycle;
     bm_active.push_back(delivery);
     bm_tag_busy[tag] = 1'b1;
+    if (tag_used[tag])
+      redispatch_gaps.push_back(present_edge - tlast_edge[tag]);
+    tag_used[tag] = 1'b1;
+    fetch_tags.push_back(tag);
+    fetch_edges.push_back(cycle);
 
     fetches_seen++;
     page_lanes.push_back(int'(tag[2:1]));
@@ -324,6 +359,9 @@ module zone_scan_tb;
   endtask
 
   task automatic sink_fetches();
+    if (!reset_acted)
+      return;
+
     if (fetch_tvalid === 1'b1) begin
       if (!fetch_waiting)
         fetch_present_edge = cycle - 1;
@@ -366,6 +404,8 @@ module zone_scan_tb;
       else begin
         page = bm_presented;
         if (page.next == 0) begin
+          first_beat_tags.push_back(page.tag);
+          first_beat_gaps.push_back(cycle - page.transfer_edge);
           answer_sum += cycle - page.present_edge;
           answer_count++;
           if (cycle - page.present_edge > answer_worst)
@@ -416,7 +456,15 @@ module zone_scan_tb;
     end
 
     pick = candidates[0];
-    if (page_interleave) begin
+    if (page_prefer_new && bm_active[pick].next != 0) begin
+      foreach (candidates[k]) begin
+        if (bm_active[candidates[k]].next == 0) begin
+          pick = candidates[k];
+          break;
+        end
+      end
+    end
+    else if (page_interleave) begin
       pick = candidates[traffic.random_range(0, candidates.size() - 1)];
     end
     else begin
@@ -444,6 +492,11 @@ module zone_scan_tb;
   task automatic sink_bitmaps();
     expected_beat_t expected;
 
+    // A netlist starts from random register values, so the outputs are judged
+    // only once the power-up reset has reached every register.
+    if (!reset_acted)
+      return;
+
     if (bmp_tvalid === 1'b1 && bmp_tready) begin
       if (model.expected_beats.size() == 0)
         fail($sformatf("unexpected bitmap beat: tuser %07h tlast %0b tdata %016h", bmp_tuser, bmp_tlast, bmp_tdata));
@@ -451,12 +504,22 @@ module zone_scan_tb;
       if (bmp_tdata !== expected.data || bmp_tuser !== expected.user || bmp_tlast !== expected.last)
         fail($sformatf("bitmap mismatch, row group %0d beat %0d: tdata %016h tuser %07h tlast %0b, expected tdata %016h tuser %07h tlast %0b",
                        expected.user[15:0], group_beat, bmp_tdata, bmp_tuser, bmp_tlast, expected.data, expected.user, expected.last));
+      if (group_beat == 0) begin
+        group_start_edge = cycle;
+        group_error_and  = 1'b1;
+        group_error_or   = 1'b0;
+      end
+      group_error_and = group_error_and & bmp_tuser[24];
+      group_error_or  = group_error_or | bmp_tuser[24];
       group_beat = expected.last ? 0 : group_beat + 1;
       bitmap_beats++;
       last_bitmap_edge = cycle;
       if (expected.last) begin
         group_edges.push_back(cycle);
         group_rows.push_back(int'(expected.rows));
+        group_first_edges.push_back(group_start_edge);
+        group_errors.push_back(group_error_or);
+        group_error_all.push_back(group_error_and);
       end
     end
     bmp_tready <= traffic.chance(bmp_ready_percent);
@@ -469,6 +532,8 @@ module zone_scan_tb;
   task automatic check_core_ports();
     if (!rst_n) begin
       reset_low_count++;
+      if (reset_low_count >= RESET_ASSERT_CYCLES)
+        reset_acted = 1'b1;
       reset_high_count  = 0;
       reset_seen        = 1'b1;
       quiet_count       = 0;
@@ -816,16 +881,30 @@ module zone_scan_tb;
   // Query execution
   // ==========================================================================
 
-  task automatic begin_query(query_plan plan, bit load_config = 1'b1, bit push_headers = 1'b1);
-    if (load_config)
-      write_config(plan.cfg);
-    settle();
-    model.start(plan.cfg);
+  function automatic void clear_records();
     first_header_edge = -1;
     group_edges.delete();
     group_rows.delete();
     page_lanes.delete();
     page_groups.delete();
+    fetch_tags.delete();
+    fetch_edges.delete();
+    redispatch_gaps.delete();
+    first_beat_tags.delete();
+    first_beat_gaps.delete();
+    group_first_edges.delete();
+    group_errors.delete();
+    group_error_all.delete();
+    foreach (tag_used[t])
+      tag_used[t] = 1'b0;
+  endfunction
+
+  task automatic begin_query(query_plan plan, bit load_config = 1'b1, bit push_headers = 1'b1);
+    if (load_config)
+      write_config(plan.cfg);
+    settle();
+    model.start(plan.cfg);
+    clear_records();
     if (push_headers) begin
       foreach (plan.headers[i])
         header_queue.push_back(plan.headers[i]);
@@ -1247,6 +1326,57 @@ module zone_scan_tb;
     if (header_stall_cycles == 0)
       fail("header input never stalled behind a slow row group, so the slots never filled");
     $display("skips: header input stalled %0d cycles behind slow row groups", header_stall_cycles);
+
+    skips_all_slots();
+  endtask
+
+  // One slow page, then 30 skipped row groups and two fetched ones. The 32nd
+  // row group takes the last slot while the slow one still waits, and the
+  // 33rd waits for the slow one's slot to be sent and freed.
+  task automatic skips_all_slots();
+    query_plan   plan;
+    logic [39:0] address;
+    int          rounds;
+    int          slow;
+    int          last;
+    int          next;
+    int          fetch_of [int];
+
+    rounds = 3;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.range_enable  = 16'h0011;
+    plan.cfg.low[0][0]     = 32'd100;
+    plan.cfg.high[0][0]    = 32'd200;
+    plan.cfg.low[1][0]     = 32'd1000;
+    plan.cfg.high[1][0]    = 32'd2000;
+    plan.cfg.row_groups    = 16'(33 * rounds);
+    for (int g = 0; g < 33 * rounds; g++) begin
+      address = builder.add_header(plan, 7 + 2 * g, 0, 1 + g % 4, (g % 33 == 0 || g % 33 >= 31) ? 1 : 0);
+      delivery_delay[address] = (g % 33 == 0) ? 240 : 4;
+      void'(builder.add_header(plan, 7 + 2 * g, 1, 2, 0));
+    end
+    run_query(plan, "skips every slot taken");
+    if (model.pages_fetched != 3 * rounds || model.pages_dropped != 2 * 33 * rounds - 3 * rounds)
+      fail($sformatf("skips every slot taken: %0d pages fetched and %0d dropped, expected %0d and %0d",
+                     model.pages_fetched, model.pages_dropped, 3 * rounds, 2 * 33 * rounds - 3 * rounds));
+
+    foreach (page_groups[k])
+      fetch_of[page_groups[k]] = k;
+    for (int r = 0; r < rounds; r++) begin
+      slow = 33 * r + 1;
+      last = slow + 31;
+      next = slow + 32;
+      $display("skips: round %0d, row group %0d fetched at %0d, slow row group leaves at %0d to %0d, row group %0d fetched at %0d",
+               r, last, fetch_edges[fetch_of[last]], group_first_edges[slow - 1], group_edges[slow - 1],
+               next, fetch_edges[fetch_of[next]]);
+      if (fetch_edges[fetch_of[last]] >= group_first_edges[slow - 1])
+        fail($sformatf("skips every slot taken: row group %0d waited for the slow row group %0d, so fewer than 32 slots were free",
+                       last, slow));
+      if (fetch_edges[fetch_of[next]] <= group_first_edges[slow - 1])
+        fail($sformatf("skips every slot taken: row group %0d fetched at %0d before the slow row group %0d left at %0d",
+                       next, fetch_edges[fetch_of[next]], slow, group_first_edges[slow - 1]));
+    end
   endtask
 
   // ==========================================================================
@@ -1331,6 +1461,40 @@ module zone_scan_tb;
     plan.cfg.row_groups = 16'd4;
     void'(builder.add_groups(plan, 4, 0, 1, 1, 32, 60));
     run_query(plan, "errors clean query after faults");
+
+    errors_close_in_start();
+  endtask
+
+  // START, then CLOSE in each hclk cycle of the start handshake, with no header
+  task automatic errors_close_in_start();
+    query_plan plan;
+    int        beats_before;
+    longint    start_cycle;
+    string     what;
+
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'd4;
+    write_config(plan.cfg);
+    for (int offset = 0; offset < 24; offset++) begin
+      what = $sformatf("errors CLOSE %0d accesses after START", offset + 1);
+      settle();
+      model.start(plan.cfg);
+      clear_records();
+      beats_before = bitmap_beats;
+      start_cycle  = cycle;
+      ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+      for (int i = 0; i < offset; i++)
+        ahb_queue_idle();
+      ahb_ops.add(1'b1, REG_CONTROL, 32'h2);
+      ahb_burst();
+      model.close_command();
+      end_query(plan, what);
+      if (cycle - start_cycle > 400)
+        fail($sformatf("%s: BUSY read 1 for %0d cycles", what, cycle - start_cycle));
+      if (bitmap_beats != beats_before)
+        fail($sformatf("%s: %0d bitmap beats", what, bitmap_beats - beats_before));
+      expect_register(REG_ROW_GROUPS_SENT, 32'd0, what);
+    end
   endtask
 
   // ==========================================================================
@@ -1445,6 +1609,315 @@ module zone_scan_tb;
     void'(builder.add_header(plan, 3, 0, 6, 1));
     void'(builder.add_header(plan, 3, 1, 6, 1, TLAST_EARLY, 11));
     run_query(plan, "pages truncated");
+
+    pages_overlong_one_bit();
+    pages_tag_reuse_backed_up(0);
+    pages_tag_reuse_backed_up(1);
+    pages_tag_reuse_backed_up(2);
+    pages_redispatch_one_column();
+    pages_redispatch_behind_stall();
+    pages_far_lane_earliest_answer();
+    pages_far_lane_faults();
+    for (int column = 0; column < 4; column++)
+      pages_truncated_every_slot(column);
+  endtask
+
+  // Row-group error flags at bmp_, one per row group in output order
+  task automatic expect_group_errors(string what, bit expected[$]);
+    if (group_errors.size() != expected.size())
+      fail($sformatf("%s: %0d row groups left, expected %0d", what, group_errors.size(), expected.size()));
+    foreach (expected[g]) begin
+      if (group_errors[g] !== expected[g] || group_error_all[g] !== expected[g])
+        fail($sformatf("%s: row group %0d left with error %0b on some beat and %0b on every beat, expected %0b",
+                       what, g, group_errors[g], group_error_all[g], expected[g]));
+    end
+  endtask
+
+  // 1-bit pages ended by count, each surplus beat with tlast sent 200 cycles later
+  task automatic pages_overlong_one_bit();
+    query_plan   plan;
+    logic [39:0] address;
+    bit          expected[$];
+
+    answer_min = 2;
+    answer_max = 4;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.row_groups = 16'd12;
+    for (int g = 0; g < 12; g++) begin
+      for (int c = 0; c < 2; c++) begin
+        if ((g == 2 && c == 0) || (g == 7 && c == 1)) begin
+          address = builder.add_header(plan, g, c, 1, 1, TLAST_LATE, 1);
+          delivery_pause_index[address]  = 2;
+          delivery_pause_cycles[address] = 200;
+        end
+        else begin
+          void'(builder.add_header(plan, g, c, 1, 1));
+        end
+      end
+      expected.push_back(g == 2 || g == 7);
+    end
+    run_query(plan, "pages 1-bit surplus beat delayed");
+    expect_group_errors("pages 1-bit surplus beat delayed", expected);
+    if (!model.page_error)
+      fail("pages 1-bit surplus beat delayed: no page in error");
+  endtask
+
+  // Tag 0 freed and dispatched again while the bitmap output is stalled, and
+  // the second page ends early. Kind 0 sends the second header once the first
+  // page has ended. Kinds 1 and 2 hold every other buffer, so that the second
+  // header takes tag 0 as soon as it frees. Its page is 1-bit ending on beat 0,
+  // except in kind 2, where it is 2-bit ending on beat 1.
+  task automatic pages_tag_reuse_backed_up(int kind);
+    query_plan   plan;
+    logic [39:0] address;
+    int          groups;
+    int          fetches_before;
+    string       what;
+    bit          expected[$];
+
+    what = $sformatf("pages tag 0 reused with the output stalled, kind %0d", kind);
+    answer_min = 2;
+    answer_max = 2;
+    bmp_ready_percent = 0;
+    groups = (kind == 0) ? 2 : 9;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'(groups);
+    void'(builder.add_header(plan, 0, 0, 1, 1));
+    for (int g = 1; g < groups - 1; g++) begin
+      address = builder.add_header(plan, g, 0, 1, 1);
+      delivery_hold[address] = 1'b1;
+    end
+    if (kind == 2)
+      void'(builder.add_header(plan, groups - 1, 0, 2, 1, TLAST_EARLY, 2));
+    else
+      void'(builder.add_header(plan, groups - 1, 0, 1, 1, TLAST_EARLY, 1));
+    for (int g = 0; g < groups; g++)
+      expected.push_back(g == groups - 1);
+
+    begin_query(plan, 1'b1, 1'b0);
+    fetches_before = fetches_seen;
+    for (int i = 0; i < groups - 1; i++)
+      header_queue.push_back(plan.headers[i]);
+    wait_fetch(fetches_before, what);
+    if (fetch_tags[0] != 3'd0)
+      fail($sformatf("%s: first page took tag %0d with every buffer free", what, fetch_tags[0]));
+    if (kind == 0) begin
+      while (bm_active.size() > 0)
+        @(posedge clk);
+      wait_cycles(DONE_PIPE_CYCLES + 40);
+    end
+    else begin
+      while (fetches_seen < fetches_before + groups - 1)
+        @(posedge clk);
+      #0.2;
+    end
+    fetches_before = fetches_seen;
+    header_queue.push_back(plan.headers[groups - 1]);
+    wait_fetch(fetches_before, what);
+    if (fetch_tags[groups - 1] != 3'd0)
+      fail($sformatf("%s: last page took tag %0d, expected tag 0 again", what, fetch_tags[groups - 1]));
+    while (bm_active.size() > groups - 2)
+      @(posedge clk);
+    wait_cycles(300);
+    if (group_edges.size() != 0)
+      fail($sformatf("%s: a row group left with bmp_tready low", what));
+    release_holds();
+    bmp_ready_percent = 100;
+    end_query(plan, what);
+    expect_group_errors(what, expected);
+  endtask
+
+  // Every buffer dispatched again as soon as it frees, all four lanes on column 0.
+  // The 64 headers fit the header FIFO, so one always waits for a buffer.
+  task automatic pages_redispatch_one_column();
+    query_plan plan;
+    int        reuses [8];
+    longint    shortest;
+
+    answer_min = 2;
+    answer_max = 2;
+    bmp_ready_percent = 50;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd64;
+    for (int g = 0; g < 64; g++)
+      void'(builder.add_header(plan, g, 0, 1, 1));
+    run_query(plan, "pages 1-bit re-dispatch on one column");
+    bmp_ready_percent = 100;
+
+    shortest = 1000000;
+    foreach (redispatch_gaps[i]) begin
+      if (redispatch_gaps[i] < shortest)
+        shortest = redispatch_gaps[i];
+    end
+    foreach (reuses[t])
+      reuses[t] = 0;
+    for (int i = 8; i < fetch_tags.size(); i++)
+      reuses[fetch_tags[i]]++;
+    $display("pages: %0d re-dispatches, shortest %0d cycles from the tag's last tlast, per tag %p",
+             redispatch_gaps.size(), shortest, reuses);
+    foreach (reuses[t]) begin
+      if (reuses[t] < 4)
+        fail($sformatf("pages 1-bit re-dispatch: tag %0d dispatched again only %0d times", t, reuses[t]));
+    end
+  endtask
+
+  // Early and late tlast on lane 3 alone, with the beats of its two buffers interleaved
+  task automatic pages_far_lane_faults();
+    query_plan   plan;
+    logic [39:0] address;
+    int          width;
+    int          mode;
+
+    answer_min = 2;
+    answer_max = 6;
+    page_interleave = 1'b1;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd30;
+    for (int g = 0; g < 30; g++) begin
+      width = stimulus.random_range(1, 6);
+      mode  = (g < 6) ? 0 : g % 3;
+      if (mode == 1)
+        address = builder.add_header(plan, g, 0, width, 1, TLAST_EARLY, stimulus.random_range(1, 2 * width - 1));
+      else if (mode == 2)
+        address = builder.add_header(plan, g, 0, width, 1, TLAST_LATE, stimulus.random_range(1, 2));
+      else
+        address = builder.add_header(plan, g, 0, width, 1);
+      if (g < 6)
+        delivery_hold[address] = 1'b1;
+    end
+    begin_query(plan);
+    while (fetch_tags.size() < 30 || bm_active.size() > 6)
+      @(posedge clk);
+    #0.2;
+    release_holds();
+    end_query(plan, "pages lane 3 early and late tlast");
+    for (int i = 6; i < 30; i++) begin
+      if (fetch_tags[i][2:1] != 2'd3)
+        fail($sformatf("pages lane 3 faults: fetch %0d took tag %0d with tags 0 to 5 held", i, fetch_tags[i]));
+    end
+  endtask
+
+  // A truncated page of `column` in every slot, each ending before row 256,
+  // under "partner AND NOT column" with every row of the partner selected.
+  // A row past the written ones must not be selected.
+  task automatic pages_truncated_every_slot(int column);
+    query_plan plan;
+    int        partner;
+    int        width;
+    string     what;
+
+    what = $sformatf("pages truncated column %0d in every slot", column);
+    partner = (column + 1) % 4;
+    answer_min = 2;
+    answer_max = 20;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'(1 << column) | 4'(1 << partner);
+    plan.cfg.range_enable[4 * partner +: 4] = 4'b0001;
+    plan.cfg.low[partner][0]  = 32'd0;
+    plan.cfg.high[partner][0] = 32'hFFFF_FFFF;
+    for (int index = 0; index < 16; index++)
+      plan.cfg.combine_table[index] = index[partner] & !index[column];
+    plan.cfg.row_groups = 16'd34;
+    for (int g = 0; g < 34; g++) begin
+      width = stimulus.random_range(2, 12);
+      void'(builder.add_header(plan, g, column, width, 1, TLAST_EARLY, stimulus.random_range(1, width - 1)));
+      void'(builder.add_header(plan, g, partner, stimulus.random_range(1, 3), 1));
+    end
+    run_query(plan, what);
+  endtask
+
+  // Lane 0 decodes tag 0, then stops at the last word of an overlong page on
+  // tag 1 until its surplus tlast. Tag 0 is dispatched again and filled behind
+  // that stall, with every other buffer held.
+  task automatic pages_redispatch_behind_stall();
+    query_plan   plan;
+    logic [39:0] address;
+    longint      surplus_edge;
+    bit          expected[$];
+    string       what;
+
+    what = "pages tag 0 re-dispatched behind a stalled decode";
+    answer_min = 2;
+    answer_max = 2;
+    page_prefer_new = 1'b1;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd10;
+    void'(builder.add_header(plan, 0, 0, 1, 1));
+    address = builder.add_header(plan, 1, 0, 1, 1, TLAST_LATE, 1);
+    delivery_pause_index[address]  = 2;
+    delivery_pause_cycles[address] = 250;
+    for (int g = 2; g < 8; g++) begin
+      address = builder.add_header(plan, g, 0, 1, 1);
+      delivery_hold[address] = 1'b1;
+    end
+    void'(builder.add_header(plan, 8, 0, 1, 1));
+    void'(builder.add_header(plan, 9, 0, 2, 1));
+    for (int g = 0; g < 10; g++)
+      expected.push_back(g == 1);
+
+    begin_query(plan);
+    while (fetch_tags.size() < 2 || bm_tag_busy[1])
+      @(posedge clk);
+    surplus_edge = tlast_edge[1];
+    #0.2;
+    if (fetch_tags[1] != 3'd1 || fetch_tags.size() < 9 || fetch_tags[8] != 3'd0)
+      fail($sformatf("%s: tag 0 not dispatched again before the surplus tlast", what));
+    release_holds();
+    end_query(plan, what);
+    page_prefer_new = 1'b0;
+    $display("pages: tag 0 dispatched again at %0d, surplus tlast of tag 1 at %0d", fetch_edges[8], surplus_edge);
+    if (fetch_edges[8] >= surplus_edge)
+      fail($sformatf("%s: tag 0 dispatched again at %0d, after the surplus tlast at %0d", what, fetch_edges[8], surplus_edge));
+    expect_group_errors(what, expected);
+  endtask
+
+  // Buffer manager answering one cycle after each fetch transfer on the lane
+  // farthest from the scheduler: tags 0 to 5 are held, so only lane 3 is free
+  task automatic pages_far_lane_earliest_answer();
+    query_plan   plan;
+    logic [39:0] address;
+    int          far;
+
+    answer_min = 2;
+    answer_max = 2;
+    page_prefer_new = 1'b1;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd24;
+    for (int g = 0; g < 24; g++) begin
+      address = builder.add_header(plan, g, 0, (g < 6) ? 1 : 1 + g % 3, 1);
+      if (g < 6)
+        delivery_hold[address] = 1'b1;
+    end
+    begin_query(plan);
+    while (fetch_tags.size() < 24 || first_beat_tags.size() < 18)
+      @(posedge clk);
+    #0.2;
+    release_holds();
+    end_query(plan, "pages lane 3 answered at once");
+    page_prefer_new = 1'b0;
+
+    far = 0;
+    for (int i = 6; i < 24; i++) begin
+      if (fetch_tags[i][2:1] != 2'd3)
+        fail($sformatf("pages lane 3: fetch %0d took tag %0d with tags 0 to 5 held", i, fetch_tags[i]));
+    end
+    foreach (first_beat_tags[i]) begin
+      if (first_beat_tags[i][2:1] == 2'd3) begin
+        far++;
+        if (first_beat_gaps[i] != 1)
+          fail($sformatf("pages lane 3: first beat %0d cycles after its fetch transfer, expected 1", first_beat_gaps[i]));
+      end
+    end
+    if (far != 18)
+      fail($sformatf("pages lane 3: %0d pages answered on lane 3, expected 18", far));
+    if (model.stale_beats != 0 || model.page_error)
+      fail("pages lane 3: stimulus made a stale beat or a page in error");
   endtask
 
   function automatic int headers_accepted_in_query();
@@ -1550,6 +2023,163 @@ module zone_scan_tb;
     plan.cfg.row_groups = 16'd12;
     void'(builder.add_groups(plan, 12, 0, 1, 1, 32, 70));
     run_query(plan, "core_reset restart");
+
+    core_reset_test_mode();
+    core_reset_start_sweep();
+  endtask
+
+  // Cycles from the fall of rst_n to page_tready low, sampled between edges
+  task automatic reset_reach(output int latency);
+    settle();
+    #0.1;
+    rst_n = 1'b0;
+    latency = 0;
+    while (page_tready !== 1'b0 && latency < 20) begin
+      @(negedge clk);
+      latency++;
+    end
+    repeat (CORE_RESET_CYCLES - latency) @(posedge clk);
+    abort_query();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+  endtask
+
+  // In test_mode the port drives the reset pipeline past the two-flop synchronizer
+  task automatic core_reset_test_mode();
+    query_plan plan;
+    int        func_latency;
+    int        test_latency;
+
+    reset_reach(func_latency);
+    wait_quiet();
+    settle();
+    test_mode = 1'b1;
+    reset_reach(test_latency);
+    wait_cycles(RESET_RELEASE_CYCLES);
+    test_mode = 1'b0;
+    check_after_core_reset("core_reset in test_mode");
+    $display("core_reset: rst_n reaches page_tready in %0d cycles, %0d in test_mode", func_latency, test_latency);
+    if (func_latency - test_latency != 2)
+      fail($sformatf("core_reset: %0d cycles to page_tready through the synchronizer and %0d in test_mode, expected two fewer",
+                     func_latency, test_latency));
+
+    plan = make_plan(stimulus.random_config(20));
+    plan.cfg.row_groups = 16'd4;
+    void'(builder.add_groups(plan, 4, 0, 1, 1, 16, 70));
+    run_query(plan, "core_reset restart after test_mode reset");
+  endtask
+
+  // rst_n held for the minimum length from now, with no other effect
+  task automatic hold_core_reset();
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // rst_n falls `delay` clk cycles after the START's address phase begins, or
+  // before the START for a negative delay. The START is held and taken after
+  // the quiet time while the fabric side still holds its request, so BUSY
+  // stays 1. Otherwise the query is aborted and BUSY falls.
+  task automatic core_reset_in_start(int delay, output bit held, output bit tready_seen);
+    query_plan   plan;
+    logic [31:0] status;
+    int          fetches_before;
+    int          beats_before;
+    string       what;
+
+    what = $sformatf("core_reset %0d cycles into the start handshake", delay);
+    plan = make_plan(stimulus.random_config(10));
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    settle();
+    model.start(plan.cfg);
+    clear_records();
+    fetches_before = fetches_seen;
+    beats_before   = bitmap_beats;
+    tready_seen    = 1'b0;
+
+    if (delay < 0) begin
+      #0.1;
+      hold_core_reset();
+      repeat (-delay) @(posedge clk);
+    end
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    fork
+      ahb_burst();
+      if (delay >= 0) begin
+        @(posedge hclk);
+        repeat (delay) begin
+          @(posedge clk);
+          if (hdr_tready === 1'b1)
+            tready_seen = 1'b1;
+        end
+        #0.3;
+        hold_core_reset();
+      end
+    join
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    wait_cycles(8);
+    ahb_read(REG_STATUS, status);
+    held = status[STATUS_BUSY];
+
+    if (held) begin
+      wait_quiet();
+      ahb_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1)
+        fail($sformatf("%s: BUSY fell after the quiet time although the START was held", what));
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      end_query(plan, $sformatf("%s, START held", what));
+    end
+    else begin
+      abort_query();
+      wait_quiet();
+      check_counters_idle(what, 0);
+      if (fetches_seen != fetches_before || bitmap_beats != beats_before)
+        fail($sformatf("%s: aborted query issued %0d fetches and %0d bitmap beats", what,
+                       fetches_seen - fetches_before, bitmap_beats - beats_before));
+    end
+  endtask
+
+  task automatic core_reset_start_sweep();
+    int delays[$];
+    bit held;
+    bit tready_seen;
+    int last_held;
+    int first_aborted;
+
+    for (int d = -4; d <= 30; d++)
+      delays.push_back(d);
+    for (int d = 34; d <= 62; d += 4)
+      delays.push_back(d);
+    last_held     = -1000;
+    first_aborted = 1000;
+    // A reset that meets the acknowledge's first cycles leaves a pulse shorter
+    // than an hclk period, which the fabric may or may not see, so the outcome
+    // may alternate over a window of up to three cycles
+    foreach (delays[i]) begin
+      core_reset_in_start(delays[i], held, tready_seen);
+      if (held && delays[i] >= first_aborted + 3)
+        fail($sformatf("core_reset: START held at delay %0d after an abort at delay %0d", delays[i], first_aborted));
+      if (held && tready_seen)
+        fail($sformatf("core_reset: START held at delay %0d although hdr_tready had risen", delays[i]));
+      if (held)
+        last_held = delays[i];
+      else if (delays[i] < first_aborted)
+        first_aborted = delays[i];
+    end
+    $display("core_reset: START held up to delay %0d, aborted from delay %0d (clk cycles from its address phase)",
+             last_held, first_aborted);
+    if (last_held == -1000 || first_aborted == 1000)
+      fail("core_reset: the start sweep did not meet both outcomes");
   endtask
 
   // ==========================================================================
@@ -2041,6 +2671,180 @@ module zone_scan_tb;
     ahb_burst();
     model.close_command();
     end_query(fifth, "registers CLOSE right after START");
+
+    registers_next_query_header(1'b0);
+    registers_next_query_header(1'b1);
+    registers_next_header_one_column(1);
+    registers_next_header_one_column(2);
+    registers_next_header_one_column(5);
+    registers_counters_after_start();
+  endtask
+
+  // The next query's header right behind the header that closes this query's
+  // input. With a complete last row group it must wait at the port. With a
+  // missing column it is transferred, closes the input, and is tested with
+  // the next query's ranges, under which it passes and under the first it fails.
+  task automatic registers_next_query_header(bit missing_column);
+    query_plan   first;
+    query_plan   next;
+    logic [39:0] held_address;
+    int          accepted_before;
+    string       what;
+
+    what = missing_column ? "registers next header after a short last row group"
+                          : "registers next header after the last row group";
+    first = make_plan(builder.all_columns_config());
+    first.cfg.column_enable = 4'b0011;
+    first.cfg.range_enable  = 16'h0011;
+    first.cfg.low[0][0]     = 32'd100;
+    first.cfg.high[0][0]    = 32'd200;
+    first.cfg.row_groups    = 16'd3;
+    void'(builder.add_groups(first, 2, 10, 0, 1, 4, 100));
+    void'(builder.add_header(first, 12, 1, 2, 1));
+    if (!missing_column)
+      void'(builder.add_header(first, 12, 0, 3, 1));
+
+    next = make_plan(first.cfg);
+    next.cfg.low[0][0]  = 32'd500;
+    next.cfg.high[0][0] = 32'd600;
+    next.cfg.row_groups = 16'd2;
+    held_address = builder.add_header(next, 20, 0, 2, 1);
+    next.headers[0][63:0] = {32'd560, 32'd520};
+    void'(builder.add_header(next, 20, 1, 2, 1));
+    void'(builder.add_groups(next, 1, 21, 0, 1, 4, 100));
+    if (first.cfg.zone_pass(0, 32'd520, 32'd560) || !next.cfg.zone_pass(0, 32'd520, 32'd560))
+      fail("registers next header: zone map not set up as planned");
+
+    accepted_before = headers_accepted;
+    begin_query(first, 1'b1, 1'b0);
+    foreach (first.headers[i])
+      header_queue.push_back(first.headers[i]);
+    foreach (next.headers[i])
+      header_queue.push_back(next.headers[i]);
+    end_query(first, what, 1'b0);
+    wait_cycles(20);
+    if (headers_accepted - accepted_before != first.headers.size() + (missing_column ? 1 : 0))
+      fail($sformatf("%s: %0d headers transferred before the next START, expected %0d", what,
+                     headers_accepted - accepted_before, first.headers.size() + (missing_column ? 1 : 0)));
+    if (model.pending.size() != (missing_column ? 1 : 0))
+      fail($sformatf("%s: %0d headers held for the next query", what, model.pending.size()));
+    expect_register(REG_HEADERS_REJECTED, 32'd0, what);
+
+    write_config(next.cfg);
+    settle();
+    model.start(next.cfg);
+    clear_records();
+    ahb_write(REG_CONTROL, 32'h1);
+    end_query(next, $sformatf("%s, next query", what));
+    if (model.headers_rejected != 0 || model.pages_fetched != 4)
+      fail($sformatf("%s: next query fetched %0d pages with %0d rejected headers", what,
+                     model.pages_fetched, model.headers_rejected));
+  endtask
+
+  // One column, so every header opens and completes its own row group
+  task automatic registers_next_header_one_column(int groups);
+    query_plan first;
+    query_plan next;
+    int        accepted_before;
+    string     what;
+
+    what = $sformatf("registers next header after %0d one-column row groups", groups);
+    first = make_plan(builder.all_columns_config());
+    first.cfg.column_enable = 4'b0100;
+    first.cfg.row_groups    = 16'(groups);
+    void'(builder.add_groups(first, groups, 3, 1, 1, 3, 70));
+    next = make_plan(first.cfg);
+    next.cfg.row_groups = 16'd3;
+    void'(builder.add_groups(next, 3, 40, 1, 1, 3, 70));
+
+    accepted_before = headers_accepted;
+    begin_query(first, 1'b1, 1'b0);
+    foreach (first.headers[i])
+      header_queue.push_back(first.headers[i]);
+    foreach (next.headers[i])
+      header_queue.push_back(next.headers[i]);
+    end_query(first, what, 1'b0);
+    wait_cycles(20);
+    if (headers_accepted - accepted_before != groups || model.pending.size() != 0)
+      fail($sformatf("%s: %0d headers transferred before the next START, expected %0d", what,
+                     headers_accepted - accepted_before, groups));
+    expect_register(REG_HEADERS_REJECTED, 32'd0, what);
+
+    write_config(next.cfg);
+    settle();
+    model.start(next.cfg);
+    clear_records();
+    ahb_write(REG_CONTROL, 32'h1);
+    end_query(next, $sformatf("%s, next query", what));
+  endtask
+
+  // The fabric's copies of the counters and core flags read 0 while BUSY is 1
+  task automatic registers_read_while_busy(string what);
+    logic [11:0] offsets [5];
+    offsets = '{REG_PAGES_FETCHED, REG_PAGES_DROPPED, REG_ROW_GROUPS_SENT, REG_HEADERS_REJECTED, REG_STALE_BEATS};
+    wait_headers_taken();
+    wait_cycles(120);
+    if (!model.header_error || !model.stale_data || model.pages_fetched == 0)
+      fail($sformatf("%s: query raised no flags to hide while busy", what));
+    foreach (offsets[i])
+      ahb_ops.add(1'b0, offsets[i]);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_burst();
+    foreach (offsets[i]) begin
+      if (ahb_read_data[i] !== 32'd0)
+        fail($sformatf("%s: counter %03h reads %0d while BUSY is 1", what, offsets[i], ahb_read_data[i]));
+    end
+    if (ahb_read_data[5] !== (expected_status(1'b1) & ~32'h0007_0000))
+      fail($sformatf("%s: STATUS reads %08h while BUSY is 1, expected %08h", what, ahb_read_data[5],
+                     expected_status(1'b1) & ~32'h0007_0000));
+  endtask
+
+  // Each counter read in the access right after START, after a query that counted
+  task automatic registers_counters_after_start();
+    query_plan   plan;
+    logic [11:0] offsets [5];
+    logic [31:0] previous;
+    string       what;
+
+    offsets = '{REG_PAGES_FETCHED, REG_PAGES_DROPPED, REG_ROW_GROUPS_SENT, REG_HEADERS_REJECTED, REG_STALE_BEATS};
+    for (int k = 0; k <= 5; k++) begin
+      what = $sformatf("registers counters after START, round %0d", k);
+      plan = make_plan(builder.all_columns_config());
+      plan.cfg.column_enable = 4'b0111;
+      plan.cfg.range_enable[7:4] = 4'b0001;
+      plan.cfg.low[1][0]  = 32'd1000;
+      plan.cfg.high[1][0] = 32'd2000;
+      plan.cfg.row_groups = 16'd2;
+      void'(builder.add_header(plan, 0, 3, 4, 1));
+      void'(builder.add_header(plan, 1, 0, 3, 1));
+      void'(builder.add_header(plan, 1, 1, 2, 0));
+      void'(builder.add_header(plan, 1, 2, 5, 1));
+      void'(builder.add_groups(plan, 1, 2, 0, 1, 6, 60));
+      write_config(plan.cfg);
+      settle();
+      model.start(plan.cfg);
+      clear_records();
+      ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+      if (k > 0)
+        ahb_ops.add(1'b0, offsets[k - 1]);
+      ahb_ops.add(1'b0, REG_STATUS);
+      ahb_burst();
+      if (k > 0 && ahb_read_data[1] !== 32'd0)
+        fail($sformatf("%s: counter %03h reads %0d right after START", what, offsets[k - 1], ahb_read_data[1]));
+      if (ahb_read_data[ahb_read_data.size() - 1] !== (32'h0000_0001 | expected_status(1'b0) & 32'h0000_0300))
+        fail($sformatf("%s: STATUS %08h right after START", what, ahb_read_data[ahb_read_data.size() - 1]));
+      wait_cycles(80);
+      inject_stale(1 + k % 2);
+      delivery_hold[plan.headers[1][103:64]] = 1'b1;
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      registers_read_while_busy(what);
+      release_holds();
+      end_query(plan, what);
+      ahb_read(offsets[k % 5], previous);
+      if (k < 5 && previous == 32'd0)
+        fail($sformatf("%s: counter %03h did not count, so the next read proves nothing", what, offsets[k % 5]));
+    end
   endtask
 
   // ==========================================================================
@@ -2078,6 +2882,7 @@ module zone_scan_tb;
       "width8":       watchdog_cycles = 40000;
       "latency":      watchdog_cycles = 20000;
       "random":       watchdog_cycles = 40000;
+      "core_reset":   watchdog_cycles = 90000;
       default:        watchdog_cycles = 30000;
     endcase
 
