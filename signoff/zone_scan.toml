@@ -122,6 +122,17 @@ modes  = ["func"]
 reason = "scan_out carries no function outside the test modes, and a chain of the top's own logic may end on an hclk flop"
 
 # ============================================================================
+# Coverage
+# ============================================================================
+
+# phase holds three named codes in two bits. Reset loads PHASE_IDLE and every
+# arm assigns a named phase, so only a scan load could reach the fourth code.
+[[coverage.exclude]]
+module = "config_bridge"
+text   = ["default: begin"]
+reason = "no input reaches the unused fourth code of the core's query phase register, and scan chains are stitched only after placement"
+
+# ============================================================================
 # Scan
 # ============================================================================
 
