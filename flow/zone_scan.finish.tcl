@@ -62,13 +62,15 @@ set hold_buffer_percent 100
 # M4 and 0.10 above, eight edges in the north channel where it meets the gap
 # between u_lane1 and u_lane2 came out one track over (tightest area 109% of
 # what detailed routing can fill), among the page spine's registers and
-# their hold buffers.
+# their hold buffers. With the scan-port hold fixed, one M4 edge beside the
+# page pins (x 325 um, y 109 um) still came out at 15 tracks for 14, so M4
+# keeps every track.
 set route_bottom    M2
 set route_top       M7
 
 set layer_adjustments {
   M2     0.10
   M3     0.20
-  M4     0.05
+  M4     0.00
   M5-M7  0.05
 }

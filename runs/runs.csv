@@ -22,3 +22,6 @@ A7,bitmap_merge,final,28.2,0,12.1,0,0,2768.8
 T9,zone_scan,4_1_cts (5_1_grt stopped on overflow),1.5,0,-13577.9,8,,4657.8
 T10,zone_scan,5_1_grt,-40.1,-1832.2,-13607.4,0,,5585.7
 T10,zone_scan,final,19.7,0,8.3 (without the 1210 constraint ends; -13609.7 with them),0,0,5663.6
+T11,zone_scan,5_1_grt (stopped on one M4 edge at 15 of 14 tracks),-0.1,-0.1,10.0,1,,5676.8
+T12,zone_scan,final,14.2,0,8.2,0,0,5676.8
+P1,scan_lane,final (clean folder; SIGNOFF PASS),43.7,0,14.0,0,0,3583.4

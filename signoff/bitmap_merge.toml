@@ -92,6 +92,16 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "test port kept for a uniform test interface; the partition has no test-mode logic"
 
+# The configuration bus is shared with the lanes. Word 33 carries the column
+# enables in its upper half, which the merge does not need.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]",
+          "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]",
+          "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]",
+          "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the merge reads only the combine table of the shared configuration bus"
+
 # ============================================================================
 # Power
 # ============================================================================
