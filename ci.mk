@@ -34,12 +34,17 @@ ci: ci-bench ci-place equiv-lane ci-early ci-floorplan check-floorplan-test
 # Testbench and design description
 # ============================================================================
 
+# The top's bench reaches every module, so coverage and mutants are judged
+# there; the partitions are judged by the same bench where they stand.
+CI_CHECKS           := lock,design,bench
+CI_CHECKS_zone_scan := lock,design,bench,coverage,mutants
+
 ci-bench: $(foreach l,$(CI_LEVELS),ci-bench-$(l))
 
 $(foreach l,$(CI_LEVELS),ci-bench-$(l)): ci-bench-%:
 	@echo "== ci: sign-off lock, design and bench of $*"
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/$*-bench
+	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j $(CI_CORES) --out $(CI_OUT)/$*-bench
 
 # ============================================================================
 # Flow through global placement
