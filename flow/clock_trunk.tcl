@@ -14,8 +14,10 @@ proc place_buffer {name x y} {
   return $inst
 }
 
+# A net takes its buffer's name with a suffix, since a Verilog reader refuses
+# a net and a cell of one name in the written netlist
 proc clock_net_named {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
