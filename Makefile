@@ -239,3 +239,22 @@ include ci.mk
 include checks.mk
 include model/model.mk
 include timing.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, then one whole sign-off run at a time (each takes most
+# of the machine's memory), the partitions first, and the project's own
+# checks. A failing level stops the target only after all have run.
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff
+.NOTPARALLEL: signoff
+signoff: gds
+	@status=0; \
+	for level in $(PARTITIONS) zone_scan; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks flat-timing late-change-timing || status=1; \
+	exit $$status

@@ -16,6 +16,10 @@ set clock_buffers   {BUFx12f_ASAP7_75t_R}
 # Memory clock pins that leave the tree while it is built
 set memory_clock_terms {wclk rclk}
 
+# Sixteen bank clock pins made the leaves they joined slow at the clock
+# pins (77 ps against 60 at TT), so each bank gets a buffer of its own
+set memory_clock_buffer BUFx4f_ASAP7_75t_R
+
 # Skew bound in ps, within sign-off's 30 ps spread of port registers
 set clock_skew      25
 

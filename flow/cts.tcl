@@ -136,6 +136,30 @@ foreach entry $memory_clocks {
   if {$best eq ""} {
     error "cts: no register tree below $net_name for [[$iterm getInst] getName]"
   }
+  if {$memory_clock_buffer ne ""} {
+    # A buffer of its own beside each memory, fed from the leaf's parent net,
+    # so the memory's clock pins add no load to a leaf of registers
+    set memory [[$iterm getInst] getName]
+    if {![info exists memory_buffer_net($memory)]} {
+      set leaf_driver ""
+      foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+          set leaf_driver [$leaf_iterm getInst]
+        }
+      }
+      set parent [[$leaf_driver findITerm A] getNet]
+      set name   clock_memory_[array size memory_buffer_net]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $name]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      set memory_buffer_net($memory) $net
+    }
+    set best $memory_buffer_net($memory)
+  }
   $iterm connect $best
   puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]

@@ -15,6 +15,7 @@ set clock_buffers   {BUFx12f_ASAP7_75t_R}
 
 # Memory clock pins that leave the tree while it is built
 set memory_clock_terms {clk}
+set memory_clock_buffer ""
 
 # Skew bound in ps, within sign-off's 30 ps spread of port registers
 set clock_skew      25

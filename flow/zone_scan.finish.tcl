@@ -14,6 +14,7 @@ set clock_root_buf  BUFx12f_ASAP7_75t_R
 set clock_buffers   {BUFx12f_ASAP7_75t_R}
 
 set memory_clock_terms {wclk rclk}
+set memory_clock_buffer ""
 
 # Trunk in the south channel (y 0 to 12 um), split into a binary tree of
 # tree_levels levels over tree_span um either side of tree_center, so that

@@ -143,6 +143,32 @@ stage  = "layout"
 reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+# AHB-Lite: no wait state and no error response, so hreadyout and hresp are
+# constant; every access is taken as a word, so the byte lanes of haddr,
+# hsize and the SEQ/NONSEQ bit of htrans are not read.
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the subordinate never inserts a wait state or answers ERROR"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words and every access is taken as one"
+
+# A page is 2w beats, so the beat count's lowest bit is 0, and bits 63:50 of
+# a fetch request are reserved as 0.
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_tdata[40]", "fetch_tdata[50]", "fetch_tdata[51]", "fetch_tdata[52]", "fetch_tdata[53]",
+          "fetch_tdata[54]", "fetch_tdata[55]", "fetch_tdata[56]", "fetch_tdata[57]", "fetch_tdata[58]",
+          "fetch_tdata[59]", "fetch_tdata[60]", "fetch_tdata[61]", "fetch_tdata[62]", "fetch_tdata[63]"]
+reason = "even beat count and reserved fields of the fetch request"
+
+# ============================================================================
 # Power
 # ============================================================================
 
