@@ -61,7 +61,7 @@ The top, built on the routed partitions' views, was judged with
 ``signoff run signoff/zone_scan.toml -j 4``. A first attempt stopped in
 every netlist check, because the written netlist held a cell and a net both
 named clock_pad_1; the trunk's nets now take a suffix. The second run's
-lines, as far as they had come when this record was written::
+lines::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -91,6 +91,13 @@ lines, as far as they had come when this record was written::
     PASS  constrained  26 of 26 items passed, 2097 s
     PASS  sdc          30 of 30 items passed, 2099 s
     PASS  gatesim      24 of 24 items passed, 2102 s
+    PASS  mutants      2 of 2 items passed, 3589 s
+    PASS  drc          3 of 3 items passed, 4209 s
+    FAIL  levels       0 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL zone_scan (not signed off): 25 passed; failed: structure, slack, clocks, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 The failures and their causes are given in the following table.
 
@@ -107,4 +114,6 @@ clocks      slew 72.1 ps at TT on 47 pins (limit 60)                     leaves 
 
 Each stands in the pending list with its figure. The levels check also
 fails, since the partitions' passing runs judged the clean rebuilds and not
-the views that the top was built on.
+the views that the top was built on, and record fails because the top's
+figures were not recorded by a run of their own. DRC, LVS, IR drop, power,
+gate simulation, coverage and mutants passed at the top.
