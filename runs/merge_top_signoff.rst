@@ -48,11 +48,63 @@ reason. The second run ends::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL bitmap_merge (not signed off): 26 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Every check passed but clocks: 258 of 3,517 register clock pins reach 76.6 ps
-of slew at TT against 60 ps, on the leaves that the sixteen bank clock pins
-were hung on after the tree. Setup is +36.9 ps and hold +11.5 ps. The flow now
-gives each bank a clock buffer of its own, fed from the leaf's parent net;
-that change has not been through sign-off yet.
+Every check passed but clocks: 258 of 3,517 register clock pins reached
+76.6 ps of slew at TT against 60 ps, on the leaves that the sixteen bank
+clock pins were hung on after the tree. The flow now gives each bank a clock
+buffer of its own, fed from the leaf's parent net. The merge was taken again
+from the clock tree to GDS and judged once more, with this result::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  macros       7 of 7 items passed, 101 s
+    PASS  crossings    4 of 4 items passed, 116 s
+    PASS  lvs          7 of 7 items passed, 135 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  rtl          7 of 7 items passed, 478 s
+    PASS  parasitics   3 of 3 items passed, 588 s
+    PASS  corners      14 of 14 items passed, 589 s
+    PASS  electrical   19 of 19 items passed, 589 s
+    PASS  slack        54 of 54 items passed, 589 s
+    PASS  routing      6 of 6 items passed, 620 s
+    PASS  bench        15 of 15 items passed, 624 s
+    PASS  coverage     3 of 3 items passed, 936 s
+    PASS  power        3 of 3 items passed, 1085 s
+    PASS  exceptions   3 of 3 items passed, 1235 s
+    PASS  constrained  26 of 26 items passed, 1235 s
+    PASS  clocks       15 of 15 items passed, 1235 s
+    PASS  sdc          29 of 29 items passed, 1236 s
+    PASS  ir           2 of 2 items passed, 1347 s
+    PASS  gatesim      24 of 24 items passed, 1348 s
+    PASS  drc          3 of 3 items passed, 1397 s
+    PASS  mutants      2 of 2 items passed, 2303 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bitmap_merge: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The main figures of the passing run are given in the following table.
+
+==========================  ============
+Figure                      Value
+==========================  ============
+Setup slack, worst mode     +43.7 ps
+Hold slack, worst mode      +12.5 ps
+Clock pin slew (TT)         26.5 ps
+Placed cells                19,108
+Utilization                 62.0%
+Power (workload)            57.7 mW
+Static IR drop              0.99%
+Lines and branches covered  100%, 100%
+Mutants caught              86.7% of 30, 70% of 20 in control
+==========================  ============
 
 2 Top
 =====

@@ -10,14 +10,14 @@ bitmap per row group, combined over four columns by a programmed boolean
 table, strictly in row-group order. It is built in ASAP7 for 1.0 GHz at the
 SS corner, as a top (`zone_scan`) with four lane partitions (`scan_lane`)
 and a merge partition (`bitmap_merge`), 18 SRAM macros and 157,000 cells
-after routing (4 x 23,203 in the lanes, 18,738 in the merge and 46,028 in
+after routing (4 x 23,203 in the lanes, 19,108 in the merge and 46,028 in
 the top, buffers, hold repair and clock tree included).
 
 ![Routed top level](runs/zone_scan_final.png)
 
-**Status: not signed off.** The lane partition passes the sign-off command
-(SIGNOFF PASS, record `runs/scan_lane_signoff.rst`). The merge partition
-fails only the clock-pin slew of its sign-off, and the top fails slack on
+**Status: not signed off.** The lane and merge partitions pass the sign-off
+command (SIGNOFF PASS, records `runs/scan_lane_signoff.rst` and
+`runs/merge_top_signoff.rst`). The top fails slack on
 scan ports in func mode, port-register skew, clock-pin slew and the levels
 check (record `runs/merge_top_signoff.rst`). Every open item stands in
 `signoff/pending` with its figure. The RTL is not frozen, and the late
@@ -25,24 +25,26 @@ change's ECO has not been started.
 
 ## Targets and results
 
-The figures below come from this commit's flow and the runs named in the
-last column (records in `runs/`). Setup is read at SS with 5% OCV and hold
+The figures below come from the runs named in the last column (records in
+`runs/`), made on the flow of this commit. The lane's passing run came
+before the merge's own clock buffers were added to the clock tree stage;
+that change is switched off for the lane, so its flow is unchanged. Setup is read at SS with 5% OCV and hold
 at FF, on extracted parasitics. Figures through the SRAMs rest on their
 typical-only timing views, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | lane +43.7 ps, merge +36.9 ps (sign-off); top -964.8 ps on a scan input in func mode (sign-off), +14.2 ps in the flow | `runs/scan_lane_signoff.rst`, `runs/merge_top_signoff.rst` |
-| Hold at FF | no violation | lane +14.0 ps, merge +11.5 ps (sign-off); top -11.5 ps in the test modes (sign-off) | same |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | lane +43.7 ps, merge +43.7 ps (sign-off); top -964.8 ps on a scan input in func mode (sign-off), +14.2 ps in the flow | `runs/scan_lane_signoff.rst`, `runs/merge_top_signoff.rst` |
+| Hold at FF | no violation | lane +14.0 ps, merge +12.5 ps (sign-off); top -11.5 ps in the test modes (sign-off) | same |
 | Flat timing across the levels | no violation | setup -366.1 ps, hold -18.5 ps (open) | `make flat-timing` |
 | Fabric clock | 400 MHz | met in the flow; top sign-off open | |
 | Scan | full scan, 24 chains, 100 MHz shift | 24 chains, shift simulation passes on every chain | `make scan-shift` |
 | SLVT share | at most 35% of cells | 0% | `make slvt-share` |
-| Partition utilization at start | 50% | lane 51%, merge 59% (open) | `make check-floorplan` |
+| Partition utilization at start | 50% | lane 51%, merge 59% at placement (open) | `make check-floorplan` |
 | Channel width | at most 12 um | passes | `make check-floorplan` |
 | Outline | 6:1 | 720 x 120 um | `flow/zone_scan.tcl` |
-| Static IR drop | 1.5% share of 3% per level | lane 0.27%; merge and top pass the sign-off check | `runs/scan_lane_signoff.rst`, `runs/merge_top_signoff.rst` |
-| DRC, LVS | no error beyond a stock block's | lane and merge: 0 markers, LVS passes; top: LVS passes, DRC not finished when recorded | `runs/merge_top_signoff.rst` |
+| Static IR drop | 1.5% share of 3% per level | lane 0.27%, merge 0.99%; the top passes the sign-off check | `runs/scan_lane_signoff.rst`, `runs/merge_top_signoff.rst` |
+| DRC, LVS | no error beyond a stock block's | lane and merge: 0 markers, LVS passes; top: DRC and LVS pass | `runs/merge_top_signoff.rst` |
 | Cells, lane / merge / top's own | 40,000 / 36,000 / 24,000 | synthesized 17,030 / 15,081 / 17,718 | sign-off size check, trial synthesis |
 | Rows per 1,000 cycles (workload) | at least 28,000 | 31,638 | bench `test=workload` |
 | Peak rows per 1,000 cycles | at least 32,000 | 32,000 | bench `test=workload` |
