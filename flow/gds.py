@@ -142,7 +142,12 @@ def main():
 
     if errors:
         fail(f"{errors} faults, no stream written")
-    result.write(args.out)
+    # Without time stamps the same layout always streams to the same bytes,
+    # so that a rebuild can be matched to the stream that was judged
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     print(f"gds: wrote {args.out}, {result.cells()} cells")
 
 
