@@ -253,8 +253,11 @@ SIGNOFF_CORES ?= 4
 .NOTPARALLEL: signoff
 signoff: gds
 	@status=0; \
-	for level in $(PARTITIONS) zone_scan; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || status=1; \
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml -D level_dir=$(BUILD)/$$level -j $(SIGNOFF_CORES) --record \
+	    --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
+	signoff run signoff/zone_scan.toml -D build_dir=$(BUILD) -j $(SIGNOFF_CORES) --record \
+	  --out $(BUILD)/signoff/zone_scan || status=1; \
 	$(MAKE) --no-print-directory checks flat-timing late-change-timing || status=1; \
 	exit $$status

@@ -15,13 +15,16 @@ related_clocks = [["clk", "hclk"]]
 
 # The layout stage can be moved back for a partial run, as in
 # signoff run signoff/zone_scan.toml --only crossings -D stage=3_2_place
+# A build made in another folder (make BUILD=...) is judged with
+# -D build_dir=FOLDER; the partitions' views and streams come from there too.
 [vars]
 stage = "final"
+build_dir = "build"
 
 [files]
-synth = "build/zone_scan/1_synth.v"
-def   = "build/zone_scan/$stage.def"
-gds   = "build/zone_scan/final.gds"
+synth = "$build_dir/zone_scan/1_synth.v"
+def   = "$build_dir/zone_scan/$stage.def"
+gds   = "$build_dir/zone_scan/final.gds"
 
 # ============================================================================
 # Modes
@@ -65,15 +68,19 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "scan_lane"
-lef  = "build/scan_lane/abstract/scan_lane.lef"
-gds  = "build/scan_lane/final.gds"
-lib  = { slow = "build/scan_lane/abstract/scan_lane_slow.lib", typical = "build/scan_lane/abstract/scan_lane_typical.lib", fast = "build/scan_lane/abstract/scan_lane_fast.lib" }
+lef  = "$build_dir/scan_lane/abstract/scan_lane.lef"
+gds  = "$build_dir/scan_lane/final.gds"
+lib  = { slow = "$build_dir/scan_lane/abstract/scan_lane_slow.lib", typical = "$build_dir/scan_lane/abstract/scan_lane_typical.lib", fast = "$build_dir/scan_lane/abstract/scan_lane_fast.lib" }
+# The partition's own whole run, which must pass on this stream
+report = "$build_dir/signoff/scan_lane/report.json"
 
 [[macro]]
 name = "bitmap_merge"
-lef  = "build/bitmap_merge/abstract/bitmap_merge.lef"
-gds  = "build/bitmap_merge/final.gds"
-lib  = { slow = "build/bitmap_merge/abstract/bitmap_merge_slow.lib", typical = "build/bitmap_merge/abstract/bitmap_merge_typical.lib", fast = "build/bitmap_merge/abstract/bitmap_merge_fast.lib" }
+lef  = "$build_dir/bitmap_merge/abstract/bitmap_merge.lef"
+gds  = "$build_dir/bitmap_merge/final.gds"
+lib  = { slow = "$build_dir/bitmap_merge/abstract/bitmap_merge_slow.lib", typical = "$build_dir/bitmap_merge/abstract/bitmap_merge_typical.lib", fast = "$build_dir/bitmap_merge/abstract/bitmap_merge_fast.lib" }
+# The partition's own whole run, which must pass on this stream
+report = "$build_dir/signoff/bitmap_merge/report.json"
 
 # ============================================================================
 # Crossings
