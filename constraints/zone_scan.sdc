@@ -40,6 +40,16 @@ set_clock_uncertainty -hold  $hold_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup $hclk_setup       [get_clocks hclk]
 set_clock_uncertainty -hold  $hold_uncertainty [get_clocks hclk]
 
+if {$sdc_mode eq "flow"} {
+    # The flow repairs hold between the clocks with 20 ps more in hand. On
+    # the routed top of the first whole sign-off run, the flow timed the
+    # worst clk to hclk path (a status copy in the bridge) at -1.9 ps at the
+    # fast corner and sign-off at -11.5 ps in the test modes, with both
+    # trees' latencies about 40 ps later in sign-off's extraction.
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + 20}] -from [get_clocks clk] -to [get_clocks hclk]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + 20}] -from [get_clocks hclk] -to [get_clocks clk]
+}
+
 # ============================================================================
 # Derates
 # ============================================================================
@@ -174,6 +184,17 @@ if {!$test_modes} {
     # flags are copied only while BUSY is 0, when the core holds them still.
     # One core period is well inside the synchronizer's two fabric periods.
     set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    # The top's chain of hclk registers takes its scan input and output
+    # ports, which the tester drives and samples only in the test modes, in
+    # phase with hclk. In func mode scan_en is 0, so such an input reaches
+    # only SI pins whose multiplexer selects D, and the output shows a
+    # register that nothing samples. One core period measured from the port's
+    # reference register would already hold its 0.4 period budget and the
+    # reference's latency; these ports are bounded to one fabric period, as
+    # the fabric's own ports are.
+    set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+    # Same reason as above, from the chain's last hclk register to its port.
+    set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
 }
 
 # The flow keeps hold timed between the clocks at their common edge, which is

@@ -453,6 +453,22 @@ foreach round {1 2 3} {
   detailed_placement
 }
 
+# Clock gates whose port registers the balance of branch means leaves
+# early get pads of their own between their tree net and their clock pin
+foreach {gate count} $gate_pads {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "clock_trunk: no clock gate $gate"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set box [$inst getBBox]
+  pad_loads [$clock_pin getNet] [list $clock_pin] $count [list [$box xMin] [$box yMin]]
+  puts [format "clock_trunk: %d pads ahead of %s" $count $gate]
+}
+if {$gate_pads ne {}} {
+  detailed_placement
+}
+
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
 }

@@ -14,7 +14,12 @@ set clock_root_buf  BUFx12f_ASAP7_75t_R
 set clock_buffers   {BUFx12f_ASAP7_75t_R}
 
 set memory_clock_terms {wclk rclk}
-set memory_clock_buffer ""
+
+# The header FIFO's two memories hung their clock pins on the leaves of the
+# header input registers, whose clock pins then reached 72.1 ps of slew at
+# TT (limit 60 ps, 47 pins) in the first whole sign-off run of the top, so
+# each memory gets a clock buffer of its own, as in the merge
+set memory_clock_buffer BUFx4f_ASAP7_75t_R
 
 # Trunk in the south channel (y 0 to 12 um), split into a binary tree of
 # tree_levels levels over tree_span um either side of tree_center, so that
@@ -39,6 +44,18 @@ set pad_buffer      BUFx2_ASAP7_75t_R
 set pad_delay       20.0
 set stage_delay     36.0
 set replica_x       30.0
+
+# Clock gates whose registers get pads beyond their branch's balance, and
+# how many. The 48 fetch word registers (fetch_tdata's port registers) sit
+# behind the fetch clock gate in the north-west corner, on a short tree
+# below a long wire from the south channel. In the first whole sign-off run
+# they arrived 78.2 ps ahead of the mean at SS, 56.2 at TT and 43.8 at FF
+# (limit 50 ps), and 58 ps at SS in the flow's own timing of the routed
+# top, though the balance at the tree had put their branch within 7 ps:
+# the routed leaves of the deeper trees come out later than the placement
+# estimate. Three pads of about 25 ps at SS and 11 ps at FF each bring
+# them near the mean at every corner.
+set gate_pads       {u_scheduler/u_fetch_gate/u_cell 3}
 
 # Clocks of the top that get a local tree of their own
 set local_clocks    {hclk}

@@ -78,6 +78,24 @@ set pin_regions [list \
 
 # The core clock enters at the middle of the west edge
 set fixed_pins      [list clk 0 [expr {$die_height / 2}]]
+
+# The top's own four chains are stitched by location: three in the own
+# region, whose scan ports sit under it, and one along the channels from
+# the middle of the die to the bitmap output stage at the east edge. That
+# chain's input sits midway along the south edge, where its first register
+# lies, and its output at the east end of the scan ports' range. In the
+# first whole sign-off run of the top the pin placer had put all eight at
+# x 2 and 360 um, and the channel chain's output wire, from x 715 um,
+# missed its func budget by 111.6 ps.
+set own_scan_pins [list \
+  {scan_in[0]}  8.0  {scan_in[1]}  16.0  {scan_in[2]}  24.0 \
+  {scan_out[0]} 32.0 {scan_out[1]} 40.0  {scan_out[2]} 48.0 \
+  {scan_in[3]}  [expr {$lane_x0 + 2 * $lane_pitch - $channel_width / 2}] \
+  {scan_out[3]} [expr {$south_free_from - 20}] \
+]
+foreach {name x} $own_scan_pins {
+  lappend fixed_pins $name $x 0
+}
 set pin_keepouts    [list bottom [list $south_free_from $die_width]]
 set pin_layers      {M4 M5}
 
