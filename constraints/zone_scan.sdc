@@ -145,9 +145,17 @@ if {$sdc_mode eq "flow"} {
     # A chain of the top's own logic can end on an hclk register, so scan_out
     # takes the same ten periods from hclk.
     set_max_delay [expr {10 * $clk_period}] -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
-} else {
+} elseif {$test_modes} {
     budget_interface $core $test_budget {scan_en test_mode scan_in[*]} \
                                         {scan_out[*]}
+} else {
+    budget_interface $core $test_budget {scan_en test_mode} {}
+    # In func mode scan_en is 0 and the scan data ports carry nothing: the
+    # chip holds scan_in still, and nothing samples scan_out. They are timed
+    # with no external delay, the whole core period to the block, so that
+    # their wires and the hold delay that the test modes need fit in it. The
+    # test modes keep the tester's 40% of the period each way.
+    budget_interface $core 0 {scan_in[*]} {scan_out[*]}
 }
 
 # ============================================================================
