@@ -29,12 +29,18 @@ bmp\_ (64-bit out)     East       Centred on y = 60 um                   400 ps
 AHB-Lite, hresetn      West       Near the middle                        1.1 ns
 clk, hclk, rst_n       West       clk at y = 60 um                       rst_n async
 scan_en, test_mode     West                                              test modes
-scan_in, scan_out      South      x 40 to 576 um                         test modes
+scan_in, scan_out      South      x 8 to 556 um                          test modes
 =====================  =========  =====================================  ==============
 
 Every input is timed as driven by BUFx4_ASAP7_75t_R and every output as loading 10 fF. In the
-test modes every port has 40% of the 10 ns period on each side. The east fifth of the south
-edge holds no pin in the base revision, so that the bitmap bus can move there (section 8).
+test modes every port has 40% of the 10 ns period on each side. In func mode scan_en and
+test_mode are held at 0, scan_in is held still and scan_out is not sampled, so the scan data
+ports are timed there with no external delay. The chain of the top's hclk registers (one of
+scan_in[2:0] and scan_out[2:0], chosen at stitching) is shifted in phase with hclk. The top's
+own scan ports sit at their chains' ends: scan_in[2:0] and scan_out[2:0] under the top west
+region (x 8 to 48 um), scan_in[3] at x = 334 um and scan_out[3] at x = 556 um; the partitions'
+scan ports sit under their partitions. The east fifth of the south edge holds no pin in the
+base revision, so that the bitmap bus can move there (section 8).
 
 3 Clocks and resets
 ===================

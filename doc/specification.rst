@@ -604,7 +604,9 @@ section 2 (Ports). The chains are stitched after placement, and scan_out is tied
 RTL. No chain ends on a synchronizer's first stage. In test_mode the rst_n synchronizer is
 bypassed by the port. Clock gates take their test enable from scan_en, so they are open
 through the shift. In the test modes every port has 40% of the 10 ns period on each side.
-The scan pins lie on the south edge outside its east fifth.
+The scan pins lie on the south edge outside its east fifth; the top's own chains have theirs
+at the chains' ends, as the Integration notes, section 2, give. In func mode the scan data
+ports carry nothing and are timed with no external delay.
 
 10 Late change readiness
 ========================

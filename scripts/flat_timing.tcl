@@ -81,8 +81,61 @@ dict for {path spef} $parasitics {
 # Constraints
 # ----------------------------------------------------------------------------
 
+# Port budgets count from the top's own register nearest the mean clock
+# arrival of the top's own registers, as the top's own timing finds it with
+# the partitions as blocks. Over every partition's registers as well, the
+# mean lay about 25 ps later at FF on the routed top and moved every port
+# budget with it. The clocks are made here only to find that register.
+proc top_reference_pin {clock partitions} {
+  set pins {}
+  set times {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach path $partitions {
+      if {[string match $path/* $name]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set rise [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$rise eq "" || $early eq ""} {
+      continue
+    }
+    lappend pins $name
+    lappend times [expr {($rise + $early) / 2.0}]
+  }
+  if {![llength $pins]} {
+    error "flat_timing: no register of the top's own on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best ""
+  foreach name $pins time $times {
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $name
+      set best_off $off
+    }
+  }
+  puts [format "flat_timing: %s reference %s, %.1f ps from the mean of %d top registers" \
+    $clock $best $best_off [llength $pins]]
+  return $best
+}
+
 if {$propagated} {
   set ::clock_tree_built 1
+  set partitions [lmap path [dict keys $parasitics] {expr {$path eq "." ? [continue] : $path}}]
+  create_clock -name clk  -period 1000 [get_ports clk]
+  create_clock -name hclk -period 2500 [get_ports hclk]
+  set_propagated_clock [all_clocks]
+  set ::top_reference_pins [dict create \
+    clk  [top_reference_pin clk $partitions] \
+    hclk [top_reference_pin hclk $partitions]]
+  delete_clock [get_clocks clk]
+  delete_clock [get_clocks hclk]
 }
 read_sdc $sdc
 if {$propagated} {
