@@ -677,3 +677,16 @@ width8 rate                 31,661 (stated 27,675)        width8 run
 
 The clean rebuild synthesized the lane and the merge to the same counts as the first
 placement of every level, whose placed counts are 17,749 and 11,693.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit c20d444 ("Rows past a truncated page's end are never selected"),
+the last commit that changed rtl/. The sign-off runs' coverage check reads 100% of lines and
+100% of branches at every level on the testbench of this commit (the merge's and the top's
+runs are recorded in runs/, with one exclusion at the top: the default branch for the unused
+fourth code of the configuration bridge's query phase register, which no input reaches). The first whole sign-off runs, flat timing and the
+review rows asked for no further RTL change: their misses were closed in the constraints and
+the layout scripts. A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit. The late change of section 10 is applied as a patch to a copy of
+the RTL and leaves rtl/ as it is.

@@ -24,7 +24,12 @@ def chain_flops(report, chain):
 
 
 def instance_pattern(name):
-    token = re.escape(name) if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else re.escape("\\" + name) + " "
+    # A simple name may still be written escaped (the routed netlists escape
+    # every name with a $), so its backslash and closing space are optional
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+        token = r"(?:\\)?" + re.escape(name) + r"(?=[\s(])"
+    else:
+        token = re.escape("\\" + name) + " "
     return re.compile(r"(\s" + token + r"\s*\()(.*?)(\);)", re.S)
 
 
