@@ -178,15 +178,21 @@ $(foreach l,$(LEVELS),$(eval $(call finish_rules,$(l))))
 # gives early views from placement, which let the top be placed first.
 VIEW_STAGE ?= final
 
+# The partitions' views serve the top's flow and are timed with the flow's
+# constraints; the top's own views are hand-off views, timed in func mode.
+$(foreach p,$(PARTITIONS),$(eval $(p)_VIEW_SDC ?= $($(p)_SDC)))
+zone_scan_VIEW_SDC ?= constraints/zone_scan.func.sdc
+
 # view_rules: partition, corner
 define view_rules
 
 $(BUILD)/$(1)/abstract/$(1)_$(2).sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/abstract.tcl $(FLOW_COMMON) \
-                                      flow/$(1).tcl $($(1)_SDC_FILES) FORCE
+                                      flow/$(1).tcl $($(1)_SDC_FILES) \
+                                      $(filter-out $($(1)_SDC_FILES),$($(1)_VIEW_SDC)) FORCE
 	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1) $(2) $(VIEW_STAGE))
 
 $(BUILD)/$(1)/abstract/$(1)_$(2).lib: $(BUILD)/$(1)/abstract/$(1)_$(2).sum
-	$$(call pnr_run,flow/abstract.tcl,$(BUILD)/$(1)/abstract/$(1)_$(2).log,$(call stage_env,$(1)) CORNER=$(2) VIEW_STAGE=$(VIEW_STAGE))
+	$$(call pnr_run,flow/abstract.tcl,$(BUILD)/$(1)/abstract/$(1)_$(2).log,$(call stage_env,$(1)) SDC_FILE=$($(1)_VIEW_SDC) CORNER=$(2) VIEW_STAGE=$(VIEW_STAGE))
 
 endef
 
@@ -200,6 +206,33 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(eval $(call view_rules,$(p),$(c)))))
 $(foreach p,$(PARTITIONS),$(eval $(call partition_rules,$(p))))
+$(foreach c,$(CORNERS),$(eval $(call view_rules,zone_scan,$(c))))
+$(BUILD)/zone_scan/abstract/zone_scan.lef: $(BUILD)/zone_scan/abstract/zone_scan_slow.lib
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# What chip integration receives, in one folder with a list of its files and
+# their hashes: the merged GDS, the top's LEF and its Liberty views at each
+# corner (func mode), every level's routed netlist and extracted SPEF, and
+# the constraints by mode. The SPEFs are those that flat timing reads.
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_SDC := $(foreach m,func capture shift,constraints/zone_scan.$(m).sdc) constraints/zone_scan.sdc
+
+.PHONY: handoff
+handoff: $(BUILD)/zone_scan/final.gds $(BUILD)/zone_scan/abstract/zone_scan.lef \
+         $(foreach c,$(CORNERS),$(BUILD)/zone_scan/abstract/zone_scan_$(c).lib) \
+         $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.spef)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(BUILD)/zone_scan/final.gds $(HANDOFF)/zone_scan.gds
+	cp $(BUILD)/zone_scan/abstract/zone_scan.lef $(HANDOFF)/zone_scan.lef
+	for c in $(CORNERS); do cp $(BUILD)/zone_scan/abstract/zone_scan_$$c.lib $(HANDOFF)/zone_scan_$$c.lib; done
+	for l in $(LEVELS); do cp $(BUILD)/$$l/final.v $(HANDOFF)/$$l.v; cp $(BUILD)/$$l/final.spef $(HANDOFF)/$$l.spef; done
+	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), commit $$(git rev-parse --short HEAD)"
 
 # ----------------------------------------------------------------------------
 # Targets over all levels
@@ -251,7 +284,7 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: signoff
 .NOTPARALLEL: signoff
-signoff: gds
+signoff: gds abstract
 	@status=0; \
 	for level in $(PARTITIONS); do \
 	  signoff run signoff/$$level.toml -D level_dir=$(BUILD)/$$level -j $(SIGNOFF_CORES) --record \
