@@ -117,20 +117,30 @@ test_mode the rst_n synchronizer is bypassed, so rst_n acts directly in capture.
 7 Views handed off
 ==================
 
-The Makefile builds the views in the following table for each revision. Timing that rests on
-the SRAM macros uses their typical-only Liberty views derated by 10%, and is an estimate.
+The Makefile builds the views in the following table (make handoff), into one folder with a
+list of the files and their SHA-256 hashes. Timing that rests on the SRAM macros uses their
+typical-only Liberty views derated by 10%, and is an estimate.
 
 ==========  ==========================================================================
 View        Contents
 ==========  ==========================================================================
 LEF         Outline, pins, supply straps and routing blockages up to M7
-Liberty     Timing model of the block for each mode (func, capture, shift) at the SS
-            and FF corners
-Netlist     Verilog of the placed and routed block, with the scan chains stitched
-SPEF        Extracted parasitics of the top level and each partition, per corner
-SDC         Constraints by mode, with every timing exception and its reason
-GDS         The block merged with the kit's cells and macros
+Liberty     Timing model of the block in func mode at the SS, TT and FF corners, each
+            written in a session with that corner alone and without the constraints'
+            input drivers. The test modes have no model: at 10 ns they are timed from
+            the netlists, the SPEF files and the capture and shift constraints.
+Netlist     Verilog of the routed top and of each partition, with the scan chains
+            stitched
+SPEF        Extracted parasitics of the top level and of each partition; the kit has one
+            set of extraction rules, which serves every corner
+SDC         Constraints by mode (func, capture, shift) and the common file they read,
+            with every timing exception and its reason. They source the sign-off
+            command's clock-arrival procedures, which place the port budgets at the
+            mean clock arrival of the top's registers.
+GDS         The block merged with the kit's cells and macros and the partitions' streams
 ==========  ==========================================================================
+
+The late change's revision has not been built yet.
 
 8 The late change
 =================
