@@ -130,40 +130,29 @@ budget_interface $fabric $fabric_budget \
 
 # Test interface
 if {$sdc_mode eq "flow"} {
-    # The flow leaves scan_en, test_mode and the scan data free under the
-    # functional clock, but they change only at the 10 ns test period. Their
-    # paths get the shift mode's budget and ten core periods for setup, with
-    # hold kept at the launch edge, so the flow neither buffers scan_en across
-    # the die for 1 GHz nor leaves shift hold unrepaired.
-    set test_ports {scan_en test_mode scan_in[*]}
-    budget_interface $core 4000 $test_ports {scan_out[*]}
+    # The flow leaves scan_en and test_mode free under the functional clock,
+    # but they change only at the 10 ns test period. Their paths get the
+    # shift mode's budget and ten core periods for setup, with hold kept at
+    # the launch edge, so the flow neither buffers scan_en across the die for
+    # 1 GHz nor leaves shift hold unrepaired.
+    set test_ports {scan_en test_mode}
+    budget_interface $core 4000 $test_ports {}
     # The multicycles hold for core captures only. Paths into hclk registers
     # are bounded by the set_max_delay below and keep the hold check of
     # in-phase clocks, as in the test modes.
     set_multicycle_path -setup 10 -from [get_ports $test_ports] -to [get_clocks clk]
     set_multicycle_path -hold 9 -from [get_ports $test_ports] -to [get_clocks clk]
-    # Likewise only chains that end on a core register.
-    set_multicycle_path -setup 10 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
-    set_multicycle_path -hold 9 -from [get_clocks clk] -to [get_ports {scan_out[*]}]
     # scan_en and test_mode also reach hclk registers, where the crossing bound
     # below would otherwise hold them to one core period. The test modes time
     # these paths with both clocks in phase, so the flow gives them the same
     # ten core periods.
     set_max_delay [expr {10 * $clk_period}] -from [get_ports $test_ports] -to [get_clocks hclk]
-    # A chain of the top's own logic can end on an hclk register, so scan_out
-    # takes the same ten periods from hclk.
-    set_max_delay [expr {10 * $clk_period}] -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
-} elseif {$test_modes} {
+    # The scan data ports take the func mode's budget here, so that the flow
+    # repairs their setup at 1 GHz, and keep the hold of the test modes.
+    budget_interface $core $test_budget {scan_in[*]} {scan_out[*]}
+} else {
     budget_interface $core $test_budget {scan_en test_mode scan_in[*]} \
                                         {scan_out[*]}
-} else {
-    budget_interface $core $test_budget {scan_en test_mode} {}
-    # In func mode scan_en is 0 and the scan data ports carry nothing: the
-    # chip holds scan_in still, and nothing samples scan_out. They are timed
-    # with no external delay, the whole core period to the block, so that
-    # their wires and the hold delay that the test modes need fit in it. The
-    # test modes keep the tester's 40% of the period each way.
-    budget_interface $core 0 {scan_in[*]} {scan_out[*]}
 }
 
 # ============================================================================
@@ -207,13 +196,10 @@ if {!$test_modes} {
     # register that nothing samples. One core period measured from the port's
     # reference register would already hold its 0.4 period budget and the
     # reference's latency; these ports are bounded to one fabric period, as
-    # the fabric's own ports are. The flow keeps its own ten core periods.
-    if {$sdc_mode eq "func"} {
-        # The hclk chain's scan input, bounded to one fabric period as above.
-        set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
-        # Same reason as above, from the chain's last hclk register to its port.
-        set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
-    }
+    # the fabric's own ports are.
+    set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+    # Same reason as above, from the chain's last hclk register to its port.
+    set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
 }
 
 # The flow keeps hold timed between the clocks at their common edge, which is
