@@ -528,6 +528,11 @@ beats) on an otherwise idle lane, done_valid leaves the lane exactly DONE_PIPE c
 that tlast edge to the fetch, subtracts DONE_PIPE and reports done_to_dispatch_cycles. An
 assertion in zone_scan checks the bound on every dispatch that follows a done.
 
+A page whose tlast comes after its stated length has already been decoded waits only for
+that tlast. Its done_valid then leaves the lane within DONE_PIPE less the first word's
+decode (36 - 32 = 4 cycles) of the tlast, so the freed buffer is fetched again within
+4 + 6 cycles of it. The latency run checks this on eight such pages, one for each buffer.
+
 7.2 Peak rate
 -------------
 
