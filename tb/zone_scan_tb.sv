@@ -16,6 +16,10 @@ module zone_scan_tb;
   // Page-done of a 1-bit page on an idle lane, counted from its tlast edge,
   // as the specification states it for VALUES_PER_CYCLE = 8
   localparam int DONE_PIPE_CYCLES       = 36;
+  // Page-done of a page whose decode waits at its last word, counted from its
+  // tlast: DONE_PIPE less the decode of the first word
+  localparam int SURPLUS_DONE_CYCLES    = DONE_PIPE_CYCLES - 256 / zone_scan_pkg::VALUES_PER_CYCLE;
+  localparam int SURPLUS_PAUSE_CYCLES   = 60;
 
   localparam int QUIET_CYCLES           = 256;
   localparam int CORE_RESET_CYCLES      = 16;
@@ -30,6 +34,8 @@ module zone_scan_tb;
   localparam int WIDTH8_ANSWER_CYCLES   = 40;
   localparam int SUSTAIN_DONE_BOUND     = 6;
   localparam int SUSTAIN_PIPE_BOUND     = 12;
+  localparam int ROW_LIMIT_OFFSET_FIRST = 57;
+  localparam int ROW_LIMIT_OFFSET_LAST  = 67;
 
   // ==========================================================================
   // Ports
@@ -1108,11 +1114,13 @@ module zone_scan_tb;
     int          latency;
     int          header_worst;
     int          done_worst;
+    int          surplus_worst;
     int          row_group;
     int          width;
 
-    header_worst = 0;
-    done_worst   = 0;
+    header_worst  = 0;
+    done_worst    = 0;
+    surplus_worst = 0;
     fetch_ready_percent = 100;
     bmp_ready_percent   = 100;
     header_valid_percent = 100;
@@ -1196,6 +1204,53 @@ module zone_scan_tb;
     end
     end_query(plan, "latency page-done to dispatch");
 
+    // Page-done after a late surplus tlast: the decode already waits at the
+    // last word, so only the part of DONE_PIPE after the first word remains.
+    // The pause grows with the tag, so the tlast meets the lane in a new phase.
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups = 16'd1000;
+    plan.needs_close = 1'b1;
+    begin_query(plan);
+    for (int x = 0; x < 8; x++) begin
+      fetches_before = fetches_seen;
+      for (int k = 0; k < 8; k++) begin
+        if (k == x) begin
+          address = builder.add_header(plan, row_group, 0, 1, 1, TLAST_LATE, 1);
+          delivery_pause_index[address]  = 2;
+          delivery_pause_cycles[address] = SURPLUS_PAUSE_CYCLES + 5 * x;
+        end
+        else begin
+          address = builder.add_header(plan, row_group, 0, 1, 1);
+          delivery_hold[address] = 1'b1;
+        end
+        row_group++;
+      end
+      settle();
+      for (int k = 0; k < 8; k++)
+        header_queue.push_back(plan.headers[plan.headers.size() - 8 + k]);
+      while (fetches_seen < fetches_before + 8)
+        @(posedge clk);
+      #0.2;
+
+      void'(builder.add_header(plan, row_group, 0, 1, 1));
+      row_group++;
+      fetches_before = fetches_seen;
+      header_queue.push_back(plan.headers[plan.headers.size() - 1]);
+      wait_fetch(fetches_before, "surplus tlast to dispatch");
+      if (last_fetch_tag != 3'(x))
+        fail($sformatf("fetch took tag %0d, expected tag %0d freed by its surplus tlast", last_fetch_tag, x));
+      latency = int'(last_fetch_present_edge - tlast_edge[x]) - SURPLUS_DONE_CYCLES;
+      $display("latency: tag %0d, %0d cycles from the surplus tlast to fetch", x, last_fetch_present_edge - tlast_edge[x]);
+      if (latency > surplus_worst)
+        surplus_worst = latency;
+
+      release_holds();
+      wait_pages_idle();
+      wait_cycles(200);
+    end
+    end_query(plan, "latency surplus tlast to dispatch");
+
     $display("latency: DONE_PIPE taken as %0d cycles", DONE_PIPE_CYCLES);
     $display("FIGURE header_to_fetch_cycles %0d", header_worst);
     $display("FIGURE done_to_dispatch_cycles %0d", done_worst);
@@ -1203,6 +1258,10 @@ module zone_scan_tb;
       fail($sformatf("header to fetch %0d cycles, limit %0d", header_worst, HEADER_TO_FETCH_LIMIT));
     if (done_worst > DONE_TO_DISPATCH_LIMIT)
       fail($sformatf("page-done to dispatch %0d cycles, limit %0d", done_worst, DONE_TO_DISPATCH_LIMIT));
+    $display("latency: page-done after a surplus tlast taken as %0d cycles, dispatch %0d cycles after it",
+             SURPLUS_DONE_CYCLES, surplus_worst);
+    if (surplus_worst > DONE_TO_DISPATCH_LIMIT)
+      fail($sformatf("surplus tlast to dispatch %0d cycles past page-done, limit %0d", surplus_worst, DONE_TO_DISPATCH_LIMIT));
   endtask
 
   // ==========================================================================
@@ -1463,6 +1522,108 @@ module zone_scan_tb;
     run_query(plan, "errors clean query after faults");
 
     errors_close_in_start();
+    errors_flags_every_slot();
+  endtask
+
+  // Row groups of two columns, each with every page dropped except where a
+  // blocker is fetched. A flagged one misses column 1.
+  function automatic logic [39:0] add_flag_group(query_plan plan, int row_group, bit fetched, bit flagged);
+    logic [39:0] address;
+    address = builder.add_header(plan, row_group, 0, 1, fetched ? 1 : 0);
+    if (!flagged)
+      void'(builder.add_header(plan, row_group, 1, 1, 0));
+    return address;
+  endfunction
+
+  // A full ring of row groups waits behind a blocker whose page is held, so
+  // each slot holds its descriptor while a later one with the other error
+  // flag arrives. The first ring is flagged and ends with a clean row group,
+  // the second is clean and ends with a flagged one, and one row group
+  // between them moves the second ring on by a slot, so that every slot is
+  // met by a later descriptor with the other flag at least once. A second
+  // query then sends one skip at a time around the ring, so that the head
+  // waits at every slot, freed from an earlier skip, before its descriptor
+  // arrives.
+  task automatic errors_flags_every_slot();
+    query_plan   plan;
+    logic [39:0] blocker;
+    int          row_group;
+    int          left;
+    string       what;
+
+    answer_min = 2;
+    answer_max = 4;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    what = "errors flags of every slot";
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.range_enable  = 16'h0011;
+    plan.cfg.low[0][0]     = 32'd100;
+    plan.cfg.high[0][0]    = 32'd200;
+    plan.cfg.low[1][0]     = 32'd1000;
+    plan.cfg.high[1][0]    = 32'd2000;
+    plan.cfg.row_groups    = 16'd100;
+    begin_query(plan, 1'b1, 1'b0);
+    row_group = 0;
+
+    for (int ring = 0; ring < 2; ring++) begin
+      // A full ring behind its blocker
+      left = group_edges.size();
+      blocker = add_flag_group(plan, row_group, 1'b1, ring == 0);
+      delivery_hold[blocker] = 1'b1;
+      row_group++;
+      for (int g = 1; g < 32; g++) begin
+        void'(add_flag_group(plan, row_group, 1'b0, (ring == 0) == (g < 31)));
+        row_group++;
+      end
+      settle();
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      plan.headers.delete();
+      wait_headers_taken();
+      if (ring == 1) begin
+        model.close_command();
+        ahb_write(REG_CONTROL, 32'h2);
+      end
+      wait_cycles(60);
+      if (group_edges.size() != left)
+        fail($sformatf("%s: a row group left ahead of its blocker", what));
+      release_holds();
+      while (group_edges.size() < left + 32)
+        @(posedge clk);
+      wait_cycles(4);
+
+      // One clean skip moves the next ring on by a slot
+      if (ring == 0) begin
+        void'(add_flag_group(plan, row_group, 1'b0, 1'b0));
+        row_group++;
+        settle();
+        foreach (plan.headers[i])
+          header_queue.push_back(plan.headers[i]);
+        plan.headers.delete();
+        while (group_edges.size() < left + 33)
+          @(posedge clk);
+        wait_cycles(4);
+      end
+    end
+    end_query(plan, what);
+
+    // One skip at a time, once around the ring and one slot on
+    plan = make_plan(plan.cfg);
+    plan.cfg.row_groups = 16'd34;
+    begin_query(plan, 1'b1, 1'b0);
+    for (int g = 0; g < 34; g++) begin
+      void'(add_flag_group(plan, g, 1'b0, 1'b0));
+      settle();
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      plan.headers.delete();
+      while (group_edges.size() < g + 1)
+        @(posedge clk);
+      wait_cycles(20);
+    end
+    end_query(plan, "errors one skip at a time around the ring");
   endtask
 
   // START, then CLOSE in each hclk cycle of the start handshake, with no header
@@ -1620,6 +1781,136 @@ module zone_scan_tb;
     pages_far_lane_faults();
     for (int column = 0; column < 4; column++)
       pages_truncated_every_slot(column);
+    pages_surplus_delay_sweep();
+    pages_row_limits_meeting();
+    pages_row_limits_every_slot();
+  endtask
+
+  task automatic release_page(logic [39:0] address);
+    foreach (bm_active[i]) begin
+      if (bm_active[i].address == address)
+        bm_active[i].hold = 1'b0;
+    end
+    delivery_hold.delete(address);
+  endtask
+
+  // Overlong 1-bit pages whose surplus tlast comes after a sweep of pauses,
+  // with every row selected. The decode stops at the last word for the whole
+  // pause, and the row limit sent with the last half-word must still be 512.
+  task automatic pages_surplus_delay_sweep();
+    query_plan   plan;
+    logic [39:0] address;
+    int          pauses[8];
+    bit          expected[$];
+
+    answer_min = 2;
+    answer_max = 4;
+    pauses = '{40, 70, 100, 130, 160, 190, 220, 250};
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable  = 4'b0001;
+    plan.cfg.range_enable   = 16'h0001;
+    plan.cfg.low[0][0]      = 32'd0;
+    plan.cfg.high[0][0]     = 32'hFFFF_FFFF;
+    plan.cfg.combine_table  = 16'h0002;
+    plan.cfg.row_groups     = 16'd8;
+    foreach (pauses[g]) begin
+      address = builder.add_header(plan, g, 0, 1, 1, TLAST_LATE, 1);
+      delivery_pause_index[address]  = 2;
+      delivery_pause_cycles[address] = pauses[g];
+      expected.push_back(1'b1);
+    end
+    run_query(plan, "pages surplus tlast after a sweep of pauses");
+    expect_group_errors("pages surplus tlast after a sweep of pauses", expected);
+  endtask
+
+  // The same two limits in every slot, 19 well ahead of 18, so that each
+  // slot's limit is lowered from a value of its own
+  task automatic pages_row_limits_every_slot();
+    query_plan   plan;
+    logic [39:0] address;
+
+    answer_min = 2;
+    answer_max = 2;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.range_enable  = 16'h0011;
+    plan.cfg.low[0][0]     = 32'd0;
+    plan.cfg.high[0][0]    = 32'hFFFF_FFFF;
+    plan.cfg.low[1][0]     = 32'd1000;
+    plan.cfg.high[1][0]    = 32'd2000;
+    plan.cfg.combine_table = 16'h2222;
+    plan.cfg.row_groups    = 16'd33;
+    for (int g = 0; g < 33; g++) begin
+      void'(builder.add_header(plan, g, 0, 13, 1, TLAST_EARLY, 1));
+      address = builder.add_header(plan, g, 1, 14, 1, TLAST_EARLY, 1);
+      delivery_delay[address] = 120;
+    end
+    run_query(plan, "pages row limits 19 then 18 in every slot");
+  endtask
+
+  // Two truncated pages of one row group, with row limits 18 (lane 0) and 19
+  // (lane 1), under c0 AND NOT c1 with every row of c0 selected, so row 18
+  // is selected unless the least limit clears it. The last half-word of the
+  // lane 1 page is moved across that of lane 0 in steps of one cycle, so the
+  // two limits reach the merge in either order and in the same cycle.
+  task automatic pages_row_limits_meeting();
+    query_plan   plan;
+    logic [39:0] first;
+    logic [39:0] near;
+    logic [39:0] far;
+    int          fetches_before;
+    int          groups;
+    string       what;
+
+    what = "pages row limits 18 and 19 meeting in the merge";
+    answer_min = 2;
+    answer_max = 2;
+    groups = ROW_LIMIT_OFFSET_LAST - ROW_LIMIT_OFFSET_FIRST + 1;
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.range_enable  = 16'h0011;
+    plan.cfg.low[0][0]     = 32'd0;
+    plan.cfg.high[0][0]    = 32'hFFFF_FFFF;
+    plan.cfg.low[1][0]     = 32'd1000;
+    plan.cfg.high[1][0]    = 32'd2000;
+    plan.cfg.combine_table = 16'h2222;
+    plan.cfg.row_groups    = 16'(2 * groups);
+    begin_query(plan, 1'b1, 1'b0);
+
+    // Row group 2k holds tag 0 with a complete page and drops column 1, so the
+    // column 1 page of row group 2k + 1 takes tag 1 and its column 0 page tag 2
+    for (int k = 0; k < groups; k++) begin
+      first = builder.add_header(plan, 2 * k, 0, 1, 1);
+      void'(builder.add_header(plan, 2 * k, 1, 1, 0));
+      near = builder.add_header(plan, 2 * k + 1, 1, 14, 1, TLAST_EARLY, 1);
+      far  = builder.add_header(plan, 2 * k + 1, 0, 13, 1, TLAST_EARLY, 1);
+      delivery_hold[first] = 1'b1;
+      delivery_hold[near]  = 1'b1;
+      delivery_hold[far]   = 1'b1;
+      fetches_before = fetches_seen;
+      settle();
+      for (int i = plan.headers.size() - 4; i < plan.headers.size(); i++)
+        header_queue.push_back(plan.headers[i]);
+      while (fetches_seen < fetches_before + 3)
+        @(posedge clk);
+      #0.2;
+      if (fetch_tags[3 * k] != 3'd0 || fetch_tags[3 * k + 1] != 3'd1 || fetch_tags[3 * k + 2] != 3'd2)
+        fail($sformatf("%s: pages took tags %0d, %0d and %0d, expected 0, 1 and 2", what,
+                       fetch_tags[3 * k], fetch_tags[3 * k + 1], fetch_tags[3 * k + 2]));
+
+      release_page(first);
+      while (bm_tag_busy[0])
+        @(posedge clk);
+      #0.2;
+      release_page(near);
+      wait_cycles(ROW_LIMIT_OFFSET_FIRST + k - 1);
+      release_page(far);
+      wait_pages_idle();
+      while (group_edges.size() < 2 * k + 2)
+        @(posedge clk);
+      wait_cycles(4);
+    end
+    end_query(plan, what);
   endtask
 
   // Row-group error flags at bmp_, one per row group in output order
@@ -2881,6 +3172,7 @@ module zone_scan_tb;
       "workload":     watchdog_cycles = 60000;
       "width8":       watchdog_cycles = 40000;
       "latency":      watchdog_cycles = 20000;
+      "pages":        watchdog_cycles = 40000;
       "random":       watchdog_cycles = 40000;
       "core_reset":   watchdog_cycles = 90000;
       default:        watchdog_cycles = 30000;
