@@ -101,14 +101,23 @@ if {$test_modes} {
 }
 set test_budget [expr {0.4 * $clk_period}]
 
+# The flow holds every port 10 ps tighter for setup than the modes that
+# sign-off reads. Its sessions carry the slow and the fast corner, so the
+# register that at_mean_arrival picks as reference can lie a few ps from
+# the slow corner's mean, from which sign-off counts with one corner a
+# session (7.5 ps on the page inputs of the rebuilt top).
+set setup_budget_margin [expr {$sdc_mode eq "flow" ? 10 : 0}]
+
 # Budget of one interface, both ways
 proc budget_interface {reference budget inputs outputs} {
+    global setup_budget_margin
+    set latest [expr {$budget + $setup_budget_margin}]
     if {[llength $inputs]} {
-        set_input_delay {*}$reference -max $budget [get_ports $inputs]
+        set_input_delay {*}$reference -max $latest [get_ports $inputs]
         set_input_delay {*}$reference -min 0       [get_ports $inputs]
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$reference -max $budget [get_ports $outputs]
+        set_output_delay {*}$reference -max $latest [get_ports $outputs]
         set_output_delay {*}$reference -min 0       [get_ports $outputs]
     }
 }
