@@ -205,10 +205,16 @@ if {!$test_modes} {
     # register that nothing samples. One core period measured from the port's
     # reference register would already hold its 0.4 period budget and the
     # reference's latency; these ports are bounded to one fabric period, as
-    # the fabric's own ports are.
-    set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
-    # Same reason as above, from the chain's last hclk register to its port.
-    set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
+    # the fabric's own ports are. The top's own chains exist only once they
+    # are stitched after placement, so the bounds wait for a load on their
+    # first scan input.
+    set own_chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]
+    if {[llength $own_chain_loads]} {
+        # The hclk chain's scan input, bounded to one fabric period as above.
+        set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+        # Same reason as above, from the chain's last hclk register to its port.
+        set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
+    }
 }
 
 # The flow keeps hold timed between the clocks at their common edge, which is
