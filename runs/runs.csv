@@ -25,3 +25,9 @@ T10,zone_scan,final,19.7,0,8.3 (without the 1210 constraint ends; -13609.7 with 
 T11,zone_scan,5_1_grt (stopped on one M4 edge at 15 of 14 tracks),-0.1,-0.1,10.0,1,,5676.8
 T12,zone_scan,final,14.2,0,8.2,0,0,5676.8
 P1,scan_lane,final (clean folder; SIGNOFF PASS),43.7,0,14.0,0,0,3583.4
+P2,scan_lane,final (clean folder rebuilt; SIGNOFF PASS again),43.7,0,14.0,0,0,3583.4
+P3,bitmap_merge,final (clean folder; SIGNOFF PASS again),43.7,0,12.5,0,0,2801.1
+T13,zone_scan,final (scan pins at chain ends; fetch gate pads; memory clock buffers),10.6,0,10.3,0,0,5803.7
+T14,zone_scan,final (flow times scan data at 1 GHz),6.9,0,10.1,0,0,6014.8
+T15,zone_scan,final (flow setup margin 15 ps; not kept),-2.0,-2.0,8.3,0,0,5601.2
+T16,zone_scan,final (flow ports 10 ps tighter for setup),8.1,0,6.7,0,0,5641.5
