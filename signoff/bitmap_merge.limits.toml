@@ -25,3 +25,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 0.8 }
+
+# Outline at RTL freeze: the area that gives about 50% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+min = 9600
+max = 10650

@@ -25,3 +25,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 2.0 }
+
+# Outline at RTL freeze: the area that gives about 50% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+min = 12000
+max = 12700

@@ -92,3 +92,8 @@ max = 7
 [[goal]]
 figure = "bench_done_to_dispatch_cycles"
 max = 6
+
+# Outline at RTL freeze: 720 x 120 um, 6:1
+[[goal]]
+figure = "die_area_um2"
+max = 86400
