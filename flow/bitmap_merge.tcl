@@ -12,7 +12,7 @@ set block_masters   {}
 # ----------------------------------------------------------------------------
 
 # Die in um, sized for 50% utilization after the scan swap
-set die_width       90.0
+set die_width       106.0
 set die_height      96.0
 set core_margin     1.08
 
@@ -37,22 +37,22 @@ set macro_halo      2.0
 # the middle band between the banks
 set pin_regions {
   left    {link_*}                                  {36 60}
-  top     {desc_* cfg_* slot_free}                  {38 52}
+  top     {desc_* cfg_* slot_free}                  {46 60}
   right   {out_*}                                   {36 60}
   bottom  {core_reset scan_en test_mode}            *
 }
 
 # Clock at the middle of the south edge, and a scan pair under each quarter
 set fixed_pins {
-  clk           45.0  0
-  scan_in[0]    12.0  0
-  scan_out[0]   15.0  0
-  scan_in[1]    34.0  0
-  scan_out[1]   37.0  0
-  scan_in[2]    53.0  0
-  scan_out[2]   56.0  0
-  scan_in[3]    75.0  0
-  scan_out[3]   78.0  0
+  clk           53.0  0
+  scan_in[0]    14.0  0
+  scan_out[0]   17.0  0
+  scan_in[1]    40.0  0
+  scan_out[1]   43.0  0
+  scan_in[2]    62.0  0
+  scan_out[2]   65.0  0
+  scan_in[3]    88.0  0
+  scan_out[3]   91.0  0
 }
 set pin_keepouts    {}
 set pin_layers      {M4 M5}

@@ -13,7 +13,7 @@ set block_masters   {}
 
 # Die in um, sized for 50% utilization after the scan swap; the core keeps
 # a margin for the edge pins
-set die_width       132.0
+set die_width       128.0
 set die_height      96.0
 set core_margin     1.08
 
@@ -33,7 +33,7 @@ set macro_halo      2.0
 # Page data, dispatch and configuration enter between the page buffers;
 # links, buffer events, reset and test leave to the south channel
 set pin_regions {
-  top     {page_valid page_buffer page_data* page_last dispatch_* cfg_*}  {38 94}
+  top     {page_valid page_buffer page_data* page_last dispatch_* cfg_*}  {36 92}
   bottom  {link_* done_* stale_beat page_error}                          *
   bottom  {core_reset scan_en test_mode}                                 *
 }
@@ -41,15 +41,15 @@ set pin_regions {
 # Clock at the middle of the south edge, and a scan pair under each quarter
 # of the lane, where its chain starts and ends
 set fixed_pins {
-  clk           66.0  0
-  scan_in[0]    15.0  0
-  scan_out[0]   18.0  0
-  scan_in[1]    48.0  0
-  scan_out[1]   51.0  0
-  scan_in[2]    81.0  0
-  scan_out[2]   84.0  0
-  scan_in[3]   114.0  0
-  scan_out[3]  117.0  0
+  clk           64.0  0
+  scan_in[0]    14.0  0
+  scan_out[0]   17.0  0
+  scan_in[1]    46.0  0
+  scan_out[1]   49.0  0
+  scan_in[2]    78.0  0
+  scan_out[2]   81.0  0
+  scan_in[3]   110.0  0
+  scan_out[3]  113.0  0
 }
 set pin_keepouts    {}
 set pin_layers      {M4 M5}
