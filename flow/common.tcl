@@ -106,3 +106,72 @@ proc tool_hook {step} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Registers placed at their loads
+# ----------------------------------------------------------------------------
+
+# Registers named in pulled_registers (the far copies at the top) are moved
+# to the mean of their loads, with the inverters and buffers that lead
+# there. Global placement leaves them by their source, whose other loads
+# outnumber theirs, and each then drove its whole net across the die.
+proc pull_to_loads {} {
+  if {![info exists ::pulled_registers]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $::pulled_registers [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+
+    # Follow inverters and buffers to the loads that use the value
+    set followers {}
+    set sinks {}
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+          lappend followers $load
+          foreach next [$load getITerms] {
+            if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+              lappend nets [$next getNet]
+            }
+          }
+        } else {
+          lappend sinks [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign $sink sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set x [expr {round($x / [llength $sinks])}]
+    set y [expr {round($y / [llength $sinks])}]
+    foreach cell [concat [list $inst] $followers] {
+      if {[$cell getPlacementStatus] eq "PLACED"} {
+        $cell setLocation $x $y
+      }
+    }
+    incr moved
+  }
+  puts "pull_to_loads: $moved registers moved to their loads"
+}

@@ -14,6 +14,7 @@ read_constraints
 # Starts from the stitched placement, so chains keep the order they were
 # stitched in
 global_placement -timing_driven -skip_initial_place -density $place_density
+pull_to_loads
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

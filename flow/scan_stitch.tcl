@@ -8,6 +8,7 @@ load_stage 2_3_scan
 read_constraints
 
 global_placement -density $place_density
+pull_to_loads
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

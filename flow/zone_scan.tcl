@@ -134,3 +134,6 @@ set scan_end_avoid  {*stage_first*}
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.60
+
+# Far copies go to the loads that they were made for
+set pulled_registers {*_far_*}
