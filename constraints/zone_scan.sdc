@@ -122,15 +122,30 @@ proc budget_interface {reference budget inputs outputs} {
     }
 }
 
+# The flow gives the page data inputs and the bitmap outputs the late
+# change's budgets (550 and 500 ps), and bmp_tready 50 ps more for the wire
+# to its later site on the south edge. The base then carries the margin
+# that the late change's ECO cannot add with the clock trees frozen.
+# Sign-off's modes keep the base budgets.
+if {$sdc_mode eq "flow"} {
+    set page_data_budget  550
+    set bitmap_out_budget 500
+    set bitmap_in_budget  [expr {$bitmap_budget + 50}]
+} else {
+    set page_data_budget  $page_budget
+    set bitmap_out_budget $bitmap_budget
+    set bitmap_in_budget  $bitmap_budget
+}
+
 # Core interfaces
-budget_interface $core $header_budget {hdr_tvalid hdr_tdata[*]} \
-                                      {hdr_tready}
-budget_interface $core $page_budget   {page_tvalid page_tdata[*] page_tid[*] page_tlast} \
-                                      {page_tready}
-budget_interface $core $fetch_budget  {fetch_tready} \
-                                      {fetch_tvalid fetch_tdata[*]}
-budget_interface $core $bitmap_budget {bmp_tready} \
-                                      {bmp_tvalid bmp_tdata[*] bmp_tuser[*] bmp_tlast}
+budget_interface $core $header_budget     {hdr_tvalid hdr_tdata[*]} \
+                                          {hdr_tready}
+budget_interface $core $page_data_budget  {page_tvalid page_tdata[*] page_tid[*] page_tlast} {}
+budget_interface $core $page_budget       {} {page_tready}
+budget_interface $core $fetch_budget      {fetch_tready} \
+                                          {fetch_tvalid fetch_tdata[*]}
+budget_interface $core $bitmap_in_budget  {bmp_tready} {}
+budget_interface $core $bitmap_out_budget {} {bmp_tvalid bmp_tdata[*] bmp_tuser[*] bmp_tlast}
 
 # Fabric interface
 budget_interface $fabric $fabric_budget \
