@@ -372,15 +372,17 @@ for the exception. No blanket false path is used.
 Regions are sized for 50% utilization of cells and macros over the region after the scan
 swap. The first regions were derived from the estimates of section 3 at 0.15 um2 per cell.
 They were resized from trial synthesis, because the lane and the merge came out below their
-estimates and the top's own logic above, and the outline stays 720 x 120 um. The first and
-final regions are given in the following table, with the cell area and utilization of the
-placement run "Placement of every level, first", section 1.
+estimates and the top's own logic above. The merge was widened again when the row-limit
+logic grew it from 11,060 to 15,081 synthesized cells, and the lanes gave up 4 um each, so
+the outline stays 720 x 120 um. The first and final regions are given in the following
+table, with the cell area and utilization of the placement in "Closure of every level",
+section 1.
 
 ===============  ==========  ==========  =========  ==========  ===========
 Region           First (um)  Final (um)  Cells um2  Macros um2  Utilization
 ===============  ==========  ==========  =========  ==========  ===========
-scan_lane        130 x 96    132 x 96    3,120      3,112       51%
-bitmap_merge     108 x 96    90 x 96     1,966      2,247       51%
+scan_lane        130 x 96    128 x 96    3,202      3,112       53.6%
+bitmap_merge     108 x 96    106 x 96    2,617      2,247       50.0%
 Top west region  40 x 120    50 x 120    3,817      468         none apart
 ===============  ==========  ==========  =========  ==========  ===========
 
@@ -398,8 +400,8 @@ flash channels to the south. The regions are given in the following table, west 
 Region               x (um)                 y (um)       Holds
 ===================  =====================  ===========  ===========================
 Top west region      0 to 50                0 to 120     AHB, bridge, FIFO, scheduler
-u_lane0 to u_lane3   58 + 140 i, 132 wide   12 to 108    Lanes
-u_merge              618 to 708             12 to 108    Merge
+u_lane0 to u_lane3   58 + 136 i, 128 wide   12 to 108    Lanes
+u_merge              602 to 708             12 to 108    Merge
 East channel         708 to 720             12 to 108    bitmap_output
 North channel        50 to 720              108 to 120   Spine, dispatch, config
 South channel        50 to 720              0 to 12      Links, done, clock trunk
@@ -601,10 +603,23 @@ taken when it ends.
 ===============
 
 Every flop is a scan flop (SDFH). There are 24 chains, four in each partition and four in
-the top's own logic, and each stays within its level. The chains were sized for about 1,200
-flops. A lane's chains hold 1,093 flops each and the merge's 715 to 718, but the top's own
-logic holds 5,189 scan flops, so its chains hold 1,177 to 1,338 and exceed that size. A load
-takes about 13.4 us at 100 MHz. The chains' ports are listed in the Interface specification,
+the top's own logic, and each stays within its level. A chain keeps to one clock root, so
+that no chain needs a lockup latch. The following table gives the planned length of each
+level's chains, which the floorplan and scan check holds them to. A partition's chains
+were sized for about 1,200 flops, with 10% for growth. The top's own logic holds 5,354
+scan flops, 4,145 of them on clk and 1,209 on hclk, so its hclk flops make one chain and
+its clk flops three of at most 1,382 flops, which exceeds that size.
+
+============  ==========  ================  ==============  ==========================
+Level         Scan flops  Chains            Planned length  Stitched lengths
+============  ==========  ================  ==============  ==========================
+scan_lane     4,452       4 on clk          at most 1,320   1,113 each
+bitmap_merge  3,517       4 on clk          at most 1,320   877 to 880
+zone_scan     5,354       3 on clk, 1 hclk  at most 1,382   1,381, 1,382, 1,382, 1,209
+============  ==========  ================  ==============  ==========================
+
+The stitched lengths come from the scan stitching of "Closure of every level", section 1.
+A load takes about 13.8 us at 100 MHz. The chains' ports are listed in the Interface specification,
 section 2 (Ports). The chains are stitched after placement, and scan_out is tied to 0 in the
 RTL. No chain ends on a synchronizer's first stage. In test_mode the rst_n synchronizer is
 bypassed by the port. Clock gates take their test enable from scan_en, so they are open
@@ -665,11 +680,11 @@ Placed cells, bitmap_merge  11,643                        Clean rebuild through 
 Placed cells, top's own     23,670                        Top placement: scan ports and RTL
                                                           paths, section 3
 Placed cells, whole block   106,089                       The two runs above
-Regions (um)                Lane 132 x 96, merge 90 x     Placement of every level, first,
-                            96, top west 50 x 120         section 2
-Flops per scan chain        Lane 4 x 1,093, merge 718,    Placement of every level, first,
-                            718, 718, 715, top 1,338,     scan stitching
-                            1,177, 1,338, 1,336
+Regions (um)                Lane 128 x 96, merge 106 x    Closure of every level,
+                            96, top west 50 x 120         section 1
+Flops per scan chain        Lane 4 x 1,113, merge 877 to  Closure of every level,
+                            880, top 1,381, 1,382,        scan stitching
+                            1,382, 1,209
 RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
 DONE_PIPE (section 7.1)     36 cycles                     Latency run
 header_to_fetch_cycles      3 (bound 7)                   Latency run

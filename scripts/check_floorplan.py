@@ -17,7 +17,6 @@ from pathlib import Path
 
 UTILIZATION_BAND = (45.0, 55.0)
 CHANNEL_MOST_UM = 12.0
-CHAIN_MOST_FLOPS = 1320
 FACING_STRIP_UM = 10.0
 CLOCK_PIN_CENTRE_SHARE = 0.10
 LEGAL_ORIENTATIONS = {"N": "R0", "FN": "MY"}
@@ -30,6 +29,7 @@ TARGETS = {
         "kind": "partition",
         "top_layer": "M6",
         "chains": 4,
+        "chain_most_flops": 1320,
         "pin_sides": [
             ("north", ["page_valid", "page_buffer", "page_data", "page_last", "dispatch_*", "cfg_*"], None, None),
             ("south", ["link_*", "done_*", "clk", "scan_*"], None, None),
@@ -39,6 +39,7 @@ TARGETS = {
         "kind": "partition",
         "top_layer": "M6",
         "chains": 4,
+        "chain_most_flops": 1320,
         "pin_sides": [
             ("west", ["link_*"], None, None),
             ("east", ["out_*"], None, None),
@@ -49,6 +50,7 @@ TARGETS = {
         "kind": "top",
         "top_layer": "M7",
         "chains": 4,
+        "chain_most_flops": 1382,
         "pin_sides": [
             ("north", ["hdr_*", "fetch_*"], 0.0, 40.0),
             ("north", ["page_*"], None, None),
@@ -541,7 +543,8 @@ def check_chains(report, target, design, masters):
                 f"{len(chains)} stitched chains of the level's own flops (the plan has {target['chains']})"
                 f"{'; ' + '; '.join(notes[:4]) if notes and len(chains) != target['chains'] else ''}")
     longest = max((len(flops_on) for _, flops_on in chains), default=0)
-    report.item("scan/length", bool(chains) and longest <= CHAIN_MOST_FLOPS, f"longest chain {longest} flops (at most {CHAIN_MOST_FLOPS})")
+    most = target["chain_most_flops"]
+    report.item("scan/length", bool(chains) and longest <= most, f"longest chain {longest} flops (at most {most})")
     missed = sorted(flops - reached)
     report.item("scan/coverage", bool(flops) and not missed,
                 f"{len(missed)} of {len(flops)} scan flops on no chain{': ' + ', '.join(missed[:3]) if missed else ''}")
