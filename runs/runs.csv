@@ -31,3 +31,7 @@ T13,zone_scan,final (scan pins at chain ends; fetch gate pads; memory clock buff
 T14,zone_scan,final (flow times scan data at 1 GHz),6.9,0,10.1,0,0,6014.8
 T15,zone_scan,final (flow setup margin 15 ps; not kept),-2.0,-2.0,8.3,0,0,5601.2
 T16,zone_scan,final (flow ports 10 ps tighter for setup),8.1,0,6.7,0,0,5641.5
+C1,scan_lane,final (outline 128 x 96 um),28.0,0,10.6,0,0,3490.9
+C1,bitmap_merge,final (outline 106 x 96 um),32.2,0,12.1,0,0,2806.7
+C1,zone_scan,final (far copies at their loads; flow times page data at 550 ps and bitmap outputs at 500 ps),0.8,0,-60.7,0,0,5821.5
+C2,zone_scan,5_1_grt stopped on overflow (37 edges at the page pins; flow port references per scene; not kept),,,,37,,
