@@ -71,6 +71,12 @@ set routed_hold_margin 5
 # corner count in full against hold, and 40% was not enough.
 set hold_buffer_percent 100
 
+# The platform's dont-use list bars every xp cell, the HB delay cells with
+# them, so hold repair pads with BUFx2 at about 11 ps a cell at FF. The HB
+# cells are freed here for the top alone, where the crossings and ports take
+# most of the padding.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
