@@ -469,6 +469,13 @@ if {$gate_pads ne {}} {
   detailed_placement
 }
 
+# The trunk stages copied for hclk's delay stand in one column in the west
+# region and were routed without the trunk's rule. Coupled to each other,
+# they made hclk 40 ps later in sign-off's extraction than in the flow's.
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 foreach inst $trunk_insts {
   $inst setPlacementStatus PLACED
 }
