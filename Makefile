@@ -16,7 +16,7 @@ KIT_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 scan_lane_RTL    := zone_scan_pkg clock_gate sram_64x256 page_buffer value_unpacker \
                     range_compare bitmap_packer lane_link scan_lane
-bitmap_merge_RTL := zone_scan_pkg regfile_128x64 bank_arbiter row_group_tracker \
+bitmap_merge_RTL := zone_scan_pkg clock_gate regfile_128x64 bank_arbiter row_group_tracker \
                     bitmap_combine bitmap_merge
 zone_scan_RTL    := zone_scan_pkg clock_gate synchronizer regfile_64x64 reset_control \
                     ahb_registers config_bridge header_fifo scan_scheduler page_spine \

@@ -7,6 +7,7 @@
     "rtl/bitmap_combine.sv",
     "rtl/regfile_128x64.sv",
     "rtl/row_group_tracker.sv",
+    "rtl/clock_gate.sv",
     "rtl/macros/fakeregfile_128x64.sv"
   ],
   "inc": [],
@@ -28,7 +29,6 @@
       "rtl/ahb_registers.sv",
       "rtl/bitmap_output.sv",
       "rtl/bitmap_packer.sv",
-      "rtl/clock_gate.sv",
       "rtl/config_bridge.sv",
       "rtl/header_fifo.sv",
       "rtl/lane_link.sv",

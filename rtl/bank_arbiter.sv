@@ -7,6 +7,7 @@ module bank_arbiter
 (
   input  logic                    clk,
   input  logic                    core_reset,
+  input  logic                    scan_en,
 
   // Links, after the edge registers
   input  logic [LANES-1:0]        link_valid,
@@ -57,18 +58,46 @@ module bank_arbiter
   logic [FILL_BITS-1:0]    fill          [LANES];
   logic [LANES-1:0]        pop;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (link_valid[i]) begin
-        entry_slot[i][write_pointer[i]]   <= link_slot[5*i +: 5];
-        entry_column[i][write_pointer[i]] <= link_column[2*i +: 2];
-        entry_word[i][write_pointer[i]]   <= link_word[3*i +: 3];
-        entry_half[i][write_pointer[i]]   <= link_half[i];
-        entry_data[i][write_pointer[i]]   <= link_data[32*i +: 32];
-        entry_last[i][write_pointer[i]]   <= link_last[i];
-        entry_error[i][write_pointer[i]]  <= link_error[i];
-        entry_rows[i][write_pointer[i]]   <= link_rows[10*i +: 10];
+  // An entry loads only on a push to it, so each entry's 55 flops sit behind
+  // a clock gate of their own instead of a hold multiplexer on every bit.
+  for (genvar i = 0; i < LANES; i++) begin : g_link
+    for (genvar p = 0; p < LINK_CREDITS; p++) begin : g_entry
+      logic        push_clk;
+      logic [4:0]  slot;
+      logic [1:0]  column;
+      logic [2:0]  word;
+      logic        half;
+      logic [31:0] data;
+      logic        last;
+      logic        error;
+      logic [9:0]  rows;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (link_valid[i] && (write_pointer[i] == POINTER_BITS'(p))),
+        .test_enable (scan_en),
+        .gated_clk   (push_clk)
+      );
+
+      always_ff @(posedge push_clk) begin
+        slot   <= link_slot[5*i +: 5];
+        column <= link_column[2*i +: 2];
+        word   <= link_word[3*i +: 3];
+        half   <= link_half[i];
+        data   <= link_data[32*i +: 32];
+        last   <= link_last[i];
+        error  <= link_error[i];
+        rows   <= link_rows[10*i +: 10];
       end
+
+      assign entry_slot[i][p]   = slot;
+      assign entry_column[i][p] = column;
+      assign entry_word[i][p]   = word;
+      assign entry_half[i][p]   = half;
+      assign entry_data[i][p]   = data;
+      assign entry_last[i][p]   = last;
+      assign entry_error[i][p]  = error;
+      assign entry_rows[i][p]   = rows;
     end
   end
 

@@ -137,6 +137,7 @@ module bitmap_merge
   bank_arbiter u_arbiter (
     .clk               (clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .link_valid        (link_valid_q),
     .link_slot         (link_slot_q),
     .link_column       (link_column_q),
@@ -176,6 +177,7 @@ module bitmap_merge
   row_group_tracker u_tracker (
     .clk               (clk),
     .core_reset        (core_reset),
+    .scan_en           (scan_en),
     .desc_valid        (desc_valid_q),
     .desc_slot         (desc_slot_q),
     .desc_row_group    (desc_row_group_q),

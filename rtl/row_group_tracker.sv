@@ -7,6 +7,7 @@ module row_group_tracker
 (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                scan_en,
 
   // Descriptor of a closed row group
   input  logic                desc_valid,
@@ -87,12 +88,28 @@ module row_group_tracker
     end
   end
 
-  // Descriptor fields are datapath and keep their values after a free.
-  always_ff @(posedge clk) begin
-    if (desc_valid) begin
-      row_group[desc_slot] <= desc_row_group;
-      live[desc_slot]      <= desc_live;
+  // Descriptor fields are datapath and keep their values after a free. Each
+  // slot's fields load about once per row group, so they sit behind a clock
+  // gate of their own instead of a hold multiplexer on every bit.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic               descriptor_clk;
+    logic [15:0]        slot_row_group;
+    logic [COLUMNS-1:0] slot_live;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (desc_valid && (desc_slot == 5'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      slot_row_group <= desc_row_group;
+      slot_live      <= desc_live;
     end
+
+    assign row_group[s] = slot_row_group;
+    assign live[s]      = slot_live;
   end
 
   // A free clears the slot ahead of any set in the same cycle, so a stray
