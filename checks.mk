@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk    Own checks: four-state reset, scan shift, SLVT share
+# checks.mk    Own checks: four-state, scan shift, SLVT, clock gating
 # ============================================================================
 
 # Included at the end of the Makefile, after tools/equiv.mk, whose netlist
@@ -19,10 +19,11 @@ STAGE_NETLISTS = $(foreach level,zone_scan scan_lane bitmap_merge,$(NETLIST_BUIL
 
 .PHONY: checks checks-test four-state four-state-netlist four-state-test \
         scan-shift scan-shift-test slvt-share slvt-share-test \
+        clock-gate-share clock-gate-share-test \
         $(foreach level,$(LEVELS),scan-shift-$(level))
 
-checks:      four-state four-state-netlist scan-shift slvt-share
-checks-test: four-state-test scan-shift-test slvt-share-test
+checks:      four-state four-state-netlist scan-shift slvt-share clock-gate-share
+checks-test: four-state-test scan-shift-test slvt-share-test clock-gate-share-test
 
 # ============================================================================
 # Four-state outputs after reset
@@ -122,3 +123,29 @@ slvt-share-test:
 	  test $$status -eq 1 || { echo "slvt-share-test: $$layout gave exit $$status, not 1" >&2; exit 1; }; \
 	done
 	@echo "slvt-share-test: both bad layouts failed"
+
+# ============================================================================
+# Clock gate share
+# ============================================================================
+
+# Flip-flops whose clock pin is reached through a clock gate, per level and
+# for the whole block. The specification sets no share, so only a netlist
+# that cannot be read fails.
+clock-gate-share: $(call STAGE_NETLISTS,$(CHECKS_STAGE))
+	@echo "== checks: clock gate share of $(CHECKS_STAGE)"
+	$(CHECKS_PYTHON) scripts/clock_gate_share.py $^
+
+# One netlist cut short, and one with a flop on an undriven clock
+clock-gate-share-test: $(NETLIST_BUILD)/bitmap_merge.$(CHECKS_STAGE).v
+	@echo "== checks: clock gate share against bad netlists"
+	@mkdir -p $(CHECKS_BUILD)/clock_gate_share
+	head -c 200000 $< > $(CHECKS_BUILD)/clock_gate_share/truncated.v
+	@for netlist in tests/cases/clock_gate_share_undriven.v $(CHECKS_BUILD)/clock_gate_share/truncated.v; do \
+	  status=0; $(CHECKS_PYTHON) scripts/clock_gate_share.py $$netlist \
+	    > $(CHECKS_BUILD)/clock_gate_share/run.txt 2>&1 || status=$$?; \
+	  cat $(CHECKS_BUILD)/clock_gate_share/run.txt; \
+	  test $$status -eq 1 || { echo "clock-gate-share-test: $$netlist gave exit $$status, not 1" >&2; exit 1; }; \
+	  grep -q "^CLOCK-GATE-SHARE netlist $$netlist ERROR" $(CHECKS_BUILD)/clock_gate_share/run.txt \
+	    || { echo "clock-gate-share-test: $$netlist was not reported" >&2; exit 1; }; \
+	done
+	@echo "clock-gate-share-test: both bad netlists failed"
