@@ -9,6 +9,7 @@ The architecture was reviewed against the requirements before design work began,
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found
 then. Rows S1 to S6 come from the review of the changes that followed, and rows M1 to M7 from
 the counterexamples and decisions of the protocol models (Protocol models, sections 6 and 7).
+Row P1 comes from the merge's sign-off power check after the RTL freeze.
 Every fix is part of the Specification and the Interface specification. The last column
 names the bench run (+test=NAME), the model run by make model or the flow run that checks
 the case, and says so where that check has not run yet. The findings are given in the
@@ -122,3 +123,11 @@ group in error. The rows that name it are not covered until it passes.
    between beats of a page.", medium, "page_tvalid never stays low for QUIET_CYCLES while an
    answer is outstanding, between beats as well as before the first.", "slot_protocol model;
    interface rule on the buffer manager"
+   P1, "The merge had no clock gate, and its power check read 57.7 mW on the workload against
+   18.9 mW for a lane. Its 880 link buffer entry flops and 640 slot descriptor flops took the
+   clock every cycle behind hold multiplexers, for 1.77 mW, while loading in at most 6% of
+   cycles.", low, "A clock gate for each of the 16 buffer entries and 32 slot descriptors,
+   with the test enable on scan_en. The banks stay ungated, because their 43.1 mW of clock
+   pin power comes from an abstract timing view and the clock tree step would need a change
+   (Specification, section 6.7).", "all twelve bench runs; equivalence of the placed merge;
+   make clock-gate-share (43.2%); the merge's power check, not yet rerun"

@@ -503,10 +503,38 @@ partition takes clk at a pin at the middle of its south edge (x = 124, 264, 404,
 um). The tree builder balances below the trunk and uses the partitions' insertion delays
 from their timing views. The top's port registers are balanced to the mean arrival at the
 top's registers rather than given short branches. hclk has a local tree inside the top west
-region. Clock gates are ICGx1 cells behind the clock_gate wrapper, with the test enable on
-scan_en. They clock the shadow configuration, the fetch payload register and the bitmap
-payload register, so that a tready pin drives one gate enable instead of every load enable
-of its port.
+region.
+
+Clock gates are ICGx1 cells behind the clock_gate wrapper. A gate takes the place of the
+load enable of a register group that loads together under one enable, and its test enable
+is scan_en, so every gate is open through the shift. The gates of each level and the flops
+that they clock are given in the following table.
+
+============  =======================  =====  =====  ==================================
+Level         Register group           Gates  Flops  Enable
+============  =======================  =====  =====  ==================================
+zone_scan     Shadow configuration     1      1,076  Configuration copy on start
+zone_scan     Fetch payload register   1      49     Fetch word load
+zone_scan     Bitmap payload register  1      89     Output FIFO advance
+scan_lane     Range words              32     1,024  Configuration write to the word
+scan_lane     Range enables            1      16     Configuration write to the word
+scan_lane     Unpacker window          1      512    New page word read
+bitmap_merge  Link buffer entries      16     880    Push to the entry
+bitmap_merge  Slot descriptors         32     640    Descriptor for the slot
+============  =======================  =====  =====  ==================================
+
+In the top a tready pin therefore drives one gate enable instead of every load enable of
+its port. The gated share of flops is 22.7% in the top's own logic, 34.9% in a lane and
+43.2% in the merge, and 33.5% over the block (27.8% before the merge was gated), as make
+clock-gate-share measures it on the routed netlists and on the merge's placed netlist.
+
+The merge's banks are clocked without a gate. In the merge's sign-off power check of the
+second whole sign-off (workload run, TT) they take 50.5 mW of its 57.7 mW. Of that, 43.1 mW
+is clock pin energy that the banks' timing view charges on every edge of rclk and wclk
+whether or not the port is enabled, and 6.4 mW is the 0.8 mW per bank of section 6.6. The
+view is an abstract model, so the saving that a gate on the bank clocks shows there is an
+estimate. Such a gate also needs the clock tree step to leave a gated memory clock pin on
+its gate, because that step moves every memory clock pin onto the register tree.
 
 7 Latency and throughput
 ========================
