@@ -29,8 +29,10 @@ set setup_margin    5
 set hold_margin     15
 set routed_hold_margin 5
 
-# Hold buffers may reach this share of the cells
-set hold_buffer_percent 20
+# Hold buffers may reach this share of the cells. The gated link entries
+# and slot descriptors load straight from the input registers, and their
+# hold repair takes about 3,200 buffers, more than a fifth of the cells.
+set hold_buffer_percent 25
 
 # ----------------------------------------------------------------------------
 # Routing
