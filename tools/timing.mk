@@ -7,5 +7,5 @@ TIMING_LIMIT := 30m
 
 # timing_run: script, log, environment
 define timing_run
-$(3) timeout $(TIMING_LIMIT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+$(3) EXTRACT_CMD='$(EXTRACT_CMD)' timeout $(TIMING_LIMIT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef

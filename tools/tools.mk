@@ -11,10 +11,15 @@ PNR            := laypnr
 SIMULATOR_CMD  := poppy sim
 EQUIV          := eqcheck
 LAYOUT_VIEWER  := openroad
+EXTRACTOR      := openroad
 GDS_PYTHON     ?= $(PYTHON_EXE)
 
 THREADS        := 4
 PNR_HOOKS      := $(CURDIR)/tools/pnr_hooks.tcl
+
+# Routed parasitics come from the extraction that sign-off runs, in a
+# session of its own that the layout scripts start
+EXTRACT_CMD    := $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Command lines
@@ -28,7 +33,7 @@ endef
 
 # pnr_run: stage script, log, environment
 define pnr_run
-$(3) PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+$(3) PNR_HOOKS=$(PNR_HOOKS) EXTRACT_CMD='$(EXTRACT_CMD)' $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); false; }
 endef
 
@@ -52,7 +57,7 @@ endef
 .PHONY: tools-check
 tools-check:
 	@status=0; \
-	for tool in $(SYNTH) $(PNR) $(firstword $(SIMULATOR_CMD)) $(EQUIV) $(LAYOUT_VIEWER); do \
+	for tool in $(SYNTH) $(PNR) $(firstword $(SIMULATOR_CMD)) $(EQUIV) $(LAYOUT_VIEWER) $(EXTRACTOR); do \
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed" >&2; status=1; }; \
 	done; \
 	exit $$status
