@@ -118,7 +118,7 @@ endef
 # Stages from clock tree to GDS
 # ----------------------------------------------------------------------------
 
-FLOW_FINISH = $(FLOW_COMMON) flow/finish.tcl
+FLOW_FINISH = $(FLOW_COMMON) flow/finish.tcl flow/extract.tcl
 
 # The later stages time the fast corner beside the slow one
 zone_scan_FAST_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_fast.lib)
@@ -186,7 +186,7 @@ zone_scan_VIEW_SDC ?= constraints/zone_scan.func.sdc
 # view_rules: partition, corner
 define view_rules
 
-$(BUILD)/$(1)/abstract/$(1)_$(2).sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/abstract.tcl $(FLOW_COMMON) \
+$(BUILD)/$(1)/abstract/$(1)_$(2).sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb flow/abstract.tcl flow/extract.tcl $(FLOW_COMMON) \
                                       flow/$(1).tcl $($(1)_SDC_FILES) \
                                       $(filter-out $($(1)_SDC_FILES),$($(1)_VIEW_SDC)) FORCE
 	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1) $(2) $(VIEW_STAGE))

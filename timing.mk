@@ -41,15 +41,15 @@ FLAT_ENV = FLAT_TOP=$(FLAT_TOP) \
            FLAT_PARASITICS='. $(FLAT_SPEF_$(FLAT_TOP)) $(flat_copy_spefs)' \
            FLAT_SDC=$(FLAT_SDC) FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORTS=$(FLAT_DIR)/reports
 
-# The flow's databases are read here and never made: their hashes enter
+# The flow's layouts are read here and never made: their hashes enter
 # the stamps, but they are no prerequisites, so that no flow stage runs.
 
-# flat_spef_rules: level; extraction of the routed database
+# flat_spef_rules: level; extraction of the routed layout
 define flat_spef_rules
 
-$(BUILD)/$(1)/final_spef.sum: scripts/flat_timing_spef.tcl FORCE
-	@test -f $(BUILD)/$(1)/final.odb || { echo "flat-timing: no routed database $(BUILD)/$(1)/final.odb" >&2; false; }
-	$$(call update_sum,$$@,$(BUILD)/$(1)/final.odb scripts/flat_timing_spef.tcl,$(1) spef)
+$(BUILD)/$(1)/final_spef.sum: scripts/flat_timing_spef.tcl flow/extract.tcl FORCE
+	@test -f $(BUILD)/$(1)/final.def || { echo "flat-timing: no routed layout $(BUILD)/$(1)/final.def" >&2; false; }
+	$$(call update_sum,$$@,$(BUILD)/$(1)/final.def scripts/flat_timing_spef.tcl flow/extract.tcl,$(1) spef)
 
 $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final_spef.sum
 	$$(call timing_run,scripts/flat_timing_spef.tcl,$(BUILD)/$(1)/final_spef.log,$(call stage_env,$(1))) \

@@ -30,8 +30,8 @@ rename constraints_driving_cell set_driving_cell
 
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views_dir/${design}_$corner.spef
+  write_def $views_dir/${design}_$corner.def
+  extract_def $views_dir/${design}_$corner.def $views_dir/${design}_$corner.spef
   read_spef $views_dir/${design}_$corner.spef
 } else {
   estimate_parasitics -placement

@@ -96,6 +96,23 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
 }
 
+# Routed parasitics of a DEF, from the extraction that sign-off runs, in a
+# session of its own (EXTRACT_CMD). The router's own extraction read 7% more
+# net capacitance and spread each wire's coupling along it, so that its
+# timing of the routed top came out up to 37 ps better than sign-off's.
+proc extract_def {def spef} {
+  if {![info exists ::env(EXTRACT_CMD)] || $::env(EXTRACT_CMD) eq ""} {
+    error "extract_def: EXTRACT_CMD names no extraction command"
+  }
+  file delete $spef
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec {*}$::env(EXTRACT_CMD) $::flow_dir/extract.tcl >& [file rootname $spef]_extraction.log
+  if {![file exists $spef]} {
+    error "extract_def: no parasitics in $spef, see [file rootname $spef]_extraction.log"
+  }
+}
+
 # Settings and reports that only the router has come from a hook in the
 # tools folder; without it the step is skipped
 proc tool_hook {step} {

@@ -56,12 +56,15 @@ proc tool_options {step} {
   return {}
 }
 
-# Routed wires are extracted and handed to the timer through a SPEF
+# Routed wires are extracted from a DEF of the design in hand and read for
+# each scene
 proc extract_routed {} {
-  set spef $::results_dir/reports/extracted.spef
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  set reports [reports_dir]
+  write_def $reports/extracted.def
+  extract_def $reports/extracted.def $reports/extracted.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $reports/extracted.spef
+  }
 }
 
 proc reports_dir {} {
