@@ -12,7 +12,7 @@ set block_masters   {}
 # ----------------------------------------------------------------------------
 
 # Die in um, sized for 50% utilization after the scan swap
-set die_width       106.0
+set die_width       102.0
 set die_height      96.0
 set core_margin     1.08
 
@@ -37,22 +37,22 @@ set macro_halo      2.0
 # the middle band between the banks
 set pin_regions {
   left    {link_*}                                  {36 60}
-  top     {desc_* cfg_* slot_free}                  {46 60}
+  top     {desc_* cfg_* slot_free}                  {44 58}
   right   {out_*}                                   {36 60}
   bottom  {core_reset scan_en test_mode}            *
 }
 
 # Clock at the middle of the south edge, and a scan pair under each quarter
 set fixed_pins {
-  clk           53.0  0
+  clk           51.0  0
   scan_in[0]    14.0  0
   scan_out[0]   17.0  0
-  scan_in[1]    40.0  0
-  scan_out[1]   43.0  0
-  scan_in[2]    62.0  0
-  scan_out[2]   65.0  0
-  scan_in[3]    88.0  0
-  scan_out[3]   91.0  0
+  scan_in[1]    38.0  0
+  scan_out[1]   41.0  0
+  scan_in[2]    60.0  0
+  scan_out[2]   63.0  0
+  scan_in[3]    84.0  0
+  scan_out[3]   87.0  0
 }
 set pin_keepouts    {}
 set pin_layers      {M4 M5}

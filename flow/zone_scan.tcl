@@ -25,7 +25,7 @@ lassign [partition_size bitmap_merge] merge_width merge_height
 # West to east: own region, four lanes and the merge with vertical channels
 # between them, and the east channel of the bitmap output stage. North and
 # south channels run the whole length.
-set own_width       50.0
+set own_width       54.0
 set channel_width   8.0
 set edge_channel    12.0
 set core_margin     1.08
