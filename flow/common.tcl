@@ -183,6 +183,25 @@ proc pull_to_loads {} {
     }
     set x [expr {round($x / [llength $sinks])}]
     set y [expr {round($y / [llength $sinks])}]
+
+    # The enable multiplexer ahead of D goes with its register, since it
+    # also takes the register's own output back
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      set drivers {}
+      set loads 0
+      foreach iterm [[$data getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[llength $drivers] == 1 && $loads == 1} {
+        lappend followers [lindex $drivers 0]
+      }
+    }
+
     foreach cell [concat [list $inst] $followers] {
       if {[$cell getPlacementStatus] eq "PLACED"} {
         $cell setLocation $x $y
