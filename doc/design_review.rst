@@ -130,4 +130,5 @@ group in error. The rows that name it are not covered until it passes.
    with the test enable on scan_en. The banks stay ungated, because their 43.1 mW of clock
    pin power comes from an abstract timing view and the clock tree step would need a change
    (Specification, section 6.7).", "all twelve bench runs; equivalence of the placed merge;
-   make clock-gate-share (43.2%); the merge's power check, not yet rerun"
+   make clock-gate-share (43.2%); the merge's power check on the routed merge (55.6 mW, with
+   1.6 mW less in registers and 0.4 mW less in the clock tree)"
