@@ -729,12 +729,11 @@ placement of every level, whose placed counts are 17,749 and 11,693.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit c20d444 ("Rows past a truncated page's end are never selected"),
-the last commit that changed rtl/. The sign-off runs' coverage check reads 100% of lines and
-100% of branches at every level on the testbench of this commit (the merge's and the top's
-runs are recorded in runs/, with one exclusion at the top: the default branch for the unused
-fourth code of the configuration bridge's query phase register, which no input reaches). The first whole sign-off runs, flat timing and the
-review rows asked for no further RTL change: their misses were closed in the constraints and
-the layout scripts. A later RTL change needs a reason from a report, a review or a failing
-test, given in its commit. The late change of section 10 is applied as a patch to a copy of
-the RTL and leaves rtl/ as it is.
+The RTL was frozen at commit c20d444 ("Rows past a truncated page's end are never
+selected"). One change followed, for a reason from a report: commit 77c7a01 put clock gates
+on the merge's link buffer entries and slot descriptors (section 6.7), after the merge's
+power check showed its registers loading under common enables. The merge's bench,
+coverage, mutants and the equivalence of its placed and routed netlists with the RTL were
+run again on that change. No other file in rtl/ has changed since c20d444. A later RTL
+change needs a reason from a report, a review or a failing test, given in its commit. The
+late change of section 10 leaves rtl/ as it is.
