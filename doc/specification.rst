@@ -373,8 +373,9 @@ Regions are sized for 50% utilization of cells and macros over the region after 
 swap. The first regions were derived from the estimates of section 3 at 0.15 um2 per cell.
 They were resized from trial synthesis, because the lane and the merge came out below their
 estimates and the top's own logic above. The merge was widened again when the row-limit
-logic grew it from 11,060 to 15,081 synthesized cells, and the lanes gave up 4 um each, so
-the outline stays 720 x 120 um. The first and final regions are given in the following
+logic grew it from 11,060 to 15,081 synthesized cells, and narrowed to 102 um when its clock
+gates (section 6.7) brought it to 12,304. The lanes gave up 4 um each and the top west
+region took the rest, so the outline stays 720 x 120 um. The first and final regions are given in the following
 table, with the cell area and utilization of the placement in "Closure of every level",
 section 1.
 
@@ -382,8 +383,8 @@ section 1.
 Region           First (um)  Final (um)  Cells um2  Macros um2  Utilization
 ===============  ==========  ==========  =========  ==========  ===========
 scan_lane        130 x 96    128 x 96    3,202      3,112       53.6%
-bitmap_merge     108 x 96    106 x 96    2,617      2,247       50.0%
-Top west region  40 x 120    50 x 120    3,817      468         none apart
+bitmap_merge     108 x 96    102 x 96    2,383      2,247       49.5%
+Top west region  40 x 120    54 x 120    3,817      468         none apart
 ===============  ==========  ==========  =========  ==========  ===========
 
 The top's channel stages and output FIFO sit in the channels, so the top west region has no
@@ -399,16 +400,16 @@ flash channels to the south. The regions are given in the following table, west 
 ===================  =====================  ===========  ===========================
 Region               x (um)                 y (um)       Holds
 ===================  =====================  ===========  ===========================
-Top west region      0 to 50                0 to 120     AHB, bridge, FIFO, scheduler
-u_lane0 to u_lane3   58 + 136 i, 128 wide   12 to 108    Lanes
-u_merge              602 to 708             12 to 108    Merge
+Top west region      0 to 54                0 to 120     AHB, bridge, FIFO, scheduler
+u_lane0 to u_lane3   62 + 136 i, 128 wide   12 to 108    Lanes
+u_merge              606 to 708             12 to 108    Merge
 East channel         708 to 720             12 to 108    bitmap_output
-North channel        50 to 720              108 to 120   Spine, dispatch, config
-South channel        50 to 720              0 to 12      Links, done, clock trunk
+North channel        54 to 720              108 to 120   Spine, dispatch, config
+South channel        54 to 720              0 to 12      Links, done, clock trunk
 Vertical channels    Gaps, 8 wide           12 to 108    Partition separation
 ===================  =====================  ===========  ===========================
 
-The regions (65,328 um2) and channels (21,072 um2) fill the outline, and cells and macros
+The regions (65,424 um2) and channels (20,976 um2) fill the outline, and cells and macros
 cover 39% of the die after placement.
 
 Macro signal pins lie on the west edge on M4, so macros are placed R0 (pins west) or MY
@@ -708,8 +709,8 @@ Placed cells, bitmap_merge  11,643                        Clean rebuild through 
 Placed cells, top's own     23,670                        Top placement: scan ports and RTL
                                                           paths, section 3
 Placed cells, whole block   106,089                       The two runs above
-Regions (um)                Lane 128 x 96, merge 106 x    Closure of every level,
-                            96, top west 50 x 120         section 1
+Regions (um)                Lane 128 x 96, merge 102 x    Closure of every level,
+                            96, top west 54 x 120         section 1
 Flops per scan chain        Lane 4 x 1,113, merge 877 to  Closure of every level,
                             880, top 1,381, 1,382,        scan stitching
                             1,382, 1,209
