@@ -60,6 +60,14 @@ set gate_pads       {u_scheduler/u_fetch_gate/u_cell 3}
 # Clocks of the top that get a local tree of their own
 set local_clocks    {hclk}
 
+# hclk is brought this much (midway between the corners) after the core
+# clock's branches. The test modes time the two in phase with no common
+# clock path, and the 1,078 shadow registers of u_bridge (hclk to clk)
+# took three quarters of the top's hold cells, sized at SS, where the
+# midway balance left hclk about 60 ps early. The 84 status copies (clk to
+# hclk) pay for the later hclk at FF.
+set local_clock_offset 40.0
+
 set clock_skew      25
 set setup_margin    5
 set hold_margin     10
@@ -70,12 +78,6 @@ set routed_hold_margin 5
 # capture, so the 5% derates of a clock latency of about 550 ps at the fast
 # corner count in full against hold, and 40% was not enough.
 set hold_buffer_percent 100
-
-# The platform's dont-use list bars every xp cell, the HB delay cells with
-# them, so hold repair pads with BUFx2 at about 11 ps a cell at FF. The HB
-# cells are freed here for the top alone, where the crossings and ports take
-# most of the padding.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # ----------------------------------------------------------------------------
 # Routing
