@@ -293,10 +293,10 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Clock pin to register delay of a partition, from its slow view, at the
-# sharpest clock edge of its table
-proc view_insertion {master} {
-  set handle [open $::env(BUILD_DIR)/$master/abstract/${master}_slow.lib]
+# Clock pin to register delay of a partition, from its view at one corner,
+# at the sharpest clock edge of its table
+proc view_insertion {master corner} {
+  set handle [open $::env(BUILD_DIR)/$master/abstract/${master}_$corner.lib]
   set text [read $handle]
   close $handle
   if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*(?:index_1[^;]*;\s*)?values\("([-0-9.]+)} \
@@ -347,8 +347,13 @@ dict for {tap_x net} $gate_taps {
 foreach tap $partition_taps {
   lassign $tap iterm net
   set inst [$iterm getInst]
+  # Midway between the corners, as the arrivals: the slow view alone put
+  # every partition about 55 ps later than it is, and the own branches were
+  # padded to match
+  set master [[$inst getMaster] getName]
+  set insertion [expr {([view_insertion $master slow] + [view_insertion $master fast]) / 2}]
   lappend branches [list [$inst getName] partition $net \
-    "[$inst getName]/[[$iterm getMTerm] getName]" [view_insertion [[$inst getMaster] getName]]]
+    "[$inst getName]/[[$iterm getMTerm] getName]" $insertion]
 }
 foreach net $local_nets {
   lappend branches [list [$net getName] local $net]
@@ -416,11 +421,20 @@ foreach round {1 2 3} {
   foreach branch $branches {
     lappend arrivals [branch_arrival $branch]
   }
-  set target [tcl::mathfunc::max {*}$arrivals]
+  set core_arrivals {}
+  foreach branch $branches arrival $arrivals {
+    if {[lindex $branch 1] ne "local"} {
+      lappend core_arrivals $arrival
+    }
+  }
+  set target [tcl::mathfunc::max {*}$core_arrivals]
   set padded 0
   foreach branch $branches arrival $arrivals {
     lassign $branch name kind
     set short [expr {$target - $arrival}]
+    if {$kind eq "local"} {
+      set short [expr {$short + $local_clock_offset}]
+    }
     if {[dict exists $last_arrivals $name]} {
       lassign [dict get $last_arrivals $name] before added
       if {$added > 0 && $arrival > $before} {
