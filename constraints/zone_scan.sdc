@@ -122,17 +122,17 @@ proc budget_interface {reference budget inputs outputs} {
     }
 }
 
-# The flow gives the bitmap outputs the late change's budget (500 ps), and
-# bmp_tready 50 ps more for the wire to its later site on the south edge.
-# The base then carries the margin that the late change's ECO cannot add
+# The flow gives the bitmap outputs the late change's budget (500 ps), so
+# that the base carries the margin that the late change's ECO cannot add
 # with the clock trees frozen. The page data inputs keep 450 ps: at 550 ps
 # their hold repair (about 95 ps at FF, most of it the derates on the
 # clock latency of the reference register) no longer fits beside setup.
-# Sign-off's modes keep the base budgets.
+# bmp_tready keeps 400 ps: 50 ps more left it 1 ps better in the base and
+# no better at its later site. Sign-off's modes keep the base budgets.
 if {$sdc_mode eq "flow"} {
     set page_data_budget  $page_budget
     set bitmap_out_budget 500
-    set bitmap_in_budget  [expr {$bitmap_budget + 50}]
+    set bitmap_in_budget  $bitmap_budget
 } else {
     set page_data_budget  $page_budget
     set bitmap_out_budget $bitmap_budget
