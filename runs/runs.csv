@@ -35,3 +35,10 @@ C1,scan_lane,final (outline 128 x 96 um),28.0,0,10.6,0,0,3490.9
 C1,bitmap_merge,final (outline 106 x 96 um),32.2,0,12.1,0,0,2806.7
 C1,zone_scan,final (far copies at their loads; flow times page data at 550 ps and bitmap outputs at 500 ps),0.8,0,-60.7,0,0,5821.5
 C2,zone_scan,5_1_grt stopped on overflow (37 edges at the page pins; flow port references per scene; not kept),,,,37,,
+C3,zone_scan,5_1_grt stopped on overflow (HB delay cells; hclk's trunk copies under the trunk's rule),,,,39,,
+C4,zone_scan,5_1_grt stopped on overflow (C3 with page data back at 450 ps),,,,16,,
+C5,zone_scan,5_1_grt (C4 without HB cells; cfg_far_data -448.9 ps behind its enable multiplexer left at the source),-448.9,-30178.0,1.3,0,,6073.7
+C6,zone_scan,final (merge 102 um with clock gates; enable multiplexers moved with far copies; routed timing on sign-off's extraction; HB cells; bmp_tready 450 ps in the flow),-58.9,-79.7,8.2,0,0,5291.0
+C7,zone_scan,5_1_grt stopped on overflow (C6 with hclk 40 ps after clk),,,,6,,
+C8,zone_scan,5_1_grt (C7 without HB cells; stopped before routing),-61.7,-4803.3,-9.8,0,,6049.5
+C9,zone_scan,final (C8 with the partitions' insertion midway between corners),11.7,0,-4.0,0,0,5629.1
