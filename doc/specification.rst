@@ -540,7 +540,30 @@ A lane switches buffers with no idle cycle, so four lanes decode 4 x VALUES_PER_
 in every cycle while each has its next page ready. That is the peak (32 rows per cycle at
 8). Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. The
 workload run (widths 1 to 8, answers after 24 to 40 cycles) must reach 28,000 rows per 1,000
-cycles overall and 32,000 in its best window of 256 cycles.
+cycles overall, from the first header accepted to the last bitmap beat, and 32,000 in its
+steady window.
+
+The steady window counts rows at page\_, where every value that enters is decoded exactly
+once and page_tready stays high through a query. The window is given in the following
+table.
+
+===========  =====================================================================
+Item         Definition
+===========  =====================================================================
+Start        1,024 cycles after the query's first page beat is accepted
+Length       16,384 cycles (256 pages per lane at the peak)
+Counted      In each beat accepted in the window, the values whose last bit lies
+             in that beat (as the row limit of the Interface specification,
+             section 4.5, counts them)
+Condition    The window ends before the query's last fetch is transferred
+===========  =====================================================================
+
+The start leaves the first fill of both buffers of every lane behind, and the condition
+keeps fetches going to the end of the window. Answers of up to 40 cycles can still leave a
+lane without its next page for a few cycles (section 7.3), and the window counts those
+cycles. A lane holds at most two
+pages, so the count can differ from the rows decoded in the window by up to 4 x 2 x 512 =
+4,096 values, which is 250 rows per 1,000 cycles over this length.
 
 7.3 Sustained rate
 ------------------
@@ -676,7 +699,7 @@ header_to_fetch_cycles      3 (bound 7)                   Latency run
 done_to_dispatch_cycles     3 (bound 6)                   Latency run
 Workload rate               31,601 rows per 1,000         Workload run, Verilator (31,676 in
                             cycles (required 28,000)      the simulator)
-Workload peak window        32,000 (required 32,000)      Workload run
+Workload steady window      31,812 (required 32,000)      Workload run, Verilator
 width8 rate                 31,661 (stated 27,675)        width8 run
 ==========================  ============================  ==================================
 

@@ -3,7 +3,9 @@
 # run_bench.sh    Build the testbench once and run every run
 # ============================================================================
 
-# usage: scripts/run_bench.sh [--simulator]
+# usage: scripts/run_bench.sh [--simulator] [TEST...]
+# TEST picks runs by their +test name (workload, latency, ...); default all.
+# BENCH_JOBS sets the build threads (default 3).
 
 set -u
 
@@ -11,12 +13,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 mode=verilator
-if [ $# -gt 0 ]; then
-  case "$1" in
+picked=()
+for arg in "$@"; do
+  case "$arg" in
     --simulator) mode=simulator ;;
-    *) echo "usage: $0 [--simulator]" >&2; exit 2 ;;
+    -*) echo "usage: $0 [--simulator] [TEST...]" >&2; exit 2 ;;
+    *) picked+=("$arg") ;;
   esac
-fi
+done
+jobs=${BENCH_JOBS:-3}
 
 # Runs of the bench, one per line
 runs=(
@@ -34,13 +39,30 @@ runs=(
   "+test=registers"
 )
 
+# Selection
+if [ ${#picked[@]} -gt 0 ]; then
+  all=("${runs[@]}")
+  runs=()
+  for args in "${all[@]}"; do
+    for test in "${picked[@]}"; do
+      case "$args" in
+        "+test=$test"|"+test=$test "*) runs+=("$args") ;;
+      esac
+    done
+  done
+  if [ ${#runs[@]} -eq 0 ]; then
+    echo "no run matches: ${picked[*]}" >&2
+    exit 2
+  fi
+fi
+
 build=build/bench
 mkdir -p "$build/logs"
 
 # Build
 if [ "$mode" = verilator ]; then
   command -v verilator > /dev/null || { echo "verilator not found" >&2; exit 1; }
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
     --top-module zone_scan_tb -f tb/files.f \
     --Mdir "$build/obj" -o zone_scan_tb > "$build/logs/build.log" 2>&1 \
     || { tail -40 "$build/logs/build.log"; echo "bench build failed" >&2; exit 1; }

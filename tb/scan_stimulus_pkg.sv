@@ -229,6 +229,7 @@ package scan_stimulus_pkg;
     int          pause_cycles;
     longint      present_edge;
     longint      transfer_edge;
+    int          width;
 
     function new(logic [39:0] address_in, logic [2:0] tag_in, scan_page page_in);
       address      = address_in;
@@ -241,6 +242,7 @@ package scan_stimulus_pkg;
       pause_cycles = 0;
       present_edge = 0;
       transfer_edge = 0;
+      width        = 0;
     endfunction
   endclass
 

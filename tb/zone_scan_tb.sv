@@ -28,7 +28,8 @@ module zone_scan_tb;
   localparam int RESET_RELEASE_CYCLES   = 16;
   localparam int HEADER_TO_FETCH_LIMIT  = 7;
   localparam int DONE_TO_DISPATCH_LIMIT = 6;
-  localparam int PEAK_WINDOW_CYCLES     = 256;
+  localparam int PEAK_WINDOW_START      = 1024;
+  localparam int PEAK_WINDOW_CYCLES     = 16384;
   localparam int WORKLOAD_GROUPS        = 320;
   localparam int WIDTH8_GROUPS          = 240;
   localparam int WIDTH8_ANSWER_CYCLES   = 40;
@@ -225,8 +226,11 @@ module zone_scan_tb;
   longint last_bitmap_edge = 0;
   longint group_edges[$];
   int     group_rows[$];
-  int     page_lanes[$];
   int     page_groups[$];
+
+  // Values accepted at page_, counted from the first page beat of a query
+  longint first_page_edge = -1;
+  longint peak_values     = 0;
 
   // Per fetch, per first beat and per row group at bmp_, cleared at each query
   logic [2:0] fetch_tags[$];
@@ -339,6 +343,7 @@ module zone_scan_tb;
     if (delay < 2)
       delay = 2;
     delivery.present_edge = present_edge;
+    delivery.width        = int'(data[46:41]);
     delivery.ready_edge   = present_edge + delay - 1;
     if (delivery.ready_edge < cycle)
       delivery.ready_edge = cycle;
@@ -358,7 +363,6 @@ module zone_scan_tb;
     fetch_edges.push_back(cycle);
 
     fetches_seen++;
-    page_lanes.push_back(int'(tag[2:1]));
     page_groups.push_back(int'(expected.group));
     last_fetch_tag          = tag;
     last_fetch_present_edge = present_edge;
@@ -389,6 +393,25 @@ module zone_scan_tb;
   // Buffer manager
   // ==========================================================================
 
+  // Values whose last bit lies in this beat of the page
+  function automatic void count_peak_values(page_delivery page);
+    longint first;
+    longint after;
+    if (first_page_edge < 0)
+      first_page_edge = cycle;
+    if (page.width == 0)
+      return;
+    if (cycle < first_page_edge + PEAK_WINDOW_START || cycle >= first_page_edge + PEAK_WINDOW_START + PEAK_WINDOW_CYCLES)
+      return;
+    first = 256 * page.next / page.width;
+    after = 256 * (page.next + 1) / page.width;
+    if (first > 512)
+      first = 512;
+    if (after > 512)
+      after = 512;
+    peak_values += after - first;
+  endfunction
+
   task automatic drive_pages();
     bit           transfer;
     bit           holding;
@@ -409,6 +432,7 @@ module zone_scan_tb;
       end
       else begin
         page = bm_presented;
+        count_peak_values(page);
         if (page.next == 0) begin
           first_beat_tags.push_back(page.tag);
           first_beat_gaps.push_back(cycle - page.transfer_edge);
@@ -891,8 +915,9 @@ module zone_scan_tb;
     first_header_edge = -1;
     group_edges.delete();
     group_rows.delete();
-    page_lanes.delete();
     page_groups.delete();
+    first_page_edge = -1;
+    peak_values     = 0;
     fetch_tags.delete();
     fetch_edges.delete();
     redispatch_gaps.delete();
@@ -964,51 +989,15 @@ module zone_scan_tb;
     return rows * 1000 / span;
   endfunction
 
-  // Best window of PEAK_WINDOW_CYCLES in the latest decode schedule that the
-  // bitmap output allows: each lane decodes one page at a time, in fetch order,
-  // in 512 / VALUES_PER_CYCLE cycles, and finishes before its row group leaves.
-  // Counting at bmp_ alone would credit a backlog released behind a slow row
-  // group to the window in which it leaves.
+  // Values accepted at page_ in the steady window. Each lane holds at most
+  // two pages, so the count tracks the decoded rows only over a long window.
   function automatic longint peak_rows_per_kilocycle();
-    int     decode_cycles;
-    longint origin;
-    longint span;
-    longint next_start [4];
-    longint finish;
-    longint begin_edge;
-    int     busy[];
-    longint window;
-    longint best;
-
-    decode_cycles = 512 / zone_scan_pkg::VALUES_PER_CYCLE;
-    origin = first_header_edge - decode_cycles * page_lanes.size() - 1;
-    span   = last_bitmap_edge - origin + 1;
-    busy   = new[span];
-    foreach (busy[t])
-      busy[t] = 0;
-    for (int lane = 0; lane < 4; lane++)
-      next_start[lane] = last_bitmap_edge + 1;
-
-    for (int k = page_lanes.size() - 1; k >= 0; k--) begin
-      finish = group_edges[page_groups[k] - 1];
-      if (next_start[page_lanes[k]] < finish)
-        finish = next_start[page_lanes[k]];
-      begin_edge = finish - decode_cycles;
-      next_start[page_lanes[k]] = begin_edge;
-      for (longint t = begin_edge; t < finish; t++)
-        busy[t - origin]++;
-    end
-
-    window = 0;
-    best   = 0;
-    for (longint t = 0; t < span; t++) begin
-      window += busy[t];
-      if (t >= PEAK_WINDOW_CYCLES)
-        window -= busy[t - PEAK_WINDOW_CYCLES];
-      if (window > best)
-        best = window;
-    end
-    return best * zone_scan_pkg::VALUES_PER_CYCLE * 1000 / PEAK_WINDOW_CYCLES;
+    longint window_end;
+    window_end = first_page_edge + PEAK_WINDOW_START + PEAK_WINDOW_CYCLES;
+    if (first_page_edge < 0 || fetch_edges.size() == 0 || fetch_edges[$] < window_end)
+      fail($sformatf("peak window ends at cycle %0d, after the last fetch at %0d", window_end,
+                     fetch_edges.size() == 0 ? -1 : fetch_edges[$]));
+    return peak_values * 1000 / PEAK_WINDOW_CYCLES;
   endfunction
 
   // ==========================================================================
@@ -1041,6 +1030,9 @@ module zone_scan_tb;
     $display("workload: %0d row groups, %0d pages, %0d cycles from the first header to the last bitmap beat",
              WORKLOAD_GROUPS, model.pages_fetched, last_bitmap_edge - first_header_edge);
     $display("FIGURE rows_per_kilocycle %0d", average);
+    $display("workload: peak window cycles %0d to %0d, %0d values accepted at page_, last fetch at %0d",
+             first_page_edge + PEAK_WINDOW_START, first_page_edge + PEAK_WINDOW_START + PEAK_WINDOW_CYCLES,
+             peak_values, fetch_edges[$]);
     $display("FIGURE peak_rows_per_kilocycle %0d", peak);
   endtask
 
