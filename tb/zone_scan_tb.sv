@@ -613,6 +613,38 @@ module zone_scan_tb;
   end
 
   // ==========================================================================
+  // Port trace
+  // ==========================================================================
+
+  // +trace_ports prints every change of the outputs with its cycle, so that
+  // two builds can be compared run by run
+  bit           trace_ports = 1'b0;
+  logic [181:0] core_outputs;
+  logic [181:0] core_traced   = 'x;
+  logic [33:0]  fabric_outputs;
+  logic [33:0]  fabric_traced = 'x;
+  longint       fabric_cycle  = 0;
+
+  initial
+    trace_ports = $test$plusargs("trace_ports");
+
+  always @(posedge clk) begin : core_trace
+    core_outputs = {hdr_tready, page_tready, fetch_tvalid, fetch_tdata, bmp_tvalid, bmp_tdata, bmp_tuser, bmp_tlast, scan_out};
+    if (trace_ports && core_outputs !== core_traced)
+      $display("port clk %0d: hdr_tready %b page_tready %b fetch %b %016h bmp %b %016h %07h %b scan_out %06h",
+               cycle, hdr_tready, page_tready, fetch_tvalid, fetch_tdata, bmp_tvalid, bmp_tdata, bmp_tuser, bmp_tlast, scan_out);
+    core_traced = core_outputs;
+  end
+
+  always @(posedge hclk) begin : fabric_trace
+    fabric_outputs = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+    if (trace_ports && fabric_outputs !== fabric_traced)
+      $display("port hclk %0d: hreadyout %b hresp %b hrdata %08h", fabric_cycle, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+    fabric_traced = fabric_outputs;
+    fabric_cycle++;
+  end
+
+  // ==========================================================================
   // Stream protocol assertions
   // ==========================================================================
 
