@@ -34,8 +34,10 @@ passed its 16 items in 168 s with these figures::
              bench_header_to_fetch_cycles=3 bench_done_to_dispatch_cycles=3
 
 The peak figure is 31,812 rows per 1,000 cycles, short of the limit of 32,000.
-It is reported as measured. The other three figures are unchanged, and
-scripts/run_bench.sh gave the same four figures with all 12 runs passing.
+It is reported as measured. The other three figures are unchanged. The same
+check on the testbench with the port trace (43431fe, output folder
+so_bench_final) passed in 144 s with the same four figures, and
+scripts/run_bench.sh gave them too, with all 12 runs passing.
 
 To find the cause, a scratch copy of the testbench (not committed) took the
 answer time of the workload run from a plusarg. The same window then read as
