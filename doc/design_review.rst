@@ -9,7 +9,8 @@ The architecture was reviewed against the requirements before design work began,
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found
 then. Rows S1 to S6 come from the review of the changes that followed, and rows M1 to M7 from
 the counterexamples and decisions of the protocol models (Protocol models, sections 6 and 7).
-Row P1 comes from the merge's sign-off power check after the RTL freeze.
+Row P1 comes from the merge's sign-off power check after the RTL freeze, and rows C1 to C9
+from a review of the runs, reports and layout picture of the first full pass.
 Every fix is part of the Specification and the Interface specification. The last column
 names the bench run (+test=NAME), the model run by make model or the flow run that checks
 the case, and says so where that check has not run yet. The findings are given in the
@@ -132,3 +133,40 @@ group in error. The rows that name it are not covered until it passes.
    (Specification, section 6.7).", "all twelve bench runs; equivalence of the placed merge;
    make clock-gate-share (43.2%); the merge's power check on the routed merge (55.6 mW, with
    1.6 mW less in registers and 0.4 mW less in the clock tree)"
+   C1, "The flow's extraction read 7.4% more net capacitance than sign-off's on the same
+   routed top and timed long coupled wires faster, so the flow passed a setup path that
+   sign-off failed by 2.5 ps. hclk reached u_bridge 40 ps later in sign-off.", high, "Routed
+   stages, partition views and flat timing extract as sign-off does. hclk's copied trunk
+   stages take the trunk's routing rule.", "Extraction correlation with sign-off (within 0.4 ps
+   on four paths); Closure of every level, section 7 (sign-off slack of C9)"
+   C2, "About 11,000 hold cells at the top, a quarter of its cells, three quarters of them on
+   the shadow registers that the test modes time from hclk to clk.", medium, "Partition
+   branches balanced at their insertion midway between the corners, which lowered the
+   balance target from 853 to 781 ps. hclk 40 ps after clk. The HB delay cells were tried
+   and barred again (page pin overflow).", "Top: hold repair by cause; Closure of every level,
+   section 4 (10,578 hold cells at global route, 7,550 on the shadow registers; open)"
+   C3, "On the base layout the page data inputs read -89.3 ps at the late change's 550 ps and
+   bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow times
+   the bitmap outputs at 500 ps. The page inputs at 550 ps did not fit beside their hold
+   repair in three attempts, and stay open with their cause.", "make late-change-timing on C9
+   (page -87.9 ps, bmp_tready -30.7 ps, bitmap outputs +71.1 ps; open)"
+   C4, "The merge placed at 59.1% in a region sized before its row-limit logic.", medium,
+   "Merge 102 x 96 um (49.5% with its clock gates), lanes 128 x 96 um (53.6%), west region 54
+   um wide, outline unchanged.", "floorplan and scan check on C9"
+   C5, "The worst setup path of the top crossed the die behind 13 buffers after a far copy
+   placed by its source.", medium, "Every far copy, its output inverters and its enable
+   multiplexer are moved to the mean of its loads after global placement.", "flow timing of
+   C1 (+151.9 ps from the far copies, +37.0 ps into them); sign-off slack of C9 (+16.2 ps)"
+   C6, "bitmap_merge had no clock gate.", low, "Row P1.", "Row P1; make clock-gate-share
+   (43.22% of the merge's flops, 33.52% of the block's)"
+   C7, "The top's own logic holds 5,354 scan flops, so four chains cannot stay within
+   1,320.", low, "The specification plans the top's chains at 1,382 flops, the least that its
+   4,145 clk flops allow in three chains beside the hclk chain. The check holds each level to
+   its own planned length.", "floorplan and scan check on C9"
+   C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page_
+   in a steady window of the workload run (Specification, section 7.2).", "workload
+   (31,812 against 32,000; open)"
+   C9, "The top's surviving mutants were judged by reading only.", low, "The mutated top was
+   run against the current testbench, and every survivor was compared with the design at
+   every output in all twelve runs.", "Peak rate at the ports and the top's mutant runs (28
+   of 30, 16 of 20)"
