@@ -163,7 +163,7 @@ group in error. The rows that name it are not covered until it passes.
    1,320.", low, "The specification plans the top's chains at 1,382 flops, the least that its
    4,145 clk flops allow in three chains beside the hclk chain. The check holds each level to
    its own planned length.", "floorplan and scan check on C9"
-   C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page_
+   C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page\_
    in a steady window of the workload run (Specification, section 7.2).", "workload
    (31,812 against 32,000; open)"
    C9, "The top's surviving mutants were judged by reading only.", low, "The mutated top was
