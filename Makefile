@@ -272,6 +272,7 @@ include ci.mk
 include checks.mk
 include model/model.mk
 include timing.mk
+include eco.mk
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
