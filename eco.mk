@@ -51,6 +51,40 @@ eco:     $(ECO_DIR)/final.odb $(ECO_DIR)/final.png
 eco-gds: $(ECO_DIR)/final.gds eco
 
 # ----------------------------------------------------------------------------
+# Cells changed against the base
+# ----------------------------------------------------------------------------
+
+ECO_COUNT := $(CHECKS_PYTHON) scripts/eco_cell_count.py --limit $(ECO_CELL_LIMIT) \
+             $(addprefix --lef ,$(zone_scan_LEFS))
+
+.PHONY: eco-cell-count eco-cell-count-test
+eco-cell-count: $(ECO_DIR)/final.def
+	@echo "== checks: cells changed by the ECO, against $(ECO_CELL_LIMIT)% of the base"
+	$(ECO_COUNT) $(ECO_LEVEL) $(BUILD)/$(ECO_LEVEL)/final.def $(ECO_DIR)/final.def
+
+# Two bad layouts: the base with every twentieth cell one site to the east,
+# 5% of its cells, and the base cut short, which cannot be counted
+eco-cell-count-test:
+	@echo "== checks: cell count against bad layouts"
+	@mkdir -p $(CHECKS_BUILD)/eco_cell_count
+	@test -s $(BUILD)/$(ECO_LEVEL)/final.def \
+	  || { echo "eco-cell-count-test: $(BUILD)/$(ECO_LEVEL)/final.def is missing" >&2; exit 1; }
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && / PLACED \( / && $$3 !~ /^(FILLER|TAPCELL)/ && ++cells % 20 == 0 { \
+	       for (i = 1; i <= NF; i++) if ($$i == "PLACED") { $$(i + 2) += 54; break } } { print }' \
+	  $(BUILD)/$(ECO_LEVEL)/final.def > $(CHECKS_BUILD)/eco_cell_count/moved.def
+	head -c 20000000 $(BUILD)/$(ECO_LEVEL)/final.def > $(CHECKS_BUILD)/eco_cell_count/truncated.def
+	@for layout in moved truncated; do \
+	  status=0; $(ECO_COUNT) $(ECO_LEVEL) $(BUILD)/$(ECO_LEVEL)/final.def $(CHECKS_BUILD)/eco_cell_count/$$layout.def \
+	    > $(CHECKS_BUILD)/eco_cell_count/$$layout.txt 2>&1 || status=$$?; \
+	  cat $(CHECKS_BUILD)/eco_cell_count/$$layout.txt; \
+	  test $$status -eq 1 || { echo "eco-cell-count-test: $$layout gave exit $$status, not 1" >&2; exit 1; }; \
+	  grep -q '^FAIL' $(CHECKS_BUILD)/eco_cell_count/$$layout.txt \
+	    || { echo "eco-cell-count-test: no FAIL line for $$layout" >&2; exit 1; }; \
+	done
+	@echo "eco-cell-count-test: both bad layouts failed"
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
