@@ -85,6 +85,60 @@ eco-cell-count-test:
 	@echo "eco-cell-count-test: both bad layouts failed"
 
 # ----------------------------------------------------------------------------
+# Late change budgets and pin sites on the ECO databases
+# ----------------------------------------------------------------------------
+
+# The latest routed step of the ECO; ECO_LATE_STAGE=eco_3_route times an
+# earlier one. The pins already stand at their late sites and are checked.
+ECO_LATE_STAGES := eco_3_route eco_4_route eco_5_fill final
+ECO_LATE_STAGE  ?= $(lastword final $(foreach s,$(ECO_LATE_STAGES),$(if $(wildcard $(ECO_DIR)/$(s).odb),$(s))))
+ECO_LATE_DIR    := $(TIMING_BUILD)/late_eco_$(ECO_LATE_STAGE)
+
+ECO_LATE_ENV = $(call stage_env,$(ECO_LEVEL)) RESULTS_DIR=$(ECO_DIR) \
+               LATE_STAGE=$(ECO_LATE_STAGE) LATE_DIR=$(ECO_LATE_DIR) LATE_PINS=placed \
+               LATE_BASE_SDC=constraints/zone_scan.func.sdc LATE_SDC=$(LATE_SDC) \
+               LATE_PROPAGATED=1 LATE_ROUTED=1
+
+.PHONY: late-change-timing-eco
+late-change-timing-eco:
+	@mkdir -p $(ECO_LATE_DIR)
+	@echo "late-change-timing: zone_scan_eco $(ECO_LATE_STAGE), database" \
+	  $$(sha256sum $(ECO_DIR)/$(ECO_LATE_STAGE).odb 2>/dev/null | cut -c1-16)
+	@log=$(ECO_LATE_DIR)/late_change.log; status=0; \
+	$(call timing_run,scripts/late_change_timing.tcl,$$log,$(ECO_LATE_ENV)) || status=1; \
+	grep -h '^late_change:' $$log || tail -20 $$log; \
+	grep -q '^late_change: PASS' $$log || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the ECO top
+# ----------------------------------------------------------------------------
+
+ECO_FLOOR_CHECK := $(FLOOR_CHECK) zone_scan_eco $(addprefix --lef ,$(zone_scan_LEFS)) \
+                   --base $(BUILD)/$(ECO_LEVEL)/final.def
+
+.PHONY: check-floorplan-eco check-floorplan-eco-test
+check-floorplan-eco: $(ECO_DIR)/final.def
+	@echo "== checks: floorplan and scan targets of the ECO top"
+	$(ECO_FLOOR_CHECK) --def $(ECO_DIR)/final.def
+
+# The base top, whose bitmap pins stand on the east edge, must fail the
+# late change's pin rules
+check-floorplan-eco-test:
+	@echo "== checks: late change pin rules against the base top"
+	@mkdir -p $(CHECKS_BUILD)/floorplan_eco
+	@status=0; \
+	$(ECO_FLOOR_CHECK) --def $(BUILD)/$(ECO_LEVEL)/final.def --pending /dev/null \
+	  > $(CHECKS_BUILD)/floorplan_eco/base.txt || status=$$?; \
+	grep '^FAIL' $(CHECKS_BUILD)/floorplan_eco/base.txt; \
+	test $$status -eq 1 || { echo "check-floorplan-eco-test: the check exited $$status, not 1" >&2; exit 1; }; \
+	for fault in 'pins/south .*bmp_' 'pins/bitmap_south' 'pins/bitmap_order'; do \
+	  grep -q "^FAIL *$$fault" $(CHECKS_BUILD)/floorplan_eco/base.txt \
+	    || { echo "check-floorplan-eco-test: no failure for $$fault" >&2; exit 1; }; \
+	done; \
+	echo "check-floorplan-eco-test: the base's east edge pins were found"
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 

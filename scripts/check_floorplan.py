@@ -59,6 +59,21 @@ TARGETS = {
         "bitmap_pin_centre_share": 0.5,
         "south_keepout_share": 0.2,
     },
+    "zone_scan_eco": {
+        "kind": "top",
+        "settings": "zone_scan",
+        "top_layer": "M7",
+        "chains": 4,
+        "pin_sides": [
+            ("north", ["hdr_*", "fetch_*"], 0.0, 40.0),
+            ("north", ["page_*"], None, None),
+            ("south", ["bmp_*"], None, None),
+            ("west", ["ahb_*", "hresetn", "clk", "hclk", "rst_n", "scan_en", "test_mode"], None, None),
+            ("south", ["scan_in*", "scan_out*"], None, None),
+        ],
+        "south_keepout_share": 0.2,
+        "late_change": True,
+    },
 }
 
 PLATFORM_LEF = "platforms/asap7/lef"
@@ -431,7 +446,7 @@ def check_supplies(report, design, masters):
                 f"{len(loose)} supply pins on no supply net{': ' + ', '.join(loose[:3]) if loose else ''}")
 
 
-def check_pins(report, target, design, masters):
+def check_pins(report, target, design, masters, base=None):
     signal = {name: pin for name, pin in design.pins.items() if not pin["special"]}
     unplaced = sorted(name for name, pin in signal.items() if pin["x"] is None)
     report.item("pins/placed", not unplaced and bool(signal), f"{len(unplaced)} of {len(signal)} signal pins unplaced")
@@ -462,18 +477,51 @@ def check_pins(report, target, design, masters):
                         f" (within {PAGE_PIN_SPREAD_UM:g})")
         else:
             report.item("pins/page_centre", False, "u_lane1 and u_lane2 are not both placed")
+        high = design.die[2]
+        low = high - target["south_keepout_share"] * (design.die[2] - design.die[0])
+        inside = sorted(name for name, pin in signal.items() if pin["x"] is not None
+                        and side_of(design, pin["x"], pin["y"]) == "south" and low <= pin["x"] <= high)
+        if target.get("late_change"):
+            check_late_pins(report, design, signal, base, low, high, inside)
+            return
         bitmap = [pin["y"] for name, pin in signal.items() if matches(name, ["bmp_*"]) and pin["y"] is not None]
         middle = (design.die[1] + design.die[3]) * target["bitmap_pin_centre_share"]
         mean = sum(bitmap) / len(bitmap) if bitmap else float("nan")
         report.item("pins/bitmap_centre", bool(bitmap) and abs(mean - middle) <= 0.1 * (design.die[3] - design.die[1]),
                     f"bmp_ pins centred at y {mean:.1f} um (edge middle {middle:.1f})")
-        high = design.die[2]
-        low = high - target["south_keepout_share"] * (design.die[2] - design.die[0])
-        inside = sorted(name for name, pin in signal.items() if pin["x"] is not None
-                        and side_of(design, pin["x"], pin["y"]) == "south" and low <= pin["x"] <= high)
         report.item("keepout/south_east", not inside,
                     f"{len(inside)} pins in the east fifth of the south edge, x {low:.1f} to {high:.1f} um"
                     f"{': ' + ', '.join(inside[:3]) if inside else ''}")
+
+
+# The late change's bitmap bus on the east fifth of the south edge, in the
+# base's order round the south-east corner, and every other pin where the
+# base has it
+def check_late_pins(report, design, signal, base, low, high, inside):
+    bitmap = sorted(name for name in signal if matches(name, ["bmp_*"]))
+    strays = [name for name in inside if name not in bitmap]
+    away = [name for name in bitmap if name not in inside]
+    report.item("pins/bitmap_south", bool(bitmap) and not away and not strays,
+                f"{len(bitmap) - len(away)} of {len(bitmap)} bmp_ pins and {len(strays)} others in the east fifth "
+                f"of the south edge, x {low:.1f} to {high:.1f} um{': ' + ', '.join((away + strays)[:3]) if away or strays else ''}")
+    if base is None:
+        report.item("pins/unmoved", False, "no base DEF given (--base), so the other pins can't be compared")
+        return
+    base_signal = {name: pin for name, pin in base.pins.items() if not pin["special"]}
+    if set(base_signal) != set(signal):
+        report.item("pins/unmoved", False, f"ports differ from the base: "
+                    f"{', '.join(sorted(set(base_signal) ^ set(signal))[:3])}")
+        return
+    moved = sorted(name for name in signal if name not in bitmap
+                   and (signal[name]["x"], signal[name]["y"], signal[name]["layers"])
+                   != (base_signal[name]["x"], base_signal[name]["y"], base_signal[name]["layers"]))
+    report.item("pins/unmoved", not moved, f"{len(moved)} of {len(signal) - len(bitmap)} other pins moved from the base"
+                f"{': ' + ', '.join(moved[:3]) if moved else ''}")
+    east_order = sorted(bitmap, key=lambda name: (-base_signal[name]["y"], name))
+    south_order = sorted(bitmap, key=lambda name: (signal[name]["x"], name))
+    report.item("pins/bitmap_order", east_order == south_order,
+                "bmp_ pins keep the base's east edge order round the south-east corner" if east_order == south_order
+                else f"bmp_ order differs from the base's, first at {next(a for a, b in zip(east_order, south_order) if a != b)}")
 
 
 def check_layers(report, target, design):
@@ -560,12 +608,13 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF; without it only the flow's settings are judged")
     parser.add_argument("--settings", help="the flow's level settings (default flow/LEVEL.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the partitions' abstracts at the top")
+    parser.add_argument("--base", help="the base revision's DEF, against which the late change's pins are compared")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     level, target = arguments.level, TARGETS[arguments.level]
     report = Report(level, read_pending(Path(arguments.pending)))
-    settings_path = Path(arguments.settings or f"flow/{level}.tcl")
+    settings_path = Path(arguments.settings or f"flow/{target.get('settings', level)}.tcl")
     try:
         settings = read_settings(settings_path)
     except (OSError, RuntimeError) as error:
@@ -607,7 +656,14 @@ def main():
     check_channels(report, target, design, masters)
     check_macros(report, design, masters, settings)
     check_supplies(report, design, masters)
-    check_pins(report, target, design, masters)
+    base = None
+    if arguments.base:
+        try:
+            base = read_def(arguments.base)
+        except (OSError, TypeError, ValueError) as error:
+            report.item("def", False, f"{arguments.base} can't be read: {error}")
+            return report.close()
+    check_pins(report, target, design, masters, base)
     check_layers(report, target, design)
     check_chains(report, target, design, masters)
     return report.close()

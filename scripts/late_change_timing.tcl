@@ -10,6 +10,7 @@ set base_sdc   $::env(LATE_BASE_SDC)
 set late_sdc   $::env(LATE_SDC)
 set propagated $::env(LATE_PROPAGATED)
 set routed     $::env(LATE_ROUTED)
+set pins_moved [expr {[info exists ::env(LATE_PINS)] && $::env(LATE_PINS) eq "placed"}]
 file mkdir $scratch
 
 # ----------------------------------------------------------------------------
@@ -125,11 +126,15 @@ foreach term [$block getBTerms] {
 set bmp_terms [lsort -integer -decreasing -index 1 $bmp_terms]
 set first_x [expr {$pin_centre - ([llength $bmp_terms] - 1) * $pin_pitch / 2}]
 
-set index 0
-foreach term $bmp_terms {
-  set x [expr {$first_x + $index * $pin_pitch}]
-  place_pin -pin_name [lindex $term 0] -layer $pin_layer -location [list $x 0] -force_to_die_boundary
-  incr index
+# The ECO's databases have their pins at the late sites already, and are
+# only checked below
+if {!$pins_moved} {
+  set index 0
+  foreach term $bmp_terms {
+    set x [expr {$first_x + $index * $pin_pitch}]
+    place_pin -pin_name [lindex $term 0] -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+    incr index
+  }
 }
 
 # Every moved pin must stand on the south edge inside the east fifth
@@ -163,8 +168,11 @@ puts [format "late_change: %d bmp_ pins on %s at y 0, x %.3f to %.3f um" \
 
 # Placement estimates price the moved nets' new wires. On a routed copy the
 # other nets then take their extracted parasitics back, since the moved
-# nets' old wires still run to the east edge.
-if {$routed} {
+# nets' old wires still run to the east edge. The ECO's routed databases
+# keep their extraction.
+if {$pins_moved && $routed} {
+  read_spef $scratch/base.spef
+} elseif {$routed} {
   set kept {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
