@@ -213,26 +213,46 @@ $(BUILD)/zone_scan/abstract/zone_scan.lef: $(BUILD)/zone_scan/abstract/zone_scan
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# What chip integration receives, in one folder with a list of its files and
-# their hashes: the merged GDS, the top's LEF and its Liberty views at each
-# corner (func mode), every level's routed netlist and extracted SPEF, and
-# the constraints by mode. The SPEFs are those that flat timing reads.
-HANDOFF     := $(BUILD)/handoff
-HANDOFF_SDC := $(foreach m,func capture shift,constraints/zone_scan.$(m).sdc) constraints/zone_scan.sdc
+# What chip integration receives, one folder for each revision with a list
+# of its files and their hashes: the merged GDS, the top's LEF and its
+# Liberty views at each corner (func mode), every level's routed netlist and
+# extracted SPEF, and the constraints by mode with the files they read. The
+# base revision is the routed top; the late change is the ECO's top beside
+# the same partitions (eco.mk).
+HANDOFF := $(BUILD)/handoff
+
+base_HANDOFF_TOP := $(BUILD)/zone_scan
+base_HANDOFF_SDC := $(foreach m,func capture shift,constraints/zone_scan.$(m).sdc) constraints/zone_scan.sdc
+eco_HANDOFF_TOP  := $(BUILD)/zone_scan_eco
+eco_HANDOFF_SDC  := $(foreach m,func capture shift,constraints/zone_scan_eco.$(m).sdc) \
+                    constraints/zone_scan.late.sdc $(base_HANDOFF_SDC)
+
+# handoff_rules: revision
+define handoff_rules
+
+.PHONY: handoff-$(1)
+handoff-$(1): $($(1)_HANDOFF_TOP)/final.gds $($(1)_HANDOFF_TOP)/abstract/zone_scan.lef \
+              $(foreach c,$(CORNERS),$($(1)_HANDOFF_TOP)/abstract/zone_scan_$(c).lib) \
+              $($(1)_HANDOFF_TOP)/final.spef $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.spef)
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/constraints
+	cp $($(1)_HANDOFF_TOP)/final.gds $(HANDOFF)/$(1)/zone_scan.gds
+	cp $($(1)_HANDOFF_TOP)/abstract/zone_scan.lef $(HANDOFF)/$(1)/zone_scan.lef
+	for c in $(CORNERS); do cp $($(1)_HANDOFF_TOP)/abstract/zone_scan_$$$$c.lib $(HANDOFF)/$(1)/zone_scan_$$$$c.lib; done
+	cp $($(1)_HANDOFF_TOP)/final.v $(HANDOFF)/$(1)/zone_scan.v
+	cp $($(1)_HANDOFF_TOP)/final.spef $(HANDOFF)/$(1)/zone_scan.spef
+	for p in $(PARTITIONS); do \
+	  cp $(BUILD)/$$$$p/final.v $(HANDOFF)/$(1)/$$$$p.v; cp $(BUILD)/$$$$p/final.spef $(HANDOFF)/$(1)/$$$$p.spef; done
+	cp $($(1)_HANDOFF_SDC) $(HANDOFF)/$(1)/constraints/
+	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "handoff-$(1): $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST) files in $(HANDOFF)/$(1), commit $$$$(git rev-parse --short HEAD)"
+
+endef
+
+$(foreach revision,base eco,$(eval $(call handoff_rules,$(revision))))
 
 .PHONY: handoff
-handoff: $(BUILD)/zone_scan/final.gds $(BUILD)/zone_scan/abstract/zone_scan.lef \
-         $(foreach c,$(CORNERS),$(BUILD)/zone_scan/abstract/zone_scan_$(c).lib) \
-         $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.spef)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp $(BUILD)/zone_scan/final.gds $(HANDOFF)/zone_scan.gds
-	cp $(BUILD)/zone_scan/abstract/zone_scan.lef $(HANDOFF)/zone_scan.lef
-	for c in $(CORNERS); do cp $(BUILD)/zone_scan/abstract/zone_scan_$$c.lib $(HANDOFF)/zone_scan_$$c.lib; done
-	for l in $(LEVELS); do cp $(BUILD)/$$l/final.v $(HANDOFF)/$$l.v; cp $(BUILD)/$$l/final.spef $(HANDOFF)/$$l.spef; done
-	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), commit $$(git rev-parse --short HEAD)"
+handoff: handoff-base handoff-eco
 
 # ----------------------------------------------------------------------------
 # Targets over all levels
@@ -278,20 +298,24 @@ include eco.mk
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, then one whole sign-off run at a time (each takes most
-# of the machine's memory), the partitions first, and the project's own
-# checks. A failing level stops the target only after all have run.
+# Every level to GDS and the late change's ECO, then one whole sign-off run
+# at a time (each takes most of the machine's memory), the partitions
+# first, and the project's own checks. A failing level stops the target
+# only after all have run.
 SIGNOFF_CORES ?= 4
+ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco
 
 .PHONY: signoff
 .NOTPARALLEL: signoff
-signoff: gds abstract
+signoff: gds abstract eco-gds
 	@status=0; \
 	for level in $(PARTITIONS); do \
 	  signoff run signoff/$$level.toml -D level_dir=$(BUILD)/$$level -j $(SIGNOFF_CORES) --record \
 	    --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
-	signoff run signoff/zone_scan.toml -D build_dir=$(BUILD) -j $(SIGNOFF_CORES) --record \
-	  --out $(BUILD)/signoff/zone_scan || status=1; \
-	$(MAKE) --no-print-directory checks flat-timing late-change-timing || status=1; \
+	for config in zone_scan zone_scan_eco; do \
+	  signoff run signoff/$$config.toml -D build_dir=$(BUILD) -j $(SIGNOFF_CORES) --record \
+	    --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks flat-timing late-change-timing $(ECO_CHECKS) || status=1; \
 	exit $$status

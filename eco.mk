@@ -143,3 +143,28 @@ check-floorplan-eco-test:
 # ----------------------------------------------------------------------------
 
 include tools/equiv_eco.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the late change
+# ----------------------------------------------------------------------------
+
+# The ECO top's LEF and its Liberty view at each corner, func mode with the
+# late budgets, one session a corner as for the base top
+ECO_VIEW_SDC := constraints/zone_scan_eco.func.sdc
+
+# eco_view_rules: corner
+define eco_view_rules
+
+$(ECO_DIR)/abstract/zone_scan_$(1).sum: $(ECO_DIR)/final.odb flow/abstract.tcl $(FLOW_COMMON) flow/$(ECO_LEVEL).tcl \
+                                        $(ECO_VIEW_SDC) constraints/zone_scan.late.sdc $(zone_scan_SDC_FILES) \
+                                        constraints/zone_scan.func.sdc FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(ECO_LEVEL) eco $(1))
+
+$(ECO_DIR)/abstract/zone_scan_$(1).lib: $(ECO_DIR)/abstract/zone_scan_$(1).sum
+	$$(call pnr_run,flow/abstract.tcl,$(ECO_DIR)/abstract/zone_scan_$(1).log,$(call stage_env,$(ECO_LEVEL)) \
+	  RESULTS_DIR=$(ECO_DIR) SDC_FILE=$(ECO_VIEW_SDC) CORNER=$(1) VIEW_STAGE=final)
+
+endef
+
+$(foreach c,$(CORNERS),$(eval $(call eco_view_rules,$(c))))
+$(ECO_DIR)/abstract/zone_scan.lef: $(ECO_DIR)/abstract/zone_scan_slow.lib

@@ -117,30 +117,42 @@ test_mode the rst_n synchronizer is bypassed, so rst_n acts directly in capture.
 7 Views handed off
 ==================
 
-The Makefile builds the views in the following table (make handoff), into one folder with a
-list of the files and their SHA-256 hashes. Timing that rests on the SRAM macros uses their
+The Makefile builds the views of both revisions (make handoff), each into a folder of its own
+with a MANIFEST that lists every file with its SHA-256 hash. The base revision is in
+build/handoff/base and the late change in build/handoff/eco. Both folders hold the files in
+the following table, under the same names. Timing that rests on the SRAM macros uses their
 typical-only Liberty views derated by 10%, and is an estimate.
 
-==========  ==========================================================================
-View        Contents
-==========  ==========================================================================
-LEF         Outline, pins, supply straps and routing blockages up to M7
-Liberty     Timing model of the block in func mode at the SS, TT and FF corners, each
-            written in a session with that corner alone and without the constraints'
-            input drivers. The test modes have no model: at 10 ns they are timed from
-            the netlists, the SPEF files and the capture and shift constraints.
-Netlist     Verilog of the routed top and of each partition, with the scan chains
-            stitched
-SPEF        Extracted parasitics of the top level and of each partition; the kit has one
-            set of extraction rules, which serves every corner
-SDC         Constraints by mode (func, capture, shift) and the common file they read,
-            with every timing exception and its reason. They source the sign-off
-            command's clock-arrival procedures, which place the port budgets at the
-            mean clock arrival of the top's registers.
-GDS         The block merged with the kit's cells and macros and the partitions' streams
-==========  ==========================================================================
+===================================  ================  ===========  ====================================================
+File                                 Mode              Corner       Contents
+===================================  ================  ===========  ====================================================
+zone_scan.gds                        (layout)          (all)        The block merged with the kit's cells and macros
+                                                                    and the partitions' streams
+zone_scan.lef                        (layout)          (all)        Outline, pins, supply straps and routing
+                                                                    blockages up to M7
+zone_scan_slow.lib                   func              SS           Timing model of the block, written in a session
+                                                                    with that corner alone and without the
+                                                                    constraints' input drivers
+zone_scan_typical.lib                func              TT           As above
+zone_scan_fast.lib                   func              FF           As above
+zone_scan.v                          (all)             (all)        Verilog of the routed top, with the scan chains
+                                                                    stitched
+scan_lane.v, bitmap_merge.v          (all)             (all)        Verilog of the routed partitions
+zone_scan.spef                       (all)             SS, TT, FF   Extracted parasitics of the top. The kit has one
+                                                                    set of extraction rules, which serves every corner.
+scan_lane.spef, bitmap_merge.spef    (all)             SS, TT, FF   Extracted parasitics of the partitions
+constraints/                         func, capture,    (all)        Constraints by mode and the files they read, with
+                                     shift                          every timing exception and its reason
+===================================  ================  ===========  ====================================================
 
-The late change's revision has not been built yet.
+The test modes have no Liberty model. At 10 ns they are timed from the netlists, the SPEF
+files and the capture and shift constraints. The constraints source the sign-off command's
+clock-arrival procedures, which place the port budgets at the mean clock arrival of the
+top's registers. The base revision's modes are zone_scan.func.sdc, zone_scan.capture.sdc and
+zone_scan.shift.sdc, which read zone_scan.sdc. The late change's modes are
+zone_scan_eco.func.sdc, zone_scan_eco.capture.sdc and zone_scan_eco.shift.sdc, which read the
+base files and zone_scan.late.sdc. Both revisions contain the same partitions, so
+scan_lane.v, bitmap_merge.v and their SPEF files are equal in the two folders.
 
 8 The late change
 =================
@@ -150,18 +162,31 @@ lengthens the buffer manager's routes. Two revisions are therefore delivered, an
 team uses the one that matches the approved neighbour budgets. Their differences are given
 in the following table.
 
-=======================  ============================  ================================
-Item                     Base revision                 Late change
-=======================  ============================  ================================
-bmp\_ pins               East edge, centred y = 60 um  South edge, east fifth, centred
-                                                       x = 648 um
-page\_ input budget      450 ps                        550 ps
-bmp\_ output budget      400 ps                        500 ps
-Other pins and budgets   As in section 2               Unchanged
-Clock trees              Built                         Frozen
-Cells changed            None                          At most 3% of any database's
-=======================  ============================  ================================
+=======================  ================================  ================================
+Item                     Base revision                     Late change
+=======================  ================================  ================================
+bmp\_ pins (92)          East edge, M4, y 50.028 to        South edge, M5, x 641.436 to
+                         69.996 um                         654.540 um
+page\_ input budget      450 ps                            550 ps (page_tvalid, page_tdata,
+                                                           page_tid, page_tlast)
+bmp\_ output budget      400 ps                            500 ps (bmp_tvalid, bmp_tdata,
+                                                           bmp_tuser, bmp_tlast)
+page_tready, bmp_tready  450 ps, 400 ps                    Unchanged
+Other pins and budgets   As in section 2                   Unchanged, at the same sites
+Clock trees              Built                             Unchanged
+Views                    build/handoff/base                build/handoff/eco
+=======================  ================================  ================================
 
-The late change is a script applied to the routed databases of the base revision. It is
-proved equivalent to the unchanged RTL, and it has its own sign-off with the same limits.
-Both revisions come with the full set of views of section 7.
+The bitmap bus keeps its order round the south-east corner. The bmp\_ pin lowest on the
+east edge of the base revision stands nearest the corner (largest x) in the late change.
+The pins of the late change sit three M5 tracks apart (0.144 um), centred on x = 648 um,
+the middle of the east fifth of the south edge. No other pin stands in that fifth.
+
+For the integrator the late change differs only at the bitmap interface and in the two
+budgets. The chip's bitmap routes must reach the south edge, and the chip's timing must use
+the late change's LEF, Liberty views and zone_scan_eco constraints together. The ports,
+their functions and the scan chains are those of the base revision. The late change is a
+script applied to the routed top of the base revision, and its netlist is proved equivalent
+to the unchanged RTL and to the base netlist. It has its own sign-off configuration with the
+same limits. Its status and figures are given in the run record "Late change ECO on the
+routed top" (runs/).
