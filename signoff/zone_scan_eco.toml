@@ -1,0 +1,210 @@
+# ============================================================================
+# zone_scan_eco.toml    Sign-off of the top's late change revision
+# ============================================================================
+
+include = "signoff/zone_scan.limits.toml"
+design  = "design.json"
+
+# The tester drives clk and hclk from one source in the test modes, where the
+# SDC times them together. The functional SDC bounds and cuts them apart.
+related_clocks = [["clk", "hclk"]]
+
+# ============================================================================
+# Build
+# ============================================================================
+
+# The ECO writes its databases beside the base's, in zone_scan_eco. A build
+# made in another folder (make BUILD=...) is judged with -D build_dir=FOLDER.
+# The partitions are the base's, unchanged.
+[vars]
+build_dir = "build"
+
+[files]
+synth = "$build_dir/zone_scan/1_synth.v"
+def   = "$build_dir/zone_scan_eco/final.def"
+gds   = "$build_dir/zone_scan_eco/final.gds"
+
+# ============================================================================
+# Frozen base
+# ============================================================================
+
+# The ECO starts from the routed base top. Its clock trees, logic, outline,
+# ports and every pin but the moved bitmap bus stay as the base has them.
+# Cells may be added, resized and moved within 3% of the base's cells, which
+# scripts/eco_cell_count.py judges, so placement and the netlist are not kept.
+[frozen]
+start  = "$build_dir/zone_scan/final.def"
+keep   = ["ports", "clock_tree", "logic", "outline", "pins", "pin_order"]
+except = ["bmp_*"]
+reason = "the late change moves every bmp_ pin from the east edge to the east fifth of the south edge"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/zone_scan_eco.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/zone_scan_eco.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zone_scan_eco.shift.sdc"]
+
+# The late budgets of the revision: 550 ps outside the block for the page
+# data inputs, 500 ps for the bitmap outputs. page_tready keeps 450 ps and
+# bmp_tready 400 ps. The bitmap pins' south sites are held by
+# scripts/check_floorplan.py (zone_scan_eco), since no setting here names
+# a pin site.
+[[timing.port]]
+name     = ["page_tvalid", "page_tdata", "page_tid", "page_tlast"]
+modes    = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["bmp_tvalid", "bmp_tdata", "bmp_tuser", "bmp_tlast"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+
+# Scan ports in the functional mode take the test share of the period, 40%,
+# as in the test modes.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "scan_lane"
+lef  = "$build_dir/scan_lane/abstract/scan_lane.lef"
+gds  = "$build_dir/scan_lane/final.gds"
+lib  = { slow = "$build_dir/scan_lane/abstract/scan_lane_slow.lib", typical = "$build_dir/scan_lane/abstract/scan_lane_typical.lib", fast = "$build_dir/scan_lane/abstract/scan_lane_fast.lib" }
+# The partition's own whole run, which must pass on this stream
+report = "$build_dir/signoff/scan_lane/report.json"
+
+[[macro]]
+name = "bitmap_merge"
+lef  = "$build_dir/bitmap_merge/abstract/bitmap_merge.lef"
+gds  = "$build_dir/bitmap_merge/final.gds"
+lib  = { slow = "$build_dir/bitmap_merge/abstract/bitmap_merge_slow.lib", typical = "$build_dir/bitmap_merge/abstract/bitmap_merge_typical.lib", fast = "$build_dir/bitmap_merge/abstract/bitmap_merge_fast.lib" }
+# The partition's own whole run, which must pass on this stream
+report = "$build_dir/signoff/bitmap_merge/report.json"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the asynchronous core reset enters a two-flop synchronizer, whose output alone feeds the reset pipeline"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "test_mode lets the port drive the reset pipeline past the synchronizer, and the tester changes it in step with clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req", "u_bridge.close_req"]
+reason = "start request and close request, levels held by the fabric until the core's acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack"]
+reason = "core acknowledge of the start handshake, a level that falls only after the query has ended"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.*"]
+to     = ["u_bridge.shadow_*"]
+reason = "configuration holding registers stay still while req is high, and the shadow copy loads once on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.*_flag", "u_bridge.row_groups_sent_count", "u_bridge.stale_beats_gray",
+          "u_scheduler.header_error", "u_scheduler.headers_rejected", "u_scheduler.pages_dropped", "u_scheduler.pages_fetched"]
+to     = ["u_bridge.status_*"]
+reason = "counters and flags stay still while the core's ack is low, and the fabric copies them only while BUSY is 0"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "scan_out carries no function outside the test modes, and a chain of the top's own logic may end on an hclk flop"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# phase holds three named codes in two bits. Reset loads PHASE_IDLE and every
+# arm assigns a named phase, so only a scan load could reach the fourth code.
+[[coverage.exclude]]
+module = "config_bridge"
+text   = ["default: begin"]
+reason = "no input reaches the unused fourth code of the core's query phase register, and scan chains are stitched only after placement"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# AHB-Lite: no wait state and no error response, so hreadyout and hresp are
+# constant; every access is taken as a word, so the byte lanes of haddr,
+# hsize and the SEQ/NONSEQ bit of htrans are not read.
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the subordinate never inserts a wait state or answers ERROR"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words and every access is taken as one"
+
+# A page is 2w beats, so the beat count's lowest bit is 0, and bits 63:50 of
+# a fetch request are reserved as 0.
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_tdata[40]", "fetch_tdata[50]", "fetch_tdata[51]", "fetch_tdata[52]", "fetch_tdata[53]",
+          "fetch_tdata[54]", "fetch_tdata[55]", "fetch_tdata[56]", "fetch_tdata[57]", "fetch_tdata[58]",
+          "fetch_tdata[59]", "fetch_tdata[60]", "fetch_tdata[61]", "fetch_tdata[62]", "fetch_tdata[63]"]
+reason = "even beat count and reserved fields of the fetch request"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
