@@ -301,7 +301,8 @@ include eco.mk
 # Every level to GDS and the late change's ECO, then one whole sign-off run
 # at a time (each takes most of the machine's memory), the partitions
 # first, and the project's own checks. A failing level stops the target
-# only after all have run.
+# only after all have run. make -n signoff runs the sign-off commands too,
+# because the recipe calls $(MAKE): never use it as a dry run.
 SIGNOFF_CORES ?= 4
 ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco
 

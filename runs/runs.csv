@@ -31,3 +31,4 @@ T13,zone_scan,final (scan pins at chain ends; fetch gate pads; memory clock buff
 T14,zone_scan,final (flow times scan data at 1 GHz),6.9,0,10.1,0,0,6014.8
 T15,zone_scan,final (flow setup margin 15 ps; not kept),-2.0,-2.0,8.3,0,0,5601.2
 T16,zone_scan,final (flow ports 10 ps tighter for setup),8.1,0,6.7,0,0,5641.5
+E1,zone_scan_eco,final (late change ECO on the routed top),-10.6,-51.0,0.9,1,0,5631.6

@@ -1,0 +1,161 @@
+=================================
+Late change ECO on the routed top
+=================================
+
+1 Design
+========
+
+The late change moves the 92 bmp\_ pins of zone_scan from the east edge to the east fifth
+of the south edge, raises the page data input delay from 450 to 550 ps (page_tvalid,
+page_tdata, page_tid, page_tlast) and the bitmap output delay from 400 to 500 ps. The clock
+trees stay frozen, and at most 3% of the top's cells may be added, resized or moved. The
+ECO is eco/zone_scan_eco.tcl, which make eco runs on a copy of the routed base top. It
+writes its steps (eco_1_pins to eco_5_fill and final) to build/zone_scan_eco. The partitions
+are not touched, because the bitmap ports and their output stage are in the top's own logic.
+
+The run recorded here used build/part_final, a copy of the last routed build of every
+level. The copy's stamps hashed the layout hook under another clone's path, and once they
+were rewritten for this clone they were newer than their databases, so make rebuilt the
+three levels from placement on. The rebuilt final DEFs of all three levels equal the copied
+ones byte for byte. The ECO was then run on that base with the script of commit 054751d.
+
+2 Steps
+=======
+
+The script takes the following steps, and saves a database after each.
+
+1. The base's routed nets are extracted, except the bitmap nets. The bmp\_ pins are placed
+   on M5 at y = 0, 0.144 um apart and centred on 0.9 of the die width (x = 648 um), in
+   their east edge order round the south-east corner. Their old wires are removed.
+2. The timer reads the repair mode (zone_scan_eco.flow.sdc, the late budgets 10 ps
+   tighter than sign-off's, as the base flow holds its own). Every clock net and every
+   cell on one is set dont_touch and locked in place.
+3. Hold buffers on the failing port paths are taken out, the slowest first, while the
+   fast corner's hold slack through each stays above 5 ps. A port that still misses by
+   more than 30 ps (page_tvalid) then loses the buffers of its trunk, and hold repair pads
+   the registers nearest it instead.
+4. repair_design buffers the moved nets, setup repair runs without logic rebuilding or
+   register copies, and hold repair runs only where an end misses. Unchanged cells are
+   locked around detailed_placement. Nets whose pins changed, moved or were resized lose
+   their wires, and an incremental global route and a detailed route take them up.
+5. On the extracted wires, the cells of each still failing port path take the size and
+   threshold flavour that gives the port the most setup slack without lowering its hold
+   slack, hold repair pads ends below 2 ps, and the touched nets are routed again.
+6. Fillers, extraction, DEF, database, netlist and SPEF follow, and make eco-gds streams
+   the GDS through the base's GDS rule.
+
+The script finds every object by query and names no instance or coordinate of this base.
+
+3 Repairs and cell counts
+=========================
+
+The first round took 612 hold buffers off the port paths and 20 off page_tvalid's trunk.
+Its repairs inserted 93 buffers on the moved nets, resized 393 cells (94 up, 94 down, 205
+to another threshold flavour) and added 62 hold buffers. The second round resized 60 cells
+of the port paths and added 180 hold buffers. 1,686 nets were routed again in the first
+round and 578 in the second, with no antenna violation. One incremental global route left
+one gcell edge a track over its adjusted capacity, with free tracks (GRT-9010), and both
+detailed routes ended with no violation. The final wiring check found no fault.
+
+make eco-cell-count compares the final DEF with the base's final DEF:
+
+::
+
+   zone_scan    added       421 (hold42779, hold42780, hold42785, ...)
+   zone_scan    removed     616 (hold17114, hold17144, hold18965, ...)
+   zone_scan    resized     602 (_06434_, _06444_, _06448_, ...)
+   zone_scan    moved        75 (_06468_, _06475_, _06481_, ...)
+   PASS zone_scan 1098 cells added, resized or moved, 2.39% of the base's 45952 cells (limit 3%, 1378 cells); 616 removed
+
+The limit names added, resized and moved cells, and the ECO uses 2.39% of it. The 616
+removed hold buffers are counted apart. With them the ECO changed 1,714 cells, 3.73% of the
+base's. make eco-cell-count-test fails, as it must, on the base with every twentieth cell
+moved by one site (2,297 cells, 5.00%) and on a DEF cut short.
+
+4 Timing
+========
+
+The following table gives the worst slack of each port group before and after the ECO.
+Setup is read at SS by make late-change-timing on the base (its late pin sites, the moved
+nets estimated) and by make late-change-timing-eco on the ECO's final database, both with
+sign-off's budgets and the router's extraction. Hold is read at FF in the ECO's own session
+(repair mode, whose hold budgets equal sign-off's), before the first repair and at the end.
+
+=============  ==============  =============  =============  =============
+Port group     Setup before    Setup after    Hold before    Hold after
+=============  ==============  =============  =============  =============
+page\_ inputs  -80.0           -0.6           12.8           0.9
+bmp\_ outputs  +67.3           +37.6          77.3           64.9
+bmp_tready     -29.8           +22.9          38.4           28.5
+=============  ==============  =============  =============  =============
+
+All figures are in ps. The other page\_ inputs keep +10.1 ps or more of setup after the
+ECO, page_tid and page_tlast +15.3 ps or more. The check on the ECO reported:
+
+::
+
+   late_change: late     page_ in   -0.6 ps, bmp_ out   37.6 ps, bmp_tready   22.9 ps, overall   -0.6 ps
+   late_change: FAIL negative page_ input setup slack -0.6 ps after the late change
+
+page_tvalid fans out to the 256 page data registers through a buffer tree. In the base its
+hold padding sat on the trunk, ahead of the fanout, where the nearest register binds hold
+and the farthest binds setup, so taking single buffers off could not bring it within the
+window. Moving the padding from the trunk to the near registers took it from -79 ps to
+-0.6 ps. The bitmap outputs lost their hold buffers and kept the long wire to the south
+edge behind drivers that the second round resized. bmp_tready lost hold buffers of its
+count paths.
+
+5 Sign-off
+==========
+
+signoff/zone_scan_eco.toml includes the locked limits of the top, starts [frozen] at the
+base's final DEF and keeps ports, clock_tree, logic, outline, pins and pin_order, with the
+bmp\_ pins excepted. Its own [[timing.port]] entries give the late budgets in func mode.
+signoff validate accepts it. A partial run on the final ECO database, with
+-D build_dir=build/part_final and --out so_eco_partial, reported:
+
+::
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  slack        51 of 54 items passed
+     fail setup/func/SS: -0.001059 ns, page_tvalid to u_spine/port_data[212]$_DFFE_PP_/D; 1 of 12420 endpoints miss
+     fail hold/capture/FF: -0.010066 ns, u_bridge/row_groups_sent_count[2]$_DFFE_PP_/QN to u_bridge/status_row_groups_sent[2]$_SDFFE_PP0P_/D; 3 of 12419 endpoints miss
+     fail hold/shift/FF: (the same three paths)
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  sdc          30 of 30 items passed
+   SIGNOFF FAIL zone_scan_eco (not signed off): 8 passed; failed: slack
+
+The run's effective func constraints at SS (timing/func/SS/effective.sdc) give -max 0.55 ns
+to the 261 page data inputs and -max 0.5 ns to the 91 bitmap outputs, while page_tready
+keeps 0.45 ns and bmp_tready 0.4 ns. The late budgets are therefore the ones timed, although
+the locked page\_ and bmp\_ entries come first among the port entries. The hold misses are
+the base's three status copies in u_bridge (base: -9.9 ps), on clk to hclk paths that the
+ECO does not touch. The run started before the zone_scan_eco:slack row was added to
+signoff/pending, so its verdict is FAIL rather than OPEN. An earlier partial run, on the ECO
+before its trunk step (--out so_eco_partial_first), gave -42.9 ps on page_tvalid with 224
+endpoints missing, and the same results otherwise.
+
+6 Equivalence and checks
+========================
+
+make equiv-eco-rtl proved the ECO's netlist equal to the unchanged RTL (mode replace,
+scan_en held at 0, from both resets). make equiv-eco-base proved it equal to the base's
+routed netlist register by register, with no input held, and equiv-eco-base-test found a
+changed gate (exit 1). make check-floorplan-eco passes 51 items, with the base's top chain
+length pending, and check-floorplan-eco-test fails on the base top's east edge pins.
+
+7 Left open
+===========
+
+* page_tvalid misses by 1.1 ps at sign-off and by 0.6 ps in late-change-timing-eco. Both
+  stand in signoff/pending. The base that is to be rebuilt with more margin for this
+  change should close it, and the script must then run again on it.
+* The partial run judged frozen, timing, exceptions, constrained and sdc only. Routing,
+  DRC, LVS, IR drop, equiv and rtl of the sign-off command, and gatesim, were not run on the
+  ECO database.
+* The hold misses of the test modes are the base's, and stay open with it.

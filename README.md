@@ -23,8 +23,10 @@ by 9.9 ps of hold on three paths of the test modes. Exceptions failed only
 because the constraints were edited while that run was in progress; a run
 of the exceptions, constrained and sdc checks on the committed constraints
 passes. The RTL is frozen at commit c20d444 (the
-chesterlite-scan specification, section 13). The late change's ECO has not
-been started. Open items stand in `signoff/pending` with their figures.
+chesterlite-scan specification, section 13). The late change is built as
+an ECO on the routed top (`make eco`), and its partial sign-off misses by
+1.1 ps of setup on page_tvalid beside the base's three hold paths. Open
+items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -62,6 +64,8 @@ estimates.
 | Coverage | 90% lines and branches | 100%, 100% at every level | sign-off coverage check |
 | Mutants caught | 85% of all, 70% of control logic | lane 27 of 30 and 18 of 20, merge 28 of 30 and 16 of 20 (partial runs with the current testbench; 26/17 and 26/14 in the whole runs, before its new checks), top 28 of 30 and 16 of 20 | sign-off mutants check |
 | Late change budgets on the base layout | page 550 ps, bitmap 500 ps | page inputs -80.0 ps, bmp_tready -29.8 ps, bitmap outputs +67.3 ps (open) | `make late-change-timing` |
+| Late change ECO, setup at its budgets | no violation | page_tvalid -1.1 ps (sign-off) and -0.6 ps (own), other page inputs +10.1 ps, bitmap outputs +37.6 ps, bmp_tready +22.9 ps (open) | "Late change ECO on the routed top" |
+| Late change ECO, cells changed | at most 3% | 1,098 added, resized or moved (2.39%), 616 removed | `make eco-cell-count` |
 
 The peak figure is estimated by the testbench from the bitmap times and the
 decode schedule that they allow, since decoded rows cannot be counted at the
@@ -92,7 +96,9 @@ check. Other targets:
 | `make gds` | every level through clock tree, routing and fill to GDS |
 | `make checks CHECKS_STAGE=final`, `make checks-test` | the own checks on the routed netlists, and each on a bad input |
 | `make flat-timing`, `make late-change-timing` | timing across the levels, and with the late change's budgets |
-| `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlists, SPEF, constraints) |
+| `make eco`, `make eco-gds` | the late change's ECO on a copy of the routed top, and its GDS |
+| `make eco-cell-count`, `make late-change-timing-eco`, `make check-floorplan-eco`, `make equiv-eco` | the ECO's own checks (each with a `-test` target on a bad input, `equiv-eco-base-test` for equivalence) |
+| `make handoff` | the views for chip integration of both revisions (GDS, LEF, Liberty, netlists, SPEF, constraints) |
 | `make signoff` | every level to GDS, one whole recorded sign-off run a level, then the own checks |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level, one run at a time |
 
