@@ -42,3 +42,4 @@ C6,zone_scan,final (merge 102 um with clock gates; enable multiplexers moved wit
 C7,zone_scan,5_1_grt stopped on overflow (C6 with hclk 40 ps after clk),,,,6,,
 C8,zone_scan,5_1_grt (C7 without HB cells; stopped before routing),-61.7,-4803.3,-9.8,0,,6049.5
 C9,zone_scan,final (C8 with the partitions' insertion midway between corners),11.7,0,-4.0,0,0,5629.1
+E1,zone_scan_eco,final (late change ECO on the routed top),-10.6,-51.0,0.9,1,0,5631.6
