@@ -1,0 +1,171 @@
+==============================
+Closure of every level
+==============================
+
+1 Builds
+========
+
+Every level was rebuilt in a new folder (``make BUILD=build/close4``, four
+threads) after the outlines, the merge's clock gates and the routed
+extraction changed. The partitions were built once. The top was rebuilt
+from its clock tree in four runs (C6 to C9 in runs/runs.csv) while its
+clock balance and hold repair were settled, and C9 is the build that the
+sign-off runs of section 7 judge. Runs C1 to C5 were made in scratch folders
+on the way, and each is listed with the reason it was not kept.
+
+The floorplan changed as given in the following table. The merge's region
+was sized before its row-limit logic grew it from 11,060 to 15,081 cells,
+and its clock gates (commit 77c7a01) then brought it down to 12,304. The
+lanes gave up 4 um each and the top's west region took the rest, so the
+die stays 720 x 120 um and every channel stays 8 um wide between regions.
+
+===================  ===============  ===============  ==================
+Region               Before (um)      After (um)       Placed utilization
+===================  ===============  ===============  ==================
+scan_lane            132 x 96         128 x 96         51.0% to 53.6%
+bitmap_merge         90 x 96          102 x 96         59.1% to 49.5%
+Top west region      50 x 120         54 x 120         not judged apart
+===================  ===============  ===============  ==================
+
+The scan stitching of this build gave the chain lengths that the
+specification now plans (section 9): 1,113 flops in each lane chain, 877 to
+880 in the merge's and 1,381, 1,382, 1,382 and 1,209 in the top's. The top
+holds 4,145 flops on clk and 1,209 on hclk, and a chain keeps to one clock
+root, so 1,382 is the least that its clk chains can hold.
+
+2 Far copies at their loads
+===========================
+
+Global placement left each register named ``*_far_*`` beside its source,
+whose other loads outnumber its own, and the worst setup path of the last
+top (desc_far_row_group[2] to u_merge, -2.5 ps in sign-off) crossed the die
+behind 13 buffers after the register. The 85 far copies are now moved to the
+mean of their loads after each global placement (``pull_to_loads`` in
+flow/common.tcl), with the inverters and buffers that lead there and with
+the enable multiplexer ahead of D, which also takes the register's own
+output. In C5 the multiplexer had been left at the source, and
+cfg_far_data[0] read -448.9 ps at global route behind 28 buffers, half of
+them on each side of it.
+
+==========================================  ===========  ===========
+Flow's worst setup slack at SS               part_final   C1
+==========================================  ===========  ===========
+From a far copy (desc_far_row_group)        +8.1 ps      +151.9 ps
+Into a far copy (cfg_far_data)              +147.5 ps    +37.0 ps
+==========================================  ===========  ===========
+
+3 Flow against sign-off
+=======================
+
+The record "Extraction correlation with sign-off" gives the cause: the
+router's own extraction splits long wires into short pieces and reads 15 to
+22% more capacitance on short nets, so the flow read 7.4% more capacitance
+in total and timed long coupled wires faster than sign-off does. Routed
+stages, partition views and flat timing now extract as sign-off does, and
+the flow's final stage read sign-off's slack within 0.4 ps on the four
+paths of that record. The router's repair between rounds still uses its own
+extraction, so the routed stage's figures are taken after a last
+extraction of the sign-off kind.
+
+hclk reached u_bridge 40 ps later in sign-off because 24 copies of a trunk
+stage that delay hclk stand in one column and were routed without the
+trunk's rule, so they coupled to each other. They now take the trunk's
+rule (flow/clock_trunk.tcl).
+
+4 Clock balance and hold repair
+===============================
+
+The record "Top: hold repair by cause" classifies the top's hold cells.
+Three changes followed, each judged at global route on the top alone.
+
+1. A partition's clock branch was taken as its pin's arrival midway between
+   the corners plus the insertion delay of its slow view, while every other
+   branch was taken midway. That put each partition 51 to 72 ps late, and
+   the own branches were padded to meet it. With the insertion midway
+   between the slow and fast views, the balance target fell from 853 to
+   781 ps and global route went from -61.7 ps setup, -9.8 ps hold and 4,665
+   hold buffers (C8) to -3.2 ps, +2.0 ps and 432 (C9).
+2. hclk is brought 40 ps (midway) after the core clock's branches, for the
+   test modes' hold from the shadow registers' hclk launch to their clk
+   capture, which is sized at SS. Its effect was not measured apart from
+   change 1.
+3. The HB delay cells were tried for the top's hold repair. They cut the
+   hold cells at global route from 10,997 to 6,920 on the last base, but on
+   the new floorplan the page pins overflowed (39, 16 and 6 edges in C3, C4
+   and C7), and their padding, slower at SS for each ps at FF, left the page
+   inputs -113 ps at global route in C6. They stay barred.
+
+The top's hold cells at global route by class are given in the following
+table (ends / cells).
+
+=======================================  ==============  ==============
+Class                                    part_final      C9
+=======================================  ==============  ==============
+hclk to clk, u_bridge shadow registers   1,078 / 9,047   1,078 / 7,550
+clk to hclk, u_bridge status copies      82 / 703        82 / 618
+Fabric inputs                            33 / 163        38 / 180
+Page and header inputs                   109 / 267       263 / 1,571
+Other inputs                             19 / 92         35 / 126
+Outputs                                  160 / 348       89 / 144
+Scan hops, partition interface, other    274 / 377       244 / 389
+Total                                    1,755 / 10,997  1,829 / 10,578
+=======================================  ==============  ==============
+
+The page and header inputs took more cells in C9, and the cause was not
+traced. The shadow registers remain the largest class: both
+clocks carry about 900 ps at SS from two ports with no common path, so the
+5% derates alone ask about 90 ps of them in the test modes.
+
+5 Margin for the late change
+============================
+
+The late change needs the page data inputs at 550 ps. Three attempts were
+made on the base, as given in the following table. None met it.
+
+=====  ===========================================  ==============================
+Run    Change                                       Result
+=====  ===========================================  ==============================
+C1     Flow times the page data inputs at 550 ps    setup met, hold -60.7 ps at FF
+                                                    in the flow and -69.0 ps in
+                                                    sign-off (func, 450 ps)
+C2     C1 with each scene's own reference register  5_1_grt overflow, 37 edges at
+                                                    the page pins
+C9     Lower clock latency (section 4, change 1)    page inputs -87.9 ps at 550 ps
+=====  ===========================================  ==============================
+
+The cause is the hold check at the port registers. The budget counts from
+the register nearest the mean clock arrival, and an input delay launched
+from that register's clock pin gets no reconvergence credit, so the 5%
+derates act on both whole latencies (about 515 ps at FF and 905 ps at SS).
+With 8 ps of skew to the port registers, 8 ps of uncertainty and 10 ps of
+margin, the page inputs need about 82 ps of delay at FF, and the cells that
+give it cost about three times as much at SS, beside the 90 ps that the
+derates take from setup. The base therefore closes at 450 ps, and the
+figures that make late-change-timing reads on C9 are given in section 7.
+The bitmap outputs are timed by the flow at the late change's 500 ps.
+
+6 Clock gating
+==============
+
+The merge's clock gates and the share figures are given in the
+specification, section 6.7. scripts/clock_gate_share.py reads the final
+netlists of C9 as follows: the lane 34.86% of 4,452 flops behind 34 gates,
+the merge 43.22% of 3,517 behind 48, the top's own logic 22.67% of 5,354
+behind 3, and the whole block 33.52% of 26,679.
+
+7 Results
+=========
+
+The own checks on C9 gave the following results.
+
+=========================================  =================================
+Check                                      C9
+=========================================  =================================
+Flat timing (make flat-timing)             setup +17.5 ps, hold +4.1 ps, PASS
+Scan shift, final netlists                 24 chains, PASS
+Four-state after reset, RTL and netlists   PASS
+SLVT share                                 0% at every level, PASS
+Floorplan and scan check                   51 items pass at the top
+Late change timing (base)                  page -87.9 ps, bitmap outputs
+                                           +71.1 ps, bmp_tready -30.7 ps
+=========================================  =================================
