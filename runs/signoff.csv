@@ -1,20 +1,20 @@
 name,figure,value
 bitmap_merge,bench_done_to_dispatch_cycles,3
 bitmap_merge,bench_header_to_fetch_cycles,3
-bitmap_merge,bench_peak_rows_per_kilocycle,32000
+bitmap_merge,bench_peak_rows_per_kilocycle,31812
 bitmap_merge,bench_rows_per_kilocycle,31638
-bitmap_merge,cell_area_um2,2801.05
-bitmap_merge,core_area_um2,8226.36
-bitmap_merge,die_area_um2,8640
+bitmap_merge,cell_area_um2,2662.99
+bitmap_merge,core_area_um2,9349.51
+bitmap_merge,die_area_um2,9792
 bitmap_merge,excepted_endpoints,0
 bitmap_merge,exceptions,6
-bitmap_merge,hold_slack_ns,0.012461
+bitmap_merge,hold_slack_ns,0.007328
 bitmap_merge,period_ns,1
-bitmap_merge,power_mw,57.7236
-bitmap_merge,setup_slack_ns,0.043686
-bitmap_merge,synth_cells,15090
-bitmap_merge,timed_endpoints,24858
-bitmap_merge,wire_length_um,128777
+bitmap_merge,power_mw,55.5385
+bitmap_merge,setup_slack_ns,0.036133
+bitmap_merge,synth_cells,12296
+bitmap_merge,timed_endpoints,25002
+bitmap_merge,wire_length_um,118936
 scan_lane,bench_done_to_dispatch_cycles,3
 scan_lane,bench_header_to_fetch_cycles,3
 scan_lane,bench_peak_rows_per_kilocycle,32000
