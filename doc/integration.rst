@@ -24,7 +24,7 @@ Interface              Edge       Site                                   Budget
 =====================  =========  =====================================  ==============
 hdr\_ (128-bit in)     North      West end, above the top west region    400 ps
 fetch\_ (64-bit out)   North      West end, beside the header pins       450 ps
-page\_ (256-bit in)    North      Centred on x = 334 um                  450 ps
+page\_ (256-bit in)    North      Centred on x = 330 um                  450 ps
 bmp\_ (64-bit out)     East       Centred on y = 60 um                   400 ps
 AHB-Lite, hresetn      West       Near the middle                        1.1 ns
 clk, hclk, rst_n       West       clk at y = 60 um                       rst_n async
@@ -38,7 +38,7 @@ test_mode are held at 0, scan_in is held still and scan_out is not sampled, so t
 ports are timed there with no external delay. The chain of the top's hclk registers (one of
 scan_in[2:0] and scan_out[2:0], chosen at stitching) is shifted in phase with hclk. The top's
 own scan ports sit at their chains' ends: scan_in[2:0] and scan_out[2:0] under the top west
-region (x 8 to 48 um), scan_in[3] at x = 334 um and scan_out[3] at x = 556 um; the partitions'
+region (x 8 to 48 um), scan_in[3] at x = 330 um and scan_out[3] at x = 556 um; the partitions'
 scan ports sit under their partitions. The east fifth of the south edge holds no pin in the
 base revision, so that the bitmap bus can move there (section 8).
 

@@ -451,7 +451,7 @@ on M4 along the west and east edges. The pin sites are given in the following ta
 Interface             Pins  Edge       Site                          Span um
 ====================  ====  =========  ============================  ========
 hdr\_ and fetch\_     196   North      Above the top west region     28.2
-page\_                262   North      Centred on x = 334            37.7
+page\_                262   North      Centred on x = 330            37.7
 bmp\_ (base)          92    East       Centred on y = 60             13.2
 bmp\_ (late change)   92    South      East fifth, centred x = 648   13.2
 AHB and hresetn       87    West       Beside the clock pins         12.5
