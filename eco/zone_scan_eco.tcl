@@ -442,10 +442,13 @@ proc legalize_and_release {before_cells before_nets extra_nets step} {
 }
 
 # Hold repair only where an end falls below the margin, which the base
-# meets everywhere, so that no end of the base is padded further
+# meets everywhere, so that no end of the base is padded further. Hold
+# keeps the base's budgets and must be met, so it may take setup from a
+# late port path: on the base of build C9 a page_tid end 1.3 ps short
+# otherwise drew buffers elsewhere until the cap stopped the run (RSZ-0060).
 proc repair_hold_misses {margin} {
   if {[sta::worst_slack -min -scene fast] < $margin} {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 2
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -allow_setup_violations
   }
 }
 
@@ -488,19 +491,10 @@ foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inpu
 }
 puts "eco: $unbuffered buffers taken off the port paths"
 
-# A port that still misses by far has its hold padding on a trunk ahead of
-# a fanout, where the nearest register binds hold and the farthest setup.
-# The trunk loses its padding and hold repair pads the near registers.
-set trunk_limit -30
-set trunks 0
-foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inputs] {
-  foreach port [get_ports $ports] {
-    if {[lindex [port_slacks $option $port] 0] < $trunk_limit} {
-      incr trunks [unbuffer_port $option $port $setup_margin -1e6 0]
-    }
-  }
-}
-puts "eco: $trunks trunk buffers taken off"
+# The hold padding on the trunk of page_tvalid's fanout stays: on the base
+# of build C9, moving it to the 256 page data registers added 1,510 cells
+# against the 1,323 that 3% allows, and left the page inputs short all the
+# same.
 port_figures unbuffered
 
 # Slew and load of the moved nets, setup, and the hold misses left
