@@ -43,3 +43,10 @@ C7,zone_scan,5_1_grt stopped on overflow (C6 with hclk 40 ps after clk),,,,6,,
 C8,zone_scan,5_1_grt (C7 without HB cells; stopped before routing),-61.7,-4803.3,-9.8,0,,6049.5
 C9,zone_scan,final (C8 with the partitions' insertion midway between corners),11.7,0,-4.0,0,0,5629.1
 E1,zone_scan_eco,final (late change ECO on the routed top),-10.6,-51.0,0.9,1,0,5631.6
+C10,zone_scan,final (C9 with an M7 strap over the middle of u_merge for sign-off's IR drop),-0.3,-0.3,-8.7,0,0,5824.0
+E2,zone_scan_eco,final (ECO on C9 as written for the earlier base; 2130 cells changed, 4.83%),-56.5,,-4.6,0,0,
+E3,zone_scan_eco,eco_4 stopped (C9; without the trunk step and the first setup repair; hold repair reached its buffer cap RSZ-0060),,,,,,
+E4,zone_scan_eco,eco_4 stopped (C9; without the trunk step; RSZ-0060),,,,,,
+E5,zone_scan_eco,eco_4 stopped (C9; without the trunk step and the second sizing; RSZ-0060),,,,,,
+E6,zone_scan_eco,final (C10; hold repair may take setup from late port paths; without the second sizing; 257 cells changed),-76.6,,1.5,0,0,
+E7,zone_scan_eco,final (C10; E6 with the second sizing; 858 cells changed, 1.85%),-76.0,,2.2,0,0,
