@@ -9,9 +9,10 @@ Every level was rebuilt in a new folder (``make BUILD=build/close4``, four
 threads) after the outlines, the merge's clock gates and the routed
 extraction changed. The partitions were built once. The top was rebuilt
 from its clock tree in four runs (C6 to C9 in runs/runs.csv) while its
-clock balance and hold repair were settled, and C9 is the build that the
-sign-off runs of section 7 judge. Runs C1 to C5 were made in scratch folders
-on the way, and each is listed with the reason it was not kept.
+clock balance and hold repair were settled, and once more from its power
+grid (C10, section 6). C10 is the build that the sign-off runs of section 8
+judge. Runs C1 to C5 were made in scratch folders on the way, and each is
+listed with the reason it was not kept.
 
 The floorplan changed as given in the following table. The merge's region
 was sized before its row-limit logic grew it from 11,060 to 15,081 cells,
@@ -144,7 +145,33 @@ derates take from setup. The base therefore closes at 450 ps, and the
 figures that make late-change-timing reads on C9 are given in section 7.
 The bitmap outputs are timed by the flow at the late change's 500 ps.
 
-6 Clock gating
+6 IR drop at the top
+====================
+
+The top's first whole run on C9 failed the ir check with 2.33% of drop on
+VDD and 2.32% on VSS (limit 1.5%), both at u_merge (656.976, 59.877 um).
+Sign-off's analysis draws a partition's whole current at its middle, and
+the voltage there follows the distance to the nearest M7 strap, as given in
+the following table (VDD, run on C9).
+
+==========  ==================  =====================  ===========
+Partition   Middle x (um)       Nearest M7 strap (um)  Drop (mV)
+==========  ==================  =====================  ===========
+u_lane0     126.0               3.3                    4.8
+u_lane1     262.0               0.3                    2.3
+u_lane2     398.0               4.7                    5.5
+u_lane3     534.0               0.9                    2.0
+u_merge     657.0               4.9                    16.3
+==========  ==================  =====================  ===========
+
+The merge draws the largest current (55.5 mW). The M7 straps' offset was
+moved from 2.0 to 7.12 um, which puts a VDD and a VSS strap within 0.8 um
+of the merge's middle, and the top was rebuilt from its grid (C10). The
+flow's figures moved from setup +11.7 ps and hold -4.0 ps (C9) to -0.3 ps
+and -8.7 ps (C10), both on the ports and crossings that the flow holds 10
+and 20 ps tighter than sign-off.
+
+7 Clock gating
 ==============
 
 The merge's clock gates and the share figures are given in the
@@ -153,7 +180,7 @@ netlists of C9 as follows: the lane 34.86% of 4,452 flops behind 34 gates,
 the merge 43.22% of 3,517 behind 48, the top's own logic 22.67% of 5,354
 behind 3, and the whole block 33.52% of 26,679.
 
-7 Results
+8 Results
 =========
 
 The own checks on C9 gave the following results.
