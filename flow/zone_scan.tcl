@@ -114,13 +114,14 @@ set m6_pitch        5.4
 set m6_offset       0.513
 set m7_width        0.544
 set m7_spacing      0.256
-set m7_pitch        10.8
-# The offset puts an M7 strap's centre at x = 657 um, the middle of u_merge.
-# Sign-off's IR analysis draws a partition's whole current at its middle,
-# and with the nearest strap 3.9 um away the merge read 2.33% of drop
-# (limit 1.5%) in the top's run of build C9, where a lane 0.8 um from one
-# read 0.33%.
-set m7_offset       7.12
+# Straps every 5.4 um, offset so that the middle of every partition and
+# header FIFO memory lies within 2.4 um of a VDD and a VSS strap. Sign-off's
+# IR analysis draws a block's whole current at its middle: with the merge
+# 4.9 um from the nearest strap the top read 2.33% of drop (build C9), and
+# with the header FIFO memories 3.7 um from one 1.76% (build C10), against
+# a limit of 1.5%.
+set m7_pitch        5.4
+set m7_offset       2.95
 
 # ----------------------------------------------------------------------------
 # Scan
