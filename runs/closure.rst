@@ -169,7 +169,13 @@ moved from 2.0 to 7.12 um, which puts a VDD and a VSS strap within 0.8 um
 of the merge's middle, and the top was rebuilt from its grid (C10). The
 flow's figures moved from setup +11.7 ps and hold -4.0 ps (C9) to -0.3 ps
 and -8.7 ps (C10), both on the ports and crossings that the flow holds 10
-and 20 ps tighter than sign-off.
+and 20 ps tighter than sign-off. The top's run on C10 then read the merge
+at 1.2 mV, but the header FIFO memory u_word0, whose middle now lay 3.7 um
+from the nearest strap, at 12.3 mV on VDD (1.76%) and 10.8 mV on VSS
+(1.55%). With a pitch of 10.8 um no offset brings all seven middles within
+2.5 um of both nets, so the straps now stand every 5.4 um, at an offset
+(2.95 um) that leaves every middle within 2.4 um of both, and the header
+FIFO memories within 1.3 um (C11).
 
 7 Clock gating
 ==============
