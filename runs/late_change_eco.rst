@@ -149,13 +149,46 @@ routed netlist register by register, with no input held, and equiv-eco-base-test
 changed gate (exit 1). make check-floorplan-eco passes 51 items, with the base's top chain
 length pending, and check-floorplan-eco-test fails on the base top's east edge pins.
 
-7 Left open
+7 On the closed base
+====================
+
+The base was then closed again (record "Closure of every level"), and the ECO was run on
+its routed tops C9, C10 and C11 in build/close4. On C9 the script above changed 2,130 cells
+(4.83% of 44,129, limit 3%): taking the trunk padding off page_tvalid's fanout made hold
+repair pad the 256 page data registers instead (1,510 cells added), and the page inputs
+still read -52.9 ps. Without the trunk step the second round's hold repair reached its
+buffer cap (RSZ-0060) three times, on a page_tid end 1.3 ps short whose setup could not
+give way. The script now leaves the trunk padding in place, and its hold repair may take
+setup from a late port path (-allow_setup_violations), since hold keeps the base's budgets
+and must be met. The runs are E2 to E7 in runs/runs.csv. The figures on C10 (E7) and C11
+are given in the following table.
+
+=============================  ==========================  ==========================
+Figure                         C10 (E7)                    C11
+=============================  ==========================  ==========================
+Cells added, resized, moved    858 (1.85%), 588 removed    ECO11_CELLS
+page\_ inputs, setup at SS     -73.0 ps                    ECO11_PAGE
+bmp\_ outputs, setup at SS     +7.9 ps                     ECO11_BMP
+bmp_tready, setup at SS        +22.5 ps                    ECO11_READY
+Equivalence (RTL, base)        pass, pass                  ECO11_EQUIV
+Floorplan and scan check       52 items pass               ECO11_FP
+=============================  ==========================  ==========================
+
+The setup figures come from make late-change-timing-eco. A partial sign-off run on E7
+(frozen, slack and electrical) passed frozen and electrical, and slack failed only in func
+mode at SS: -67.6 ps from page_tvalid to u_spine/port_data[60], with 260 endpoints short,
+all on the page inputs. Hold passed in every mode. ECO11_PARTIAL
+
+The page inputs cannot reach 550 ps on this base. Their hold at FF asks about 82 ps of
+delay, most of it the 5% derates on both whole clock latencies of a budget counted from a
+reference register, and the padding that gives it costs about three times as much at SS
+("Closure of every level", section 5). The ECO takes off the padding that hold leaves room
+for and no more.
+
+8 Left open
 ===========
 
-* page_tvalid misses by 1.1 ps at sign-off and by 0.6 ps in late-change-timing-eco. Both
-  stand in signoff/pending. The base that is to be rebuilt with more margin for this
-  change should close it, and the script must then run again on it.
-* The partial run judged frozen, timing, exceptions, constrained and sdc only. Routing,
-  DRC, LVS, IR drop, equiv and rtl of the sign-off command, and gatesim, were not run on the
-  ECO database.
-* The hold misses of the test modes are the base's, and stay open with it.
+* The page inputs miss 550 ps, as above. They stand in signoff/pending.
+* The partial runs judged frozen, slack, electrical and the constraint checks only.
+  Routing, DRC, LVS, IR drop, equiv, rtl and gatesim of the sign-off command were not run on
+  an ECO database, and neither were scan shift and four-state on its netlist.
