@@ -527,9 +527,12 @@ foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inpu
 }
 puts "eco: $resized cells of the port paths resized"
 
-# The extracted wires leave only the re-routed nets' change, for which a
-# small margin is kept
-set extracted_hold_margin 2
+# The wires are extracted as sign-off extracts them, and the repair's one
+# reference register for both corners lies about 3 ps before sign-off's
+# fast one, so no margin is added. With 2 ps, 18 page data ends 1.5 ps
+# short drew 895 hold buffers on the base of build C11, which took the ECO
+# to 3.33% of the cells.
+set extracted_hold_margin 0
 repair_hold_misses $extracted_hold_margin
 
 legalize_and_release $cells_before $nets_before {} extracted_repair
