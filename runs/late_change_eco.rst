@@ -160,24 +160,37 @@ still read -52.9 ps. Without the trunk step the second round's hold repair reach
 buffer cap (RSZ-0060) three times, on a page_tid end 1.3 ps short whose setup could not
 give way. The script now leaves the trunk padding in place, and its hold repair may take
 setup from a late port path (-allow_setup_violations), since hold keeps the base's budgets
-and must be met. The runs are E2 to E7 in runs/runs.csv. The figures on C10 (E7) and C11
-are given in the following table.
+and must be met. On C11 the hold repair on the extracted wires, at a margin of 2 ps, drew
+895 buffers for 18 page data ends 1.5 ps short and took the ECO to 3.33% of the cells (E8),
+so that repair now keeps no margin. The runs are E2 to E9 in runs/runs.csv. The figures on
+C10 (E7) and C11 (E9) are given in the following table.
 
 =============================  ==========================  ==========================
-Figure                         C10 (E7)                    C11
+Figure                         C10 (E7)                    C11 (E9)
 =============================  ==========================  ==========================
-Cells added, resized, moved    858 (1.85%), 588 removed    ECO11_CELLS
-page\_ inputs, setup at SS     -73.0 ps                    ECO11_PAGE
-bmp\_ outputs, setup at SS     +7.9 ps                     ECO11_BMP
-bmp_tready, setup at SS        +22.5 ps                    ECO11_READY
-Equivalence (RTL, base)        pass, pass                  ECO11_EQUIV
-Floorplan and scan check       52 items pass               ECO11_FP
+Cells added, resized, moved    858 (1.85%), 588 removed    1,330 (2.97%), 668 removed
+page\_ inputs, setup at SS     -73.0 ps                    -6.2 ps
+bmp\_ outputs, setup at SS     +7.9 ps                     +40.9 ps
+bmp_tready, setup at SS        +22.5 ps                    +11.8 ps
+Equivalence (RTL, base)        pass, pass                  pass, pass
+Floorplan and scan check       52 items pass               52 items pass
 =============================  ==========================  ==========================
 
 The setup figures come from make late-change-timing-eco. A partial sign-off run on E7
 (frozen, slack and electrical) passed frozen and electrical, and slack failed only in func
 mode at SS: -67.6 ps from page_tvalid to u_spine/port_data[60], with 260 endpoints short,
-all on the page inputs. Hold passed in every mode. ECO11_PARTIAL
+all on the page inputs. Hold passed in every mode. The same run on E9 (--out
+zone_scan_eco_partial) gave the following lines.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  electrical   19 of 19 items passed, 645 s
+   FAIL  slack        53 of 54 items passed, 646 s
+     fail setup/func/SS: -0.002156 ns (at least 0), page_tvalid to u_spine/port_data[118]$_DFFE_PP_/D; 11 of 12420 endpoints miss, by 0.01396 ns in all
+
+Hold reads +5.6 ps at FF in every mode, and setup at FF +180.3 ps. The run's effective func
+constraints at SS give 0.55 ns to the 261 page data inputs.
 
 The page inputs cannot reach 550 ps on this base. Their hold at FF asks about 82 ps of
 delay, most of it the 5% derates on both whole clock latencies of a budget counted from a
