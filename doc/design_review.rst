@@ -138,7 +138,7 @@ group in error. The rows that name it are not covered until it passes.
    sign-off failed by 2.5 ps. hclk reached u_bridge 40 ps later in sign-off.", high, "Routed
    stages, partition views and flat timing extract as sign-off does. hclk's copied trunk
    stages take the trunk's routing rule.", "Extraction correlation with sign-off (within 0.4 ps
-   on four paths); Closure of every level, section 7 (sign-off slack of C9)"
+   on four paths); Closure of every level, section 8 (sign-off slack of C11)"
    C2, "About 11,000 hold cells at the top, a quarter of its cells, three quarters of them on
    the shadow registers that the test modes time from hclk to clk.", medium, "Partition
    branches balanced at their insertion midway between the corners, which lowered the
@@ -148,21 +148,22 @@ group in error. The rows that name it are not covered until it passes.
    C3, "On the base layout the page data inputs read -89.3 ps at the late change's 550 ps and
    bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow times
    the bitmap outputs at 500 ps. The page inputs at 550 ps did not fit beside their hold
-   repair in three attempts, and stay open with their cause.", "make late-change-timing on C9
-   (page -87.9 ps, bmp_tready -30.7 ps, bitmap outputs +71.1 ps; open)"
+   repair in three attempts, and stay open with their cause. The ECO takes off the padding
+   that hold leaves room for.", "make late-change-timing-eco on the ECO of C11 (page -6.2 ps,
+   bitmap outputs +40.9 ps, bmp_tready +11.8 ps; sign-off -2.2 ps on page_tvalid; open)"
    C4, "The merge placed at 59.1% in a region sized before its row-limit logic.", medium,
    "Merge 102 x 96 um (49.5% with its clock gates), lanes 128 x 96 um (53.6%), west region 54
-   um wide, outline unchanged.", "floorplan and scan check on C9"
+   um wide, outline unchanged.", "floorplan and scan check on C11"
    C5, "The worst setup path of the top crossed the die behind 13 buffers after a far copy
    placed by its source.", medium, "Every far copy, its output inverters and its enable
    multiplexer are moved to the mean of its loads after global placement.", "flow timing of
-   C1 (+151.9 ps from the far copies, +37.0 ps into them); sign-off slack of C9 (+16.2 ps)"
+   C1 (+151.9 ps from the far copies, +37.0 ps into them); sign-off slack of C11 (+7.8 ps)"
    C6, "bitmap_merge had no clock gate.", low, "Row P1.", "Row P1; make clock-gate-share
    (43.22% of the merge's flops, 33.52% of the block's)"
    C7, "The top's own logic holds 5,354 scan flops, so four chains cannot stay within
    1,320.", low, "The specification plans the top's chains at 1,382 flops, the least that its
    4,145 clk flops allow in three chains beside the hclk chain. The check holds each level to
-   its own planned length.", "floorplan and scan check on C9"
+   its own planned length.", "floorplan and scan check on C11"
    C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page\_
    in a steady window of the workload run (Specification, section 7.2).", "workload
    (31,812 against 32,000; open)"

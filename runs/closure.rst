@@ -142,8 +142,11 @@ With 8 ps of skew to the port registers, 8 ps of uncertainty and 10 ps of
 margin, the page inputs need about 82 ps of delay at FF, and the cells that
 give it cost about three times as much at SS, beside the 90 ps that the
 derates take from setup. The base therefore closes at 450 ps, and the
-figures that make late-change-timing reads on C9 are given in section 7.
-The bitmap outputs are timed by the flow at the late change's 500 ps.
+figures that make late-change-timing reads on C11 are given in section 8.
+The bitmap outputs are timed by the flow at the late change's 500 ps. The
+ECO then takes off the page inputs' padding that hold leaves room for, and
+reads -2.2 ps in sign-off at 550 ps (record "Late change ECO on the routed
+top").
 
 6 IR drop at the top
 ====================
@@ -189,16 +192,39 @@ behind 3, and the whole block 33.52% of 26,679.
 8 Results
 =========
 
-The own checks on C9 gave the following results.
+The lane and the merge were judged by whole recorded runs on the partitions of build close4
+(the lane at commit 3d7347d, the merge at 2561a7f), and the top by a whole recorded run on
+C11 (commit 3cb12e5). The top's runs on C9 and C10 were stopped once their ir check had
+failed (sections 6). Their verdicts and main figures are given in the following table.
+
+===========================  ===============  ===============  ===============
+Figure                       scan_lane        bitmap_merge     zone_scan (C11)
+===========================  ===============  ===============  ===============
+Verdict                      SIGNOFF PASS     SIGNOFF PASS     TOP_VERDICT
+Setup at SS (worst mode)     +37.5 ps         +36.1 ps         +7.8 ps
+Hold at FF (worst mode)      +9.7 ps          +7.3 ps          +6.9 ps
+Port skew                    17.4 ps          6.0 ps           TOP_SKEW
+Clock pin slew at TT         53.0 ps          29.9 ps          TOP_SLEW
+Static IR drop               0.31%            0.70%            1.26%
+Power on the workload        18.8 mW          55.5 mW          TOP_POWER
+Mutants (all, control)       27/30, 18/20     27/30, 16/20     TOP_MUTANTS
+Coverage (lines, branches)   100%, 100%       100%, 100%       100%, 100%
+DRC, LVS                     pass, pass       pass, pass       TOP_DRC
+===========================  ===============  ===============  ===============
+
+The own checks on C11 gave the following results.
 
 =========================================  =================================
-Check                                      C9
+Check                                      C11
 =========================================  =================================
-Flat timing (make flat-timing)             setup +17.5 ps, hold +4.1 ps, PASS
+Flat timing (make flat-timing)             setup +7.8 ps, hold +7.0 ps, PASS
 Scan shift, final netlists                 24 chains, PASS
 Four-state after reset, RTL and netlists   PASS
 SLVT share                                 0% at every level, PASS
+Clock gating share                         PASS (section 7)
 Floorplan and scan check                   51 items pass at the top
-Late change timing (base)                  page -87.9 ps, bitmap outputs
-                                           +71.1 ps, bmp_tready -30.7 ps
+Late change timing (base)                  page -92.2 ps, bitmap outputs
+                                           +70.8 ps, bmp_tready -57.7 ps
 =========================================  =================================
+
+The late change's ECO on C11 is recorded in "Late change ECO on the routed top".
