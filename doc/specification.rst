@@ -695,9 +695,16 @@ change. The design is prepared from the first floorplan, as follows.
 * No scan pin or other port is placed in the east fifth of the south edge.
 * From the first clock-tree run, the flow also times the base layout with the late
   change's budgets and pin sites, while registers and the tree can still move.
+* The flow times the bitmap outputs at the late change's 500 ps in the base.
 
-The late change is a script on the routed databases, proved equivalent to the unchanged RTL,
-and both revisions are delivered.
+The late change is a script on the routed top (eco/zone_scan_eco.tcl), proved equivalent to
+the unchanged RTL and to the base netlist, and both revisions are delivered. It moves the
+bitmap pins, takes off the hold padding of the port paths where the fast corner leaves
+room, and repairs and resizes the port paths. The page data inputs keep about 82 ps of hold
+delay at FF, because their budget counts from a reference register and the 5% derates act
+on both whole clock latencies. They therefore reach 550 ps only within a few ps: sign-off
+reads -2.2 ps on 11 paths from page_tvalid in the late change's last run ("Late change ECO
+on the routed top").
 
 11 Protocol models
 ==================
