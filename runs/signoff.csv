@@ -33,18 +33,18 @@ scan_lane,timed_endpoints,28545
 scan_lane,wire_length_um,151289
 zone_scan,bench_done_to_dispatch_cycles,3
 zone_scan,bench_header_to_fetch_cycles,3
-zone_scan,bench_peak_rows_per_kilocycle,32000
+zone_scan,bench_peak_rows_per_kilocycle,31812
 zone_scan,bench_rows_per_kilocycle,31638
-zone_scan,cell_area_um2,5641.47
+zone_scan,cell_area_um2,5655.06
 zone_scan,core_area_um2,84502
 zone_scan,die_area_um2,86400
 zone_scan,excepted_endpoints,2334
 zone_scan,exceptions,14
-zone_scan,hold_slack_ns,-0.00988
+zone_scan,hold_slack_ns,0.006947
 zone_scan,max_delays_ns,3.5
 zone_scan,period_ns,1
-zone_scan,power_mw,156.228
-zone_scan,setup_slack_ns,-0.002505
-zone_scan,synth_cells,17779
+zone_scan,power_mw,153.871
+zone_scan,setup_slack_ns,0.007774
+zone_scan,synth_cells,17751
 zone_scan,timed_endpoints,37855
-zone_scan,wire_length_um,428889
+zone_scan,wire_length_um,442907
