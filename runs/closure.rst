@@ -195,21 +195,23 @@ behind 3, and the whole block 33.52% of 26,679.
 The lane and the merge were judged by whole recorded runs on the partitions of build close4
 (the lane at commit 3d7347d, the merge at 2561a7f), and the top by a whole recorded run on
 C11 (commit 3cb12e5). The top's runs on C9 and C10 were stopped once their ir check had
-failed (sections 6). Their verdicts and main figures are given in the following table.
+failed (section 6). The top's run on C11 passed 28 checks, and its
+goals check stayed open on the peak rate, which stands in signoff/pending.
+Their verdicts and main figures are given in the following table.
 
 ===========================  ===============  ===============  ===============
 Figure                       scan_lane        bitmap_merge     zone_scan (C11)
 ===========================  ===============  ===============  ===============
-Verdict                      SIGNOFF PASS     SIGNOFF PASS     TOP_VERDICT
+Verdict                      SIGNOFF PASS     SIGNOFF PASS     SIGNOFF OPEN
 Setup at SS (worst mode)     +37.5 ps         +36.1 ps         +7.8 ps
 Hold at FF (worst mode)      +9.7 ps          +7.3 ps          +6.9 ps
-Port skew                    17.4 ps          6.0 ps           TOP_SKEW
-Clock pin slew at TT         53.0 ps          29.9 ps          TOP_SLEW
+Port skew                    17.4 ps          6.0 ps           13.8 ps
+Clock pin slew at TT         53.0 ps          29.9 ps          26.4 ps
 Static IR drop               0.31%            0.70%            1.26%
-Power on the workload        18.8 mW          55.5 mW          TOP_POWER
-Mutants (all, control)       27/30, 18/20     27/30, 16/20     TOP_MUTANTS
+Power on the workload        18.8 mW          55.5 mW          153.9 mW
+Mutants (all, control)       27/30, 18/20     27/30, 16/20     28/30, 16/20
 Coverage (lines, branches)   100%, 100%       100%, 100%       100%, 100%
-DRC, LVS                     pass, pass       pass, pass       TOP_DRC
+DRC, LVS                     pass, pass       pass, pass       pass, pass
 ===========================  ===============  ===============  ===============
 
 The own checks on C11 gave the following results.

@@ -163,7 +163,7 @@ setup from a late port path (-allow_setup_violations), since hold keeps the base
 and must be met. On C11 the hold repair on the extracted wires, at a margin of 2 ps, drew
 895 buffers for 18 page data ends 1.5 ps short and took the ECO to 3.33% of the cells (E8),
 so that repair now keeps no margin. The runs are E2 to E9 in runs/runs.csv. The figures on
-C10 (E7) and C11 (E9) are given in the following table.
+C10 (E7) and C11 (E9, script of commit aa29032) are given in the following table.
 
 =============================  ==========================  ==========================
 Figure                         C10 (E7)                    C11 (E9)
