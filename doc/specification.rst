@@ -748,7 +748,7 @@ RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
 DONE_PIPE (section 7.1)     36 cycles                     Latency run
 header_to_fetch_cycles      3 (bound 7)                   Latency run
 done_to_dispatch_cycles     3 (bound 6)                   Latency run
-Workload rate               31,601 rows per 1,000         Workload run, Verilator (31,676 in
+Workload rate               31,638 rows per 1,000         Workload run, Verilator (31,719 in
                             cycles (required 28,000)      the simulator)
 Workload steady window      31,812 (required 32,000)      Workload run, Verilator
 width8 rate                 31,661 (stated 27,675)        width8 run
