@@ -173,7 +173,10 @@ proc unbuffer_port {option port setup_target hold_floor {chain 1}} {
     set fast_delay [point_delay $hold_path $best]
     if {$fast_delay ne "" && [get_property $hold_path slack] - $fast_delay >= $hold_floor} {
       remove_buffers [get_cells $best]
-      incr removed
+      # Repair refuses some buffers (RSZ-0097); only those gone are counted
+      if {[$::block findInst $best] eq "NULL"} {
+        incr removed
+      }
     }
   }
 }
@@ -519,6 +522,27 @@ save_step eco_3_route
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
+# The wires are extracted as sign-off extracts them, and the repair's one
+# reference register for both corners lies about 3 ps before sign-off's
+# fast one, so no margin is added. With 2 ps, 18 page data ends 1.5 ps
+# short drew 895 hold buffers on the base of build C11, which took the ECO
+# to 3.33% of the cells.
+set extracted_hold_margin 0
+
+# A hold buffer on one branch of a port's fanout trunk (its output net with
+# one load, its input net with several) comes off where the fast corner
+# leaves the branch's hold at or above that margin without it. On the ECO of
+# build C11 (E9), page_tvalid's 11 worst ends lay behind such a buffer
+# (25 ps at SS): its branch kept 17.7 ps of hold at FF in the flow and
+# 25.3 ps in sign-off, and those ends missed setup by 2.2 ps in sign-off.
+set unbuffered 0
+foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inputs] {
+  foreach port [get_ports $ports] {
+    incr unbuffered [unbuffer_port $option $port $setup_margin $extracted_hold_margin 0]
+  }
+}
+puts "eco: $unbuffered branch buffers taken off the port paths"
+
 set resized 0
 foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inputs] {
   foreach port [get_ports $ports] {
@@ -527,12 +551,6 @@ foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inpu
 }
 puts "eco: $resized cells of the port paths resized"
 
-# The wires are extracted as sign-off extracts them, and the repair's one
-# reference register for both corners lies about 3 ps before sign-off's
-# fast one, so no margin is added. With 2 ps, 18 page data ends 1.5 ps
-# short drew 895 hold buffers on the base of build C11, which took the ECO
-# to 3.33% of the cells.
-set extracted_hold_margin 0
 repair_hold_misses $extracted_hold_margin
 
 legalize_and_release $cells_before $nets_before {} extracted_repair
