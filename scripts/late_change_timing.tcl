@@ -83,14 +83,81 @@ proc worst_slacks {step} {
   return $figures
 }
 
+# A copy of a SPEF without the named nets, and without the coupling
+# capacitors from other nets to their old wires, which the timer would
+# otherwise add to the moved nets. Every named net must be found with its
+# own parasitics, or the check stops.
+proc drop_spef_nets {from to names} {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop $name 0
+  }
+  set refs [dict create]
+  set in [open $from r]
+  set out [open $to w]
+  set section ""
+  set skipping 0
+  set couplings 0
+  while {[gets $in line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[string match {\*D_NET *} $line]} {
+      set section nets
+      set ref [lindex $fields 1]
+      set name [expr {[dict exists $refs $ref] ? [dict get $refs $ref] : [string map {\\ {}} $ref]}]
+      if {[dict exists $drop $name]} {
+        dict set drop $name 1
+        set skipping 1
+      }
+    } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (.*)$} $line -> ref name]} {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $drop $name]} {
+        dict set refs $ref $name
+      }
+    } elseif {$section eq "nets" && !$skipping && [llength $fields] == 4} {
+      set moved 0
+      foreach node [lrange $fields 1 2] {
+        set colon [string last : $node]
+        set owner [expr {$colon < 0 ? $node : [string range $node 0 [expr {$colon - 1}]]}]
+        if {[dict exists $refs $owner] || [dict exists $drop [string map {\\ {}} $owner]]} {
+          set moved 1
+        }
+      }
+      if {$moved} {
+        incr couplings
+        continue
+      }
+    }
+    if {!$skipping} {
+      puts $out $line
+    }
+    if {$skipping && [string match {\*END*} $line]} {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  dict for {name found} $drop {
+    if {!$found} {
+      puts "late_change: FAIL no parasitics of the moved net $name in $from"
+      exit 1
+    }
+  }
+  puts "late_change: [dict size $drop] moved nets and $couplings coupling capacitors to them left out"
+}
+
 # ----------------------------------------------------------------------------
 # Base budgets and pins
 # ----------------------------------------------------------------------------
 
-# A routed copy is extracted; a placed one is estimated
+# A routed copy is extracted as the flow's routed stages and sign-off
+# extract it (extract_def); the router's own extraction reads about 7% more
+# capacitance (record "Extraction correlation with sign-off"). A placed copy
+# is estimated.
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $scratch/base.spef
+  write_def $scratch/base.def
+  extract_def $scratch/base.def $scratch/base.spef
   read_spef $scratch/base.spef
 } else {
   estimate_parasitics -placement
@@ -173,22 +240,15 @@ puts [format "late_change: %d bmp_ pins on %s at y 0, x %.3f to %.3f um" \
 if {$pins_moved && $routed} {
   read_spef $scratch/base.spef
 } elseif {$routed} {
-  set kept {}
+  set moved_nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set moved 0
     foreach term [$net getBTerms] {
       if {[string match bmp_* [$term getName]]} {
-        set moved 1
+        lappend moved_nets [$net getName]
       }
     }
-    if {!$moved} {
-      lappend kept [$net getName]
-    }
   }
-  write_spef -nets $kept $scratch/kept.spef
+  drop_spef_nets $scratch/base.spef $scratch/kept.spef $moved_nets
   estimate_parasitics -placement
   read_spef $scratch/kept.spef
 } else {
