@@ -304,7 +304,7 @@ include eco.mk
 # only after all have run. make -n signoff runs the sign-off commands too,
 # because the recipe calls $(MAKE): never use it as a dry run.
 SIGNOFF_CORES ?= 4
-ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco
+ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco scan-shift-eco four-state-eco
 
 .PHONY: signoff
 .NOTPARALLEL: signoff

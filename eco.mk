@@ -139,6 +139,28 @@ check-floorplan-eco-test:
 	echo "check-floorplan-eco-test: the base's east edge pins were found"
 
 # ----------------------------------------------------------------------------
+# Scan shift and four-state on the ECO netlist
+# ----------------------------------------------------------------------------
+
+# The ECO top's netlist, written from its final database as for the base's
+# levels, with the partitions' final netlists, which the ECO leaves alone.
+# The chains are the base's: the ECO adds, resizes and moves cells off the
+# chains and keeps their order.
+$(eval $(call netlist_rules,zone_scan_eco,final))
+ECO_NETLISTS := $(NETLIST_BUILD)/zone_scan_eco.final.v $(NETLIST_BUILD)/scan_lane.final.v \
+                $(NETLIST_BUILD)/bitmap_merge.final.v
+
+.PHONY: scan-shift-eco four-state-eco
+scan-shift-eco: $(ECO_NETLISTS)
+	@echo "== checks: scan shift through the chains of zone_scan_eco, final"
+	$(CHECKS_ENV) scripts/scan_shift.sh $(zone_scan_SCAN_OPTIONS) $(CHECKS_BUILD)/scan_shift/zone_scan_eco \
+	  zone_scan $(zone_scan_SCAN_CHAINS) $(ECO_NETLISTS)
+
+four-state-eco: $(ECO_NETLISTS)
+	@echo "== checks: four-state outputs after reset, zone_scan_eco final netlists"
+	$(CHECKS_ENV) scripts/four_state.sh --netlist $(CHECKS_BUILD)/four_state/eco $(ECO_NETLISTS)
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
