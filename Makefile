@@ -300,9 +300,10 @@ include eco.mk
 
 # Every level to GDS and the late change's ECO, then one whole sign-off run
 # at a time (each takes most of the machine's memory), the partitions
-# first, and the project's own checks. A failing level stops the target
-# only after all have run. make -n signoff runs the sign-off commands too,
-# because the recipe calls $(MAKE): never use it as a dry run.
+# first, and the project's own checks on the final netlists and layouts. A
+# failing level stops the target only after all have run. make -n signoff
+# runs the sign-off commands too, because the recipe calls $(MAKE): never
+# use it as a dry run.
 SIGNOFF_CORES ?= 4
 ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco scan-shift-eco four-state-eco
 
@@ -318,5 +319,5 @@ signoff: gds abstract eco-gds
 	  signoff run signoff/$$config.toml -D build_dir=$(BUILD) -j $(SIGNOFF_CORES) --record \
 	    --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks flat-timing late-change-timing $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory CHECKS_STAGE=final checks flat-timing late-change-timing $(ECO_CHECKS) || status=1; \
 	exit $$status
