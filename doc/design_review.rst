@@ -149,8 +149,10 @@ group in error. The rows that name it are not covered until it passes.
    bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow times
    the bitmap outputs at 500 ps. The page inputs at 550 ps did not fit beside their hold
    repair in three attempts, and stay open with their cause. The ECO takes off the padding
-   that hold leaves room for.", "make late-change-timing-eco on the ECO of C11 (page -6.2 ps,
-   bitmap outputs +40.9 ps, bmp_tready +11.8 ps; sign-off -2.2 ps on page_tvalid; open)"
+   that hold leaves room for, on the port paths and on page_tvalid's fanout branches.",
+   "make late-change-timing-eco on the ECO E10 of C11 (page +1.6 ps, bitmap outputs +41.1 ps,
+   bmp_tready +3.9 ps); sign-off slack of E10 (+0.7 ps setup, +5.9 ps hold); the base alone
+   stays open (make late-change-timing on C11: page -86.0 ps, bmp_tready -107.1 ps)"
    C4, "The merge placed at 59.1% in a region sized before its row-limit logic.", medium,
    "Merge 102 x 96 um (49.5% with its clock gates), lanes 128 x 96 um (53.6%), west region 54
    um wide, outline unchanged.", "floorplan and scan check on C11"

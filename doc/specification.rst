@@ -702,9 +702,10 @@ the unchanged RTL and to the base netlist, and both revisions are delivered. It 
 bitmap pins, takes off the hold padding of the port paths where the fast corner leaves
 room, and repairs and resizes the port paths. The page data inputs keep about 82 ps of hold
 delay at FF, because their budget counts from a reference register and the 5% derates act
-on both whole clock latencies. They therefore reach 550 ps only within a few ps: sign-off
-reads -2.2 ps on 11 paths from page_tvalid in the late change's last run ("Late change ECO
-on the routed top").
+on both whole clock latencies. They therefore reach 550 ps only within a few ps: once the
+hold buffers of page_tvalid's fanout branches come off where hold at FF leaves room,
+sign-off reads +0.7 ps of setup and +5.9 ps of hold on the late change ("Late change ECO
+on the routed top", section 8).
 
 11 Protocol models
 ==================

@@ -144,9 +144,10 @@ give it cost about three times as much at SS, beside the 90 ps that the
 derates take from setup. The base therefore closes at 450 ps, and the
 figures that make late-change-timing reads on C11 are given in section 8.
 The bitmap outputs are timed by the flow at the late change's 500 ps. The
-ECO then takes off the page inputs' padding that hold leaves room for, and
-reads -2.2 ps in sign-off at 550 ps (record "Late change ECO on the routed
-top").
+ECO then takes off the page inputs' padding that hold leaves room for. It
+read -2.2 ps in sign-off at 550 ps on E9, and +0.7 ps on E10, which also
+takes hold buffers off page_tvalid's fanout branches (record "Late change
+ECO on the routed top", section 8).
 
 6 IR drop at the top
 ====================

@@ -192,13 +192,63 @@ zone_scan_eco_partial) gave the following lines.
 Hold reads +5.6 ps at FF in every mode, and setup at FF +180.3 ps. The run's effective func
 constraints at SS give 0.55 ns to the 261 page data inputs.
 
-The page inputs cannot reach 550 ps on this base. Their hold at FF asks about 82 ps of
+Up to E9 the page inputs missed 550 ps on this base. Their hold at FF asks about 82 ps of
 delay, most of it the 5% derates on both whole clock latencies of a budget counted from a
 reference register, and the padding that gives it costs about three times as much at SS
 ("Closure of every level", section 5). The ECO takes off the padding that hold leaves room
-for and no more.
+for and no more; section 8 gives the step that closed the last 2.2 ps.
 
-8 Left open
+8 Branch hold buffers (E10)
+===========================
+
+Sign-off's func SS report on E9 put all 11 failing ends behind one hold buffer, hold33538
+(BUFx12f, 25.3 ps at SS). It sat on one branch of page_tvalid's fanout: its input net fed
+four loads and its output net one. The script's first round takes off only buffers of a
+plain chain (one load on either net), so this buffer stayed in place. A query of the same
+database in sign-off's own FF view gave 25.3 ps of hold through the buffer and 10.2 ps
+through the page_tvalid trunk ahead of it. The flow's extracted view gave 17.7 ps and 2.6 ps.
+
+The second round now takes such a branch buffer off, the slowest first, where the fast
+corner's hold through it, less its own delay, stays at or above the extracted round's
+hold margin. Only buffers that repair really removed are counted: repair refuses some
+(RSZ-0097), and the first round's figure of 670 had counted two such refusals. With the
+routed margin of 5 ps (E10a) no buffer came off and the result was E9's. With the extracted
+round's margin of 0 ps (E10, script of commit 0fd5479) 11 came off. The figures of E10,
+from its log, make eco-cell-count and make late-change-timing-eco, are the following.
+
+=============================  ==============================  ==============================
+Figure                         C11 (E9)                        C11 (E10)
+=============================  ==============================  ==============================
+Cells added, resized, moved    1,330 (2.97%), 668 removed      1,295 (2.89%), 678 removed
+ECO's own page\_ setup, hold   -5.2 ps, +0.1 ps                -2.3 ps, +0.4 ps
+page\_ inputs, setup at SS     -6.2 ps (router's extraction)   +1.6 ps (flow's extraction)
+bmp\_ outputs, setup at SS     +40.9 ps                        +41.1 ps
+bmp_tready, setup at SS        +11.8 ps                        +3.9 ps
+=============================  ==============================  ==============================
+
+make late-change-timing-eco used the router's own extraction up to E9. It now writes a DEF
+and extracts it as the flow's routed stages and sign-off do, because the router's own
+engine reads about 7% more capacitance (record "Extraction correlation with sign-off"). On
+E10 the router's extraction gave -5.2 ps on the page inputs, and the flow's gives +1.6 ps.
+On the base, the check now drops the moved nets and their coupling capacitors from that
+SPEF by script, and estimates the moved nets from placement.
+
+A partial sign-off run on E10 (--only frozen,slack, --out zone_scan_eco_e10, in build
+close4) gave the following lines.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 190 s
+   FAIL  slack        54 of 55 items passed, 488 s
+     fail pending/*: nothing fails under the pending row zone_scan_eco:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.000729 hold_slack_ns=0.00585
+
+Every timing item passed. The worst setup is +0.7 ps, from page_tvalid to
+u_spine/port_data[249] in func mode at SS, and the worst hold is +5.9 ps. The only failure
+was the pending row, which was then removed. The release run rebuilds the ECO from a
+clean checkout (record "Release 1.0").
+
+9 Left open
 ===========
 
 * The page inputs miss 550 ps, as above. They stand in signoff/pending.

@@ -53,3 +53,5 @@ E7,zone_scan_eco,final (C10; E6 with the second sizing; 858 cells changed, 1.85%
 C11,zone_scan,final (C10 with M7 straps every 5.4 um for sign-off's IR drop at the header FIFO memories),5.0,0,5.9,0,0,5655.1
 E8,zone_scan_eco,final (C11; 1490 cells changed, 3.33%; 895 hold buffers at a 2 ps margin on the extracted wires),-7.7,,2.0,0,0,
 E9,zone_scan_eco,final (C11; no hold margin on the extracted wires; 1330 cells changed, 2.97%),-5.2,,0.1,0,0,
+E10a,zone_scan_eco,final (C11; E9 with hold buffers taken off port fanout branches at a 5 ps hold floor: none came off, one refused by repair; result as E9),-5.2,,0.1,0,0,
+E10,zone_scan_eco,final (C11; branch hold buffers taken off at the extracted-round hold margin of 0: 11 off; 1295 cells changed, 2.89%),-2.3,,0.4,0,0,
