@@ -298,10 +298,19 @@ include eco.mk
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
+# The floorplan and scan targets on the routed top, with the partitions at
+# their placement, where the specification sets their utilization at start
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@echo "== checks: floorplan and scan targets, partitions placed and top routed"
+	$(FLOOR_CHECK) scan_lane --def $(BUILD)/scan_lane/3_2_place.def
+	$(FLOOR_CHECK) bitmap_merge --def $(BUILD)/bitmap_merge/3_2_place.def
+	$(FLOOR_CHECK) zone_scan $(addprefix --lef ,$(zone_scan_LEFS)) --def $(BUILD)/zone_scan/final.def
+
 # Every level to GDS and the late change's ECO, then one whole sign-off run
 # at a time (each takes most of the machine's memory), the partitions
 # first, and the project's own checks on the final netlists and layouts. A
-# failing level stops the target only after all have run. make -n signoff
+# failing level or check stops the target only after all have run (-k). make -n signoff
 # runs the sign-off commands too, because the recipe calls $(MAKE): never
 # use it as a dry run.
 SIGNOFF_CORES ?= 4
@@ -319,5 +328,6 @@ signoff: gds abstract eco-gds
 	  signoff run signoff/$$config.toml -D build_dir=$(BUILD) -j $(SIGNOFF_CORES) --record \
 	    --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory CHECKS_STAGE=final checks flat-timing late-change-timing $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k CHECKS_STAGE=final checks flat-timing late-change-timing \
+	  check-floorplan-final $(ECO_CHECKS) || status=1; \
 	exit $$status
