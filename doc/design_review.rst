@@ -66,7 +66,7 @@ group in error. The rows that name it are not covered until it passes.
    trip.", "random, seeds 1 and 2"
    R11, "A clock trunk of twice the minimum wire width breaks the kit's M4.W.3 to M7.W.3 rules,
    which stock blocks do not break.", high, "Double spacing at minimum width.", "top-level
-   sign-off DRC, not yet run"
+   sign-off DRC: passes on C11 and in the release run (both revisions)"
    R12, "The late change's 550 ps and 500 ps port budgets were claimed met by wire length alone,
    and the margin was never measured.", medium, "Port registers balanced to the mean clock
    arrival. The base layout is timed with the late budgets and pin sites from the first

@@ -190,3 +190,7 @@ script applied to the routed top of the base revision, and its netlist is proved
 to the unchanged RTL and to the base netlist. It has its own sign-off configuration with the
 same limits. Its status and figures are given in the run record "Late change ECO on the
 routed top" (runs/).
+
+Release 1.0 delivers both revisions from one build. The partitions pass sign-off, and the
+top of each revision passes every sign-off check but the goals check, which stays open on
+the workload's peak rate (record "Release 1.0").

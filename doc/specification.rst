@@ -720,9 +720,11 @@ leave out, and the tests made from their counterexamples.
 12 Measured values
 ==================
 
-The values in the following table were measured on RTL that is not yet frozen, and they are
-measured again once it is. Trial synthesis maps each level alone, and the whole block in one
-run, at SS before the layout flow. The bench figures come from the runs of the self-checking
+The trial synthesis and placed cell counts in the following table were measured before the
+RTL freeze and the merge's clock gates, and were not measured again. The synthesized counts
+of the released RTL are those of the sign-off size check: 17,030 cells in a lane, 12,296 in
+the merge and 17,751 in the top's own logic (record "Release 1.0"). Trial synthesis maps
+each level alone, and the whole block in one run, at SS before the layout flow. The bench figures come from the runs of the self-checking
 testbench at VALUES_PER_CYCLE = 8. DONE_PIPE was measured in the latency run with a probe on
 u_lane0's done_valid. Most of it is the decode of the page's first word (32 cycles), because
 the lane reads the second word only when the unpacker's window needs it.

@@ -251,7 +251,11 @@ clean checkout (record "Release 1.0").
 9 Left open
 ===========
 
-* The page inputs miss 550 ps, as above. They stand in signoff/pending.
-* The partial runs judged frozen, slack, electrical and the constraint checks only.
-  Routing, DRC, LVS, IR drop, equiv, rtl and gatesim of the sign-off command were not run on
-  an ECO database, and neither were scan shift and four-state on its netlist.
+* The ECO's whole sign-off run was made in the release run (record "Release 1.0"):
+  SIGNOFF OPEN, 29 checks pass, frozen, DRC, LVS, IR drop and slack among them, and only
+  the goals check stays open on the peak rate, as on the base. Its scan shift, four-state,
+  cell count, floorplan and equivalence checks pass on the same build.
+* Flat timing across the levels was not run on the ECO; the ECO leaves the partitions
+  untouched, and sign-off times the top with their views.
+* The flow's own extracted view read the page inputs about 3 ps worse than sign-off on E10
+  (-2.3 against +0.7 ps); the ECO stops at the margin of its own view.

@@ -55,3 +55,7 @@ E8,zone_scan_eco,final (C11; 1490 cells changed, 3.33%; 895 hold buffers at a 2 
 E9,zone_scan_eco,final (C11; no hold margin on the extracted wires; 1330 cells changed, 2.97%),-5.2,,0.1,0,0,
 E10a,zone_scan_eco,final (C11; E9 with hold buffers taken off port fanout branches at a 5 ps hold floor: none came off, one refused by repair; result as E9),-5.2,,0.1,0,0,
 E10,zone_scan_eco,final (C11; branch hold buffers taken off at the extracted-round hold margin of 0: 11 off; 1295 cells changed, 2.89%),-2.3,,0.4,0,0,
+R1,scan_lane,final (release 1.0, commit db30765, clean checkout; SIGNOFF PASS; slack and area from sign-off),37.5,0,9.7,0,0,3490.9
+R1,bitmap_merge,final (release 1.0, commit db30765, clean checkout; SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
+R1,zone_scan,final (release 1.0, commit db30765, clean checkout; final DEF equal to C11; SIGNOFF OPEN on goals; slack and area from sign-off),7.8,0,6.9,0,0,5655.1
+R1,zone_scan_eco,final (release 1.0, commit db30765, clean checkout; final DEF equal to E10; SIGNOFF OPEN on goals; slack and area from sign-off),0.7,0,5.9,0,0,5677.0

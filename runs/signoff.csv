@@ -17,7 +17,7 @@ bitmap_merge,timed_endpoints,25002
 bitmap_merge,wire_length_um,118936
 scan_lane,bench_done_to_dispatch_cycles,3
 scan_lane,bench_header_to_fetch_cycles,3
-scan_lane,bench_peak_rows_per_kilocycle,32000
+scan_lane,bench_peak_rows_per_kilocycle,31812
 scan_lane,bench_rows_per_kilocycle,31638
 scan_lane,cell_area_um2,3490.95
 scan_lane,core_area_um2,11788.1
@@ -48,3 +48,20 @@ zone_scan,setup_slack_ns,0.007774
 zone_scan,synth_cells,17751
 zone_scan,timed_endpoints,37855
 zone_scan,wire_length_um,442907
+zone_scan_eco,bench_done_to_dispatch_cycles,3
+zone_scan_eco,bench_header_to_fetch_cycles,3
+zone_scan_eco,bench_peak_rows_per_kilocycle,31812
+zone_scan_eco,bench_rows_per_kilocycle,31638
+zone_scan_eco,cell_area_um2,5676.96
+zone_scan_eco,core_area_um2,84502
+zone_scan_eco,die_area_um2,86400
+zone_scan_eco,excepted_endpoints,2334
+zone_scan_eco,exceptions,14
+zone_scan_eco,hold_slack_ns,0.00585
+zone_scan_eco,max_delays_ns,3.5
+zone_scan_eco,period_ns,1
+zone_scan_eco,power_mw,153.635
+zone_scan_eco,setup_slack_ns,0.000729
+zone_scan_eco,synth_cells,17751
+zone_scan_eco,timed_endpoints,37855
+zone_scan_eco,wire_length_um,453952

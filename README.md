@@ -18,52 +18,52 @@ page and bitmap budgets.
 
 ![Routed top level](runs/zone_scan_final.png)
 
-**Status.** Not signed off, and release 1.0 has not been made. On the
-base revision the lane and the merge pass the sign-off command (SIGNOFF
-PASS), and the top's whole run gives SIGNOFF OPEN: 28 checks pass, DRC,
-LVS, IR drop and slack in every mode among them, and only the goals check
-stays open, on the peak rate of its workload. The late change revision is
-built by `make eco`; its partial sign-off passes the frozen and electrical
-checks and misses setup by 2.2 ps on the page inputs at 550 ps. Open items
+**Status.** Release 1.0 (commit db30765), not signed off as a whole. One
+`make signoff` from a clean checkout rebuilt every level of both revisions
+and ran every sign-off configuration (record "Release 1.0" in runs/). The
+lane and the merge pass (SIGNOFF PASS). The top of each revision gives
+SIGNOFF OPEN: every other check passes, DRC, LVS, IR drop and slack in
+every mode among them (the late change at 550 ps by +0.7 ps), and only the
+goals check stays open, on the peak rate of the workload. Open items
 stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
-The base figures come from build C11 and the whole sign-off runs recorded
-in "Closure of every level" (runs/): the lane judged at commit 3d7347d, the
-merge at 2561a7f and the top at 3cb12e5, with the same partition layouts
-and RTL. The late change figures come from the ECO run E9 on the same
-base (script of commit aa29032), recorded in "Late change ECO on the
-routed top". Setup is read at SS
+Every figure comes from the release run of commit db30765 (record
+"Release 1.0" in runs/): one `make signoff` from a clean checkout, whose
+base layouts equal those of build C11 and whose late change equals the ECO
+run E10, byte for byte in their final DEF. Five of the late change's own
+checks and its SLVT share were run on the same build afterwards, at
+commit ee69cbe (same record, section 4). Setup is read at SS
 with 5% OCV and hold at FF, on extracted parasitics. Figures through the
 SRAMs rest on their typical-only timing views, derated by 10%, and are
 estimates. The targets and results are given in the following table.
 
 | Target | Specification | Base revision | Late change | Where measured |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | lane +37.5 ps, merge +36.1 ps, top +7.8 ps | -2.2 ps on 11 paths from page_tvalid at 550 ps (open), otherwise met | sign-off slack check |
-| Hold at FF | no violation | lane +9.7 ps, merge +7.3 ps, top +6.9 ps (worst mode) | +5.6 ps (worst mode) | sign-off slack check |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | lane +37.5 ps, merge +36.1 ps, top +7.8 ps | +0.7 ps (page_tvalid at 550 ps) | sign-off slack check |
+| Hold at FF | no violation | lane +9.7 ps, merge +7.3 ps, top +6.9 ps (worst mode) | +5.9 ps (worst mode) | sign-off slack check |
 | Fabric clock | 400 MHz | met (the top's hclk paths in func mode) | met | sign-off slack check |
-| Port skew at port registers | at most 5% of the period or 30 ps | lane 17.4 ps, merge 6.0 ps, top 13.8 ps | clock trees unchanged (sign-off frozen check) | sign-off clocks check |
-| Clock pin slew at TT | at most 60 ps | lane 53.0 ps, merge 29.9 ps, top 26.4 ps | clock trees unchanged | sign-off clocks check |
+| Port skew at port registers | at most 5% of the period or 30 ps | lane 17.4 ps, merge 6.0 ps, top 13.8 ps | 13.4 ps; clock trees unchanged (sign-off frozen check) | sign-off clocks check |
+| Clock pin slew at TT | at most 60 ps | lane 53.0 ps, merge 29.9 ps, top 26.4 ps | 26.4 ps | sign-off clocks check |
 | Flat timing across the levels | no violation | setup +7.8 ps, hold +7.0 ps | not run | `make flat-timing` |
-| Scan | full scan, 24 chains, 100 MHz shift | 24 chains; shift passes through every chain of the final netlists | chains unchanged | `make checks CHECKS_STAGE=final` |
-| Chain length | as planned (specification, section 9) | lane 1,113, merge 880, top 1,382 (planned 1,382 from the top's clock split) | unchanged; bitmap pins on the south edge's east fifth (floorplan check, 52 items) | `scripts/check_floorplan.py` |
+| Scan | full scan, 24 chains, 100 MHz shift | 24 chains; shift passes through every chain of the final netlists | shift passes through the 24 chains of the ECO's final netlist | `make checks CHECKS_STAGE=final`, `make scan-shift-eco` |
+| Chain length | as planned (specification, section 9) | lane 1,113, merge 880, top 1,382 (planned 1,382 from the top's clock split) | unchanged; bitmap pins on the south edge's east fifth (floorplan check, 52 items) | `make check-floorplan-final`, `make check-floorplan-eco` |
 | Clock gating | registers that load together behind a gate | 22.67% of the top's own flops, 34.86% of a lane's, 43.22% of the merge's, 33.52% of the block's | unchanged | `make clock-gate-share` |
-| SLVT share | at most 35% of cells | 0% at every level | not run | `make slvt-share` |
-| Partition utilization at start | 50% | lane 53.6%, merge 49.5% | unchanged | `scripts/check_floorplan.py` |
-| Outline, channels | 720 x 120 um (6:1), channels at most 12 um | 720 x 120 um, channels 8 to 12 um | unchanged | `scripts/check_floorplan.py` |
-| Static IR drop | 1.5% share of 3% per level | lane 0.31%, merge 0.70%, top 1.26% | not run | sign-off ir check |
-| DRC, LVS | no error beyond a stock block's | lane and merge pass, top passes | not run | sign-off runs |
+| SLVT share | at most 35% of cells | 0% at every level | 0% | `make slvt-share`; `scripts/slvt_share.py` on the ECO's DEF |
+| Partition utilization at start | 50% | lane 53.6%, merge 49.5% | unchanged | `make check-floorplan-final` |
+| Outline, channels | 720 x 120 um (6:1), channels at most 12 um | 720 x 120 um, channels 8 to 12 um | unchanged | `make check-floorplan-final` |
+| Static IR drop | 1.5% share of 3% per level | lane 0.31%, merge 0.70%, top 1.26% | 1.26% | sign-off ir check |
+| DRC, LVS | no error beyond a stock block's | pass at every level | pass | sign-off runs |
 | Cells, lane / merge / top's own (limits) | 40,000 / 36,000 / 24,000 | synthesized 17,030 / 12,296 / 17,751 | unchanged | sign-off size check |
-| Power on the workload | (no limit) | lane 18.8 mW, merge 55.5 mW, top 153.9 mW | not run | sign-off power check |
+| Power on the workload | (no limit) | lane 18.8 mW, merge 55.5 mW, top 153.9 mW | top 153.6 mW | sign-off power check |
 | Rows per 1,000 cycles (workload) | at least 28,000 | 31,638 | RTL unchanged | bench `test=workload` |
 | Peak rows per 1,000 cycles | at least 32,000 | 31,812 in a steady window of the workload run (open) | RTL unchanged | bench `test=workload` |
 | Header to fetch, page-done to dispatch | at most 7 and 6 cycles | 3 and 3 | RTL unchanged | bench `test=latency` |
 | Coverage | 90% lines and branches | 100%, 100% at every level | RTL unchanged | sign-off coverage check |
-| Mutants caught | 85% of all, 70% of control logic | lane 27 of 30 and 18 of 20, merge 27 of 30 and 16 of 20, top 28 of 30 and 16 of 20 | RTL unchanged | sign-off mutants check |
-| Late change budgets | page 550 ps, bitmap 500 ps, no violation | page inputs -92.2 ps, bitmap outputs +70.8 ps, bmp_tready -57.7 ps, on the base at the late pin sites | page inputs -6.2 ps (open), bitmap outputs +40.9 ps, bmp_tready +11.8 ps | `make late-change-timing`, `make late-change-timing-eco` |
-| Late change cells changed | at most 3% | | 1,330 added, resized or moved (2.97%), 668 removed | `make eco-cell-count` |
+| Mutants caught | 85% of all, 70% of control logic | lane 27 of 30 and 18 of 20, merge 27 of 30 and 16 of 20, top 28 of 30 and 16 of 20 | top 28 of 30 and 16 of 20 | sign-off mutants check |
+| Late change budgets | page 550 ps, bitmap 500 ps, no violation | page inputs -86.0 ps, bitmap outputs +31.4 ps, bmp_tready -107.1 ps, on the base at the late pin sites (open) | page inputs +1.6 ps, bitmap outputs +41.1 ps, bmp_tready +3.9 ps | `make late-change-timing`, `make late-change-timing-eco` |
+| Late change cells changed | at most 3% | | 1,295 added, resized or moved (2.89%), 678 removed | `make eco-cell-count` |
 | Late change equivalence | netlist equal to the RTL and the base | | proved equal to both | `make equiv-eco` |
 
 The peak is counted at page\_ over 16,384 cycles from 1,024 cycles after
@@ -73,29 +73,40 @@ same window reads 32,000. The page inputs cannot meet 550 ps on the base,
 because their hold at FF asks about 82 ps of delay, most of it the 5%
 derates on both whole clock latencies of a budget counted from a reference
 register, and that delay costs about three times as much at SS
-("Closure of every level", section 5).
+("Closure of every level", section 5). The ECO meets it by taking off the
+hold padding that the fast corner leaves room for, on the port paths and on
+page_tvalid's fanout branches ("Late change ECO on the routed top",
+section 8).
 
 ## Release
 
-Release 1.0 has not been made: `make signoff` has not been run whole from a
-clean checkout, and neither revision is signed off at every level. The
-state of each level and revision, from the runs named in the table, is
-given in the following table.
+Release 1.0 is commit db30765. One `make signoff` from a clean checkout of
+it, with an empty build folder, rebuilt every level of both revisions to
+GDS, ran the sign-off command whole on every configuration, and ran the
+project's own checks (record "Release 1.0" in runs/, 135 minutes). Five
+of the late change's own checks did not run in it, because the recipe's
+checks stopped at the first failing one (late-change-timing on the base);
+they were run on the same build at commit ee69cbe, whose recipe keeps
+going, and passed. `make handoff` built the views of both revisions from
+the same build. The design is not signed off as a whole: the state of each
+revision and level is given in the following table.
 
 | Revision | Level | Sign-off | Run |
 |---|---|---|---|
-| Base | scan_lane | SIGNOFF PASS | whole run, commit 3d7347d |
-| Base | bitmap_merge | SIGNOFF PASS | whole run, commit 2561a7f |
-| Base | zone_scan | SIGNOFF OPEN: every check passes but goals (peak rate) | whole run, commit 3cb12e5 |
-| Late change | zone_scan_eco | not signed off: slack fails by 2.2 ps on 11 page_tvalid paths at 550 ps; frozen and electrical pass; the other checks not run | partial run, "Late change ECO on the routed top" |
+| Base | scan_lane | SIGNOFF PASS | release run, commit db30765 |
+| Base | bitmap_merge | SIGNOFF PASS | release run, commit db30765 |
+| Base | zone_scan | SIGNOFF OPEN: 28 checks pass, goals open (peak rate) | release run, commit db30765 |
+| Late change | scan_lane, bitmap_merge | the base's partitions, unchanged (SIGNOFF PASS above) | release run, commit db30765 |
+| Late change | zone_scan_eco | SIGNOFF OPEN: 29 checks pass (frozen base among them), goals open (peak rate) | release run, commit db30765 |
 
-The open items in `signoff/pending` are the following.
+The runs did not use the release bars (`signoff run --release`), under
+which an open item fails; with them both top configurations fail on the
+same goal. The open items in `signoff/pending` are the following.
 
 | Item | Figure | Cause |
 |---|---|---|
 | Peak rows per 1,000 cycles (zone_scan and zone_scan_eco goals) | 31,812 against 32,000 | the workload's answers of 24 to 40 cycles leave a lane without its next page for a few cycles a page; with every answer at 24 cycles the window reads 32,000 |
-| Late change, page inputs at 550 ps (zone_scan_eco slack, late-change-timing-eco) | -2.2 ps in sign-off, -6.2 ps in the own check | about 82 ps of hold delay at FF that a budget counted from a reference register needs, which the ECO can take off only where hold leaves room |
-| Late change budgets on the base (late-change-timing) | page -92.2 ps, bmp_tready -57.7 ps | the base keeps its own budgets; the ECO meets the bitmap budgets and misses the page one as above |
+| Late change budgets on the base (late-change-timing) | page -86.0 ps, bmp_tready -107.1 ps | the base keeps its own budgets (450 ps, and bmp_tready at its east site); the late change revision meets them |
 
 ## Building and testing
 
@@ -130,9 +141,8 @@ A build in another folder takes `BUILD=FOLDER`; sign-off then takes
 the top. Only the sign-off command's verdict signs a level off; the
 project's own checks cover what it does not judge (scan shift, four-state
 after reset, flat timing, SLVT share, floorplan and scan targets, and the
-late change's budgets). `make signoff` has not been run whole from a
-clean checkout: the runs recorded here were made with the same commands on
-a build folder of this flow, one level at a time.
+late change's budgets). The release run of `make signoff` took 135
+minutes on 15 cores (`make -j 3 SIGNOFF_CORES=8 signoff`).
 
 The project needs the sign-off command `signoff`, OpenROAD (pictures and
 the extraction of routed layouts),
@@ -150,4 +160,4 @@ Debian package rumur.
 | chesterlite-scan design review | `doc/design_review.rst` | review findings with their fixes and covering runs |
 | Protocol models | `doc/protocol_models.rst` | the protocol models and what they found |
 | chesterlite-scan integration notes | `doc/integration.rst` | notes for chip integration and the hand-off views |
-| Run records | `runs/*.rst`, `runs/runs.csv`, `runs/signoff.csv` | one record for each run that decided something; the last are "Closure of every level" and "Late change ECO on the routed top" |
+| Run records | `runs/*.rst`, `runs/runs.csv`, `runs/signoff.csv` | one record for each run that decided something; the last are "Closure of every level", "Late change ECO on the routed top" and "Release 1.0" |
