@@ -51,7 +51,15 @@ signoff/pending:
 The lane and the merge are signed off. The top is not signed off in either revision: every
 check but goals passes, and the peak rate of the workload misses its goal by 0.6%. The runs
 were made without the release bars (--release), under which an open item fails; with them
-both top configurations fail on the same item.
+both top configurations fail on the same item. The partitions were then judged again on
+the same build with the release bars (signoff run signoff/LEVEL.toml --release, one after
+the other, at commit ee69cbe, each with its own --out), which also compare the figures
+with runs/signoff.csv:
+
+::
+
+   SIGNOFF PASS scan_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bitmap_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 3 Figures
 =========
@@ -133,8 +141,9 @@ MANIFEST of SHA-256 hashes. Each corner's Liberty view was written in a session 
 corner alone: the fast view gives bmp_tvalid a clock-to-output of 0.56 ns in the base and
 0.61 ns in the late change, against 1.01 ns and 1.10 ns in the slow view.
 
-CI (bash .ci/run with HOME unset) passed on a clean clone of commit 4b29f60, which differs
-from the release only in run records and documents.
+CI (bash .ci/run with HOME unset) passed on clean clones of commit 4b29f60, which differs
+from the release only in run records and documents, and of commit 7d8548f, which adds the
+recipe's -k, check-floorplan-final and this record.
 
 6 Left open
 ===========
@@ -144,5 +153,5 @@ from the release only in run records and documents.
   cycles the same window reads 32,000.
 * make late-change-timing on the base: the base keeps its own budgets, and the late change
   is met by the ECO.
-* The release bars (--release) were not applied, and would fail both top configurations on
-  the same goal.
+* The release bars (--release) were applied to the partitions only (both pass); the top
+  configurations would fail under them on the same goal.

@@ -99,9 +99,10 @@ revision and level is given in the following table.
 | Late change | scan_lane, bitmap_merge | the base's partitions, unchanged (SIGNOFF PASS above) | release run, commit db30765 |
 | Late change | zone_scan_eco | SIGNOFF OPEN: 29 checks pass (frozen base among them), goals open (peak rate) | release run, commit db30765 |
 
-The runs did not use the release bars (`signoff run --release`), under
-which an open item fails; with them both top configurations fail on the
-same goal. The open items in `signoff/pending` are the following.
+The release run did not use the release bars (`signoff run --release`),
+under which an open item fails. The partitions pass under them too (SIGNOFF
+PASS, 29 checks each, on the same build); both top configurations would
+fail under them on the same goal. The open items in `signoff/pending` are the following.
 
 | Item | Figure | Cause |
 |---|---|---|
