@@ -22,7 +22,7 @@ ones byte for byte. The ECO was then run on that base with the script of commit 
 2 Steps
 =======
 
-The script takes the following steps, and saves a database after each.
+The script of commit 054751d took the following steps, and saved a database after each. Sections 7 and 8 give what changed since: the trunk step of item 3 was taken out, the extracted round's hold margin went from 2 ps to 0, and branch hold buffers now come off in the second round.
 
 1. The base's routed nets are extracted, except the bitmap nets. The bmp\_ pins are placed
    on M5 at y = 0, 0.144 um apart and centred on 0.9 of the die width (x = 648 um), in
