@@ -314,7 +314,8 @@ check-floorplan-final:
 # runs the sign-off commands too, because the recipe calls $(MAKE): never
 # use it as a dry run.
 SIGNOFF_CORES ?= 4
-ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco scan-shift-eco four-state-eco
+ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco scan-shift-eco four-state-eco \
+                 flat-timing-eco
 
 .PHONY: signoff
 .NOTPARALLEL: signoff

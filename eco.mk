@@ -139,6 +139,19 @@ check-floorplan-eco-test:
 	echo "check-floorplan-eco-test: the base's east edge pins were found"
 
 # ----------------------------------------------------------------------------
+# Flat timing of the ECO top with the partitions
+# ----------------------------------------------------------------------------
+
+# The base's flat timing with the ECO top's netlist and parasitics (its own
+# routed extraction, written by the ECO) and the late change's func
+# constraints; the partitions are the base's
+.PHONY: flat-timing-eco
+flat-timing-eco: $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_NETLIST_zone_scan=$(ECO_DIR)/final.v \
+	  FLAT_SPEF_zone_scan=$(ECO_DIR)/final.spef FLAT_SDC=constraints/zone_scan_eco.func.sdc \
+	  FLAT_DIR=$(TIMING_BUILD)/flat_eco
+
+# ----------------------------------------------------------------------------
 # Scan shift and four-state on the ECO netlist
 # ----------------------------------------------------------------------------
 

@@ -130,7 +130,7 @@ check. Other targets:
 | `make equiv` | equivalence of each level's placed netlist with its RTL |
 | `make gds` | every level through clock tree, routing and fill to GDS |
 | `make checks CHECKS_STAGE=final`, `make checks-test` | the own checks on the routed netlists, and each on a bad input |
-| `make flat-timing`, `make late-change-timing` | timing across the levels, and with the late change's budgets |
+| `make flat-timing`, `make flat-timing-eco`, `make late-change-timing` | timing across the levels, of the base and of the late change, and the base with the late change's budgets |
 | `make eco`, `make eco-gds` | the late change's ECO on a copy of the routed top, and its GDS |
 | `make eco-cell-count`, `make late-change-timing-eco`, `make check-floorplan-eco`, `make equiv-eco`, `make scan-shift-eco`, `make four-state-eco` | the ECO's own checks (each with a `-test` target on a bad input, `equiv-eco-base-test` for equivalence; the last two use the scripts of `make checks` and their tests) |
 | `make handoff` | the views for chip integration of both revisions (GDS, LEF, Liberty, netlists, SPEF, constraints) |
