@@ -248,14 +248,14 @@ u_spine/port_data[249] in func mode at SS, and the worst hold is +5.9 ps. The on
 was the pending row, which was then removed. The release run rebuilds the ECO from a
 clean checkout (record "Release 1.0").
 
-9 Left open
-===========
+9 After the release run
+======================
 
 * The ECO's whole sign-off run was made in the release run (record "Release 1.0"):
   SIGNOFF OPEN, 29 checks pass, frozen, DRC, LVS, IR drop and slack among them, and only
   the goals check stays open on the peak rate, as on the base. Its scan shift, four-state,
   cell count, floorplan and equivalence checks pass on the same build.
-* Flat timing across the levels was not run on the ECO; the ECO leaves the partitions
-  untouched, and sign-off times the top with their views.
+* Flat timing across the levels on the ECO (make flat-timing-eco, on the release build):
+  setup +4.0 ps and hold +5.8 ps, PASS.
 * The flow's own extracted view read the page inputs about 3 ps worse than sign-off on E10
   (-2.3 against +0.7 ps); the ECO stops at the margin of its own view.

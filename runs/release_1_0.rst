@@ -129,6 +129,8 @@ ECO scan shift, final netlist                  24 chains, PASS
 ECO four-state after reset, final netlist      PASS, no unknown value in 400 clk cycles
 ECO SLVT share (scripts/slvt_share.py on its   0% of 44,960 cells, PASS
 final DEF, run by hand)
+ECO flat timing (make flat-timing-eco, at      setup +4.0 ps, hold +5.8 ps, PASS
+commit 36cfd2c)
 =============================================  ==============================================
 
 5 Hand-off and CI

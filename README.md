@@ -34,7 +34,7 @@ Every figure comes from the release run of commit db30765 (record
 base layouts equal those of build C11 and whose late change equals the ECO
 run E10, byte for byte in their final DEF. Five of the late change's own
 checks and its SLVT share were run on the same build afterwards, at
-commit ee69cbe (same record, section 4). Setup is read at SS
+commit ee69cbe, and its flat timing at 36cfd2c (same record, section 4). Setup is read at SS
 with 5% OCV and hold at FF, on extracted parasitics. Figures through the
 SRAMs rest on their typical-only timing views, derated by 10%, and are
 estimates. The targets and results are given in the following table.
@@ -46,7 +46,7 @@ estimates. The targets and results are given in the following table.
 | Fabric clock | 400 MHz | met (the top's hclk paths in func mode) | met | sign-off slack check |
 | Port skew at port registers | at most 5% of the period or 30 ps | lane 17.4 ps, merge 6.0 ps, top 13.8 ps | 13.4 ps; clock trees unchanged (sign-off frozen check) | sign-off clocks check |
 | Clock pin slew at TT | at most 60 ps | lane 53.0 ps, merge 29.9 ps, top 26.4 ps | 26.4 ps | sign-off clocks check |
-| Flat timing across the levels | no violation | setup +7.8 ps, hold +7.0 ps | not run | `make flat-timing` |
+| Flat timing across the levels | no violation | setup +7.8 ps, hold +7.0 ps | setup +4.0 ps, hold +5.8 ps | `make flat-timing`, `make flat-timing-eco` |
 | Scan | full scan, 24 chains, 100 MHz shift | 24 chains; shift passes through every chain of the final netlists | shift passes through the 24 chains of the ECO's final netlist | `make checks CHECKS_STAGE=final`, `make scan-shift-eco` |
 | Chain length | as planned (specification, section 9) | lane 1,113, merge 880, top 1,382 (planned 1,382 from the top's clock split) | unchanged; bitmap pins on the south edge's east fifth (floorplan check, 52 items) | `make check-floorplan-final`, `make check-floorplan-eco` |
 | Clock gating | registers that load together behind a gate | 22.67% of the top's own flops, 34.86% of a lane's, 43.22% of the merge's, 33.52% of the block's | unchanged | `make clock-gate-share` |
