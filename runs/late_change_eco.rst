@@ -249,7 +249,7 @@ was the pending row, which was then removed. The release run rebuilds the ECO fr
 clean checkout (record "Release 1.0").
 
 9 After the release run
-======================
+=======================
 
 * The ECO's whole sign-off run was made in the release run (record "Release 1.0"):
   SIGNOFF OPEN, 29 checks pass, frozen, DRC, LVS, IR drop and slack among them, and only
