@@ -167,8 +167,11 @@ group in error. The rows that name it are not covered until it passes.
    4,145 clk flops allow in three chains beside the hclk chain. The check holds each level to
    its own planned length.", "floorplan and scan check on C11"
    C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page\_
-   in a steady window of the workload run (Specification, section 7.2).", "workload
-   (31,812 against 32,000; open)"
+   in a steady window of the workload run (Specification, section 7.2). Decoding a page from
+   its first written word reads 32,000, but the late change's ECO does not close on the top
+   built with it, so that lane stays on branch first-word-decode.", "workload (31,812
+   against 32,000; open); build W1 of the branch (32,000, base top passes every other
+   check; ECO page inputs -9.1 ps at best)"
    C9, "The top's surviving mutants were judged by reading only.", low, "The mutated top was
    run against the current testbench, and every survivor was compared with the design at
    every output in all twelve runs.", "Peak rate at the ports and the top's mutant runs (28

@@ -231,3 +231,134 @@ Late change timing (base)                  page -92.2 ps, bitmap outputs
 =========================================  =================================
 
 The late change's ECO on C11 is recorded in "Late change ECO on the routed top".
+
+9 Peak rate: decode from the first written word
+================================================
+
+The release run left one item of the top open: bench_peak_rows_per_kilocycle read 31,812
+against the goal of 32,000 in both top configurations. A probe of the workload run's
+steady window (the unpacker's issue, page_buffer's state, VALUES_PER_CYCLE = 8, the
+simulator's fast build) classed every lane cycle without an issue. Of 65,536 lane cycles,
+354 (0.54%) issued nothing, and every one of them was a lane whose next page had some but
+not all of its beats written: the unpacker started a page only once its buffer had ended.
+No lane waited for an answer that had not begun, for a dispatch or for link credit.
+
+The lane was changed in three steps on branch first-word-decode (commits 61ace70, 3a8201b
+and 98db1fc), each judged by the same probe and the whole bench (all 12 runs pass at each).
+
+================================================  =========  ========  ========  ==========
+Lane                                              Idle lane  Window    Overall   width8
+                                                  cycles                         (floor
+                                                                                 27,675)
+================================================  =========  ========  ========  ==========
+Release 1.0: start at the ENDED buffer            354        31,812    31,638    31,661
+Start at the first written word, write first      60         31,922    31,835    31,661
+Hold register, reads wait while it holds a beat   11         31,979    31,858    31,674
+Hold register, written when the next beat comes   9          32,000    31,858    31,676
+================================================  =========  ========  ========  ==========
+
+With a page read while it fills, a read and a beat's write meet at the single-port macro;
+with the write first, 60 lane cycles of the window were lost to it. A hold register in the
+page buffer then takes the beat for one cycle instead. In its first form a read of the held
+beat's buffer waited while the register was full; in the kept form the held beat is written
+in the first cycle without a read of its buffer, and at the latest when the next beat comes,
+and only the held word itself waits to be read (specification of branch first-word-decode,
+section 2.2). A trial with an
+ideal two-port memory in place of the macros, which is no design, read 32,015 in the window
+and gives the bound of the idea. The decode of a 1-bit page on an idle lane now starts one
+cycle earlier, so DONE_PIPE falls from 36 to 35 cycles (probe on u_lane0's done_valid in the
+latency run), and the bench's constant follows (3a8201b). The specification's section 7.3
+keeps its refill terms as a floor.
+
+The branch was built and judged by ``make -j 3 SIGNOFF_CORES=8 signoff`` in a clean clone
+with an empty build folder (run W1 in runs/runs.csv), started at 61ace70; 3a8201b was
+pulled into the clone 1.5 minutes after the lane's sign-off run had begun, before its
+bench check, and differs from 61ace70 only in the latency run's two constants.
+
+=============================  =========================  ===============================
+Figure                         Release 1.0 (R1)           First-word decode (W1)
+=============================  =========================  ===============================
+scan_lane cells (flow final)   22,002                     22,843
+scan_lane verdict              SIGNOFF PASS               SIGNOFF PASS (28 checks)
+scan_lane setup, hold          +37.5 ps, +9.7 ps          +46.1 ps, +10.5 ps
+scan_lane mutants              27/30, 18/20               26/30, 17/20
+bitmap_merge verdict           SIGNOFF PASS               SIGNOFF PASS (28 checks)
+zone_scan flow final           +5.0 ps, hold +5.9 ps      +11.0 ps, hold -3.2 ps
+zone_scan verdict              SIGNOFF OPEN (goals)       SIGNOFF FAIL, on the goals
+                                                          check's stale pending row only
+zone_scan setup, hold          +7.8 ps, +6.9 ps           +5.4 ps, +7.9 ps
+zone_scan IR drop, power       1.26%, 153.9 mW            1.26%, 155.5 mW
+zone_scan mutants              28/30, 16/20               28/30, 15/20
+Workload window (bench)        31,812                     32,000
+Workload overall (bench)       31,638                     31,858
+=============================  =========================  ===============================
+
+Sign-off and flow figures of W1 come from its sign-off reports and flow logs. The merge's
+layout is the release's (same RTL and inputs). At the top every check passed, the goals
+among them in figure (peak 32,000 against at least 32,000), and the goals check failed only
+because the pending row zone_scan:goals had nothing left to cover. The top's RTL is
+unchanged, but the lanes' new timing views and clock latency moved its placement, trees and
+repair. The flow's final hold miss (-3.2 ps, u_scheduler's pages_dropped[4] to u_bridge's
+status copy, clk to hclk) is not one in sign-off (+7.9 ps). The mutant draws follow the
+RTL, so W1's survivors differ from the release's; one of the top's, in the new start
+condition of value_unpacker (a page starting only at ENDED), changes only the rate, which
+the bench reports but does not check. W1's survivors were not judged one by one, since the
+branch is not kept.
+
+The late change's ECO does not close on this base. The committed script gave page\_ inputs
+-33.5 ps of setup in its own extracted timing (E10 on the release base: -2.3 ps, +0.7 ps in
+sign-off). Its second round's hold repair had put 30 ps buffers (BUFx2 at SS) at the D pins
+of u_spine's port_data[27] and [147], which missed hold by about 2 ps and whose D pins also
+end the page_tvalid enable paths. Variants of the second round were run on a copy of the
+W1 base (patches of the ECO script, kept on branch first-word-decode under eco/variants) as follows.
+
+=======  =====================================================  ==================================
+Variant  Change to the second round                             page\_ setup, hold (ECO's timing)
+=======  =====================================================  ==================================
+W1       committed script                                       -33.5 ps, -0.2 ps
+V1       hold repair without leave to break setup, both rounds  stopped at the repair's buffer cap
+V2       the same, second round only                            stopped at the repair's buffer cap
+V3       hold pads ahead of the shared D pin where setup        -32.7 ps, -0.5 ps (one pad placed)
+         through the pin leaves 40 ps
+V4       V3, resizing of the port paths down to a hold floor    -31.0 ps, -0.9 ps
+         of 0 ps
+V5       V4 and a third round                                   -43.2 ps, 0.0 ps
+V6       V4, hold misses mended first by slower buffers         -11.2 ps, -0.2 ps (-7.7 ps, 0.0 ps
+         already on their own paths (4 swaps)                   before the routing)
+V7       V6, resizing down to a hold floor of -20 ps            -28.6 ps, -1.2 ps (-7.7 ps before
+         (51 swaps)                                             the routing)
+V8       V7 and a third round (its hold repair added 1,048      -15.4 ps, -1.1 ps
+         buffers)
+V9       V6, failing page ends' own cells resized for setup     -12.5 ps, -0.7 ps (-7.4 ps, 0.0 ps
+         (86 cells)                                             before the routing)
+V10      V9 and a third round of the same                       -19.5 ps, -0.8 ps
+V11      V6, then threshold swaps on the routed wires: 134      -10.3 ps, -0.5 ps
+         cells of failing page ends to LVT, 28 buffers of
+         hold misses to RVT, no new route
+V12      V11, with hold buffers between a failing end's last    -10.3 ps, -0.5 ps
+         gate and its D pin moved onto the hold branch (none
+         qualified)
+V13      V11, with the first round's setup repair at 10 ps      -9.1 ps, -0.9 ps
+         and its last gasp allowed
+V14      V11, with the first round taking hold buffers off      -10.3 ps, -0.5 ps
+         the port paths up to 80 ps of setup (50 in the
+         script)
+=======  =====================================================  ==================================
+
+V6 left the page_tvalid enable paths 7.7 ps short before routing and 11.2 ps after. Its
+worst path, page_tvalid to u_spine/port_data[217], carried four hold buffers of the enable
+trunk (about 120 ps at SS) ahead of an RVT AO32x1 shared with the data branch. That gate in
+LVT alone gave the end 11.2 ps, but over all failing ends the threshold swaps gained 0.9 ps
+(V11) and 1.2 ps (V13): most worst paths end in cells already LVT, behind the shared trunk,
+or behind a hold buffer at D (port_data[114]: hold34314, 20.9 ps at SS). At the port
+registers the fast corner's capture clock lies 84 ps after the inputs' reference and the
+slow corner's 126 ps before it, so the enable paths need about 98 ps at FF within 245 ps at
+SS, and a BUFx2 gives about 2.4 times its FF delay at SS (30.5 against 12.9 ps). The release
+base met that window by 0.7 ps in sign-off; the W1 base, with its own trees, does not
+within the ECO's limits (trees frozen, 3% of the cells). Closing it needs the base's page
+port registers and their clocks closed for the late window as well, which is the base's
+open late-change item.
+
+Main therefore keeps the lane of release 1.0 (commit 4574c0c reverts the three commits),
+and the peak goal stays in signoff/pending with this attempt. The branch keeps the RTL,
+bench constant and specification of the attempt.

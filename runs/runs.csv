@@ -59,3 +59,17 @@ R1,scan_lane,final (release 1.0, commit db30765, clean checkout; SIGNOFF PASS; s
 R1,bitmap_merge,final (release 1.0, commit db30765, clean checkout; SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
 R1,zone_scan,final (release 1.0, commit db30765, clean checkout; final DEF equal to C11; SIGNOFF OPEN on goals; slack and area from sign-off),7.8,0,6.9,0,0,5655.1
 R1,zone_scan_eco,final (release 1.0, commit db30765, clean checkout; final DEF equal to E10; SIGNOFF OPEN on goals; slack and area from sign-off),0.7,0,5.9,0,0,5677.0
+V1,zone_scan_eco,eco second round stopped (W1 base; hold repair without leave to break setup in both rounds; stopped at the repair's buffer cap),,,,,,
+V2,zone_scan_eco,eco second round stopped (W1 base; hold repair without leave to break setup in the second round; stopped at the repair's buffer cap),,,,,,
+V3,zone_scan_eco,final (W1 base; hold pads ahead of shared D pins with 40 ps of setup room; ECO's own timing),-32.7,-899.3,-0.5,,,5788.3
+V4,zone_scan_eco,final (W1 base; V3 with port path resizing down to a hold floor of 0 ps; ECO's own timing),-31.0,-474.9,-0.9,,,5744.0
+V5,zone_scan_eco,final (W1 base; V4 with a third round; ECO's own timing),-43.2,-456.3,0.0,,,5746.4
+V6,zone_scan_eco,final (W1 base; V4 with hold misses mended by slower buffers on their own paths; ECO's own timing),-11.2,-493.2,-0.2,,,5745.3
+V7,zone_scan_eco,final (W1 base; V6 with resizing down to a hold floor of -20 ps; ECO's own timing),-28.6,-1062.0,-1.2,,,5754.9
+V8,zone_scan_eco,final (W1 base; V7 with a third round; 1048 hold buffers added there; ECO's own timing),-15.4,-529.1,-1.1,,,5852.4
+V9,zone_scan_eco,final (W1 base; V6 with failing page ends' own cells resized; ECO's own timing),-12.5,-257.0,-0.7,,,5761.0
+V10,zone_scan_eco,final (W1 base; V9 with a third round of the same; ECO's own timing),-19.5,-407.9,-0.8,,,5764.0
+V11,zone_scan_eco,final (W1 base; V6 with threshold swaps on the routed wires; ECO's own timing),-10.3,-242.2,-0.5,,,5745.3
+V12,zone_scan_eco,final (W1 base; V11 with end hold buffers moved to hold branches: none qualified; ECO's own timing),-10.3,-242.2,-0.5,,,5745.3
+V13,zone_scan_eco,final (W1 base; V11 with the first round's setup repair at 10 ps and its last gasp; ECO's own timing),-9.1,-161.5,-0.9,,,5745.3
+V14,zone_scan_eco,final (W1 base; V11 with hold buffers taken off up to 80 ps of setup in the first round; ECO's own timing),-10.3,-242.2,-0.5,,,5745.3

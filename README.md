@@ -25,7 +25,11 @@ lane and the merge pass (SIGNOFF PASS). The top of each revision gives
 SIGNOFF OPEN: every other check passes, DRC, LVS, IR drop and slack in
 every mode among them (the late change at 550 ps by +0.7 ps), and only the
 goals check stays open, on the peak rate of the workload. Open items
-stand in `signoff/pending` with their figures and causes.
+stand in `signoff/pending` with their figures and causes. After the
+release, a lane that decodes a page from its first written word met the
+peak goal in build W1 (branch `first-word-decode`), but the late change's
+ECO did not close on the top built with it, so main keeps the release's
+design (closure record, section 9).
 
 ## Targets and results
 
@@ -69,7 +73,10 @@ estimates. The targets and results are given in the following table.
 The peak is counted at page\_ over 16,384 cycles from 1,024 cycles after
 the first page beat of the workload run (specification, section 7.2),
 whose answers take 24 to 40 cycles; with every answer at 24 cycles the
-same window reads 32,000. The page inputs cannot meet 550 ps on the base,
+same window reads 32,000. The lane that decodes a page from its first
+written word, on branch `first-word-decode`, reads 32,000 in this window
+(closure record, section 9); main keeps the release's lane, since the late
+change's ECO does not close on the top built with it. The page inputs cannot meet 550 ps on the base,
 because their hold at FF asks about 82 ps of delay, most of it the 5%
 derates on both whole clock latencies of a budget counted from a reference
 register, and that delay costs about three times as much at SS
@@ -106,7 +113,7 @@ fail under them on the same goal. The open items in `signoff/pending` are the fo
 
 | Item | Figure | Cause |
 |---|---|---|
-| Peak rows per 1,000 cycles (zone_scan and zone_scan_eco goals) | 31,812 against 32,000 | the workload's answers of 24 to 40 cycles leave a lane without its next page for a few cycles a page; with every answer at 24 cycles the window reads 32,000 |
+| Peak rows per 1,000 cycles (zone_scan and zone_scan_eco goals) | 31,812 against 32,000 | every idle lane cycle of the window (354 of 65,536) is a lane whose next page has some but not all of its beats written, since a page starts only once its buffer has ended. Decoding from the first written word (branch `first-word-decode`) reads 32,000 and passes every other check of the base top in sign-off, but the late change's ECO on that top misses the page budget by 9 ps or more in fourteen variants, so it is not kept (closure record, section 9) |
 | Late change budgets on the base (late-change-timing) | page -86.0 ps, bmp_tready -107.1 ps | the base keeps its own budgets (450 ps, and bmp_tready at its east site); the late change revision meets them |
 
 ## Building and testing
