@@ -305,9 +305,21 @@ condition of value_unpacker (a page starting only at ENDED), changes only the ra
 the bench reports but does not check. W1's survivors were not judged one by one, since the
 branch is not kept.
 
+The project's own checks ran in the same make run on W1, as make signoff runs them: the
+floorplan and scan check (lane 30, merge 61, top 51, ECO top 52 items pass), scan shift on
+the final netlists (4, 4 and 24 chains), four-state after reset, SLVT share and clock-gate
+share passed (the lane's share fell from 34.86% to 32.90% of its 4,717 flops, since the
+hold register's flops have no gate; 32.24% for the block). Flat timing of the base passed
+with +5.5 ps of setup and +1.6 ps of hold (release: +7.8 ps and +7.0 ps). make
+late-change-timing on the base gave page -94.2 ps and bmp_tready -104.1 ps. On the ECO,
+eco-cell-count passed (1,034 cells, 2.21%), equiv-eco proved the netlist equal to the RTL
+and to the base, late-change-timing-eco failed (page -36.0 ps) and flat-timing-eco failed
+(setup -17.6 ps at SS, 11 ends).
+
 The late change's ECO does not close on this base. The committed script gave page\_ inputs
--33.5 ps of setup in its own extracted timing (E10 on the release base: -2.3 ps, +0.7 ps in
-sign-off). Its second round's hold repair had put 30 ps buffers (BUFx2 at SS) at the D pins
+-33.5 ps of setup in its own extracted timing, and W1's sign-off of zone_scan_eco failed
+its slack check at -35.6 ps (func, SS, page_tvalid to u_spine/port_data[27]; 193 of 12,420
+ends miss, by 1.366 ns in all), against -2.3 ps and +0.7 ps for E10 on the release base. Its second round's hold repair had put 30 ps buffers (BUFx2 at SS) at the D pins
 of u_spine's port_data[27] and [147], which missed hold by about 2 ps and whose D pins also
 end the page_tvalid enable paths. Variants of the second round were run on a copy of the
 W1 base (patches of the ECO script, kept on branch first-word-decode under eco/variants) as follows.

@@ -73,3 +73,7 @@ V11,zone_scan_eco,final (W1 base; V6 with threshold swaps on the routed wires; E
 V12,zone_scan_eco,final (W1 base; V11 with end hold buffers moved to hold branches: none qualified; ECO's own timing),-10.3,-242.2,-0.5,,,5745.3
 V13,zone_scan_eco,final (W1 base; V11 with the first round's setup repair at 10 ps and its last gasp; ECO's own timing),-9.1,-161.5,-0.9,,,5745.3
 V14,zone_scan_eco,final (W1 base; V11 with hold buffers taken off up to 80 ps of setup in the first round; ECO's own timing),-10.3,-242.2,-0.5,,,5745.3
+W1,scan_lane,final (branch first-word-decode at 61ace70 and 3a8201b; clean clone; SIGNOFF PASS; slack and area from sign-off),46.1,0,10.5,0,0,3681.7
+W1,bitmap_merge,final (branch first-word-decode; layout as release 1.0; SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
+W1,zone_scan,final (branch first-word-decode; every check passes, goals met; SIGNOFF FAIL on the stale pending row only; slack and area from sign-off),5.4,0,7.9,0,0,5753.8
+W1,zone_scan_eco,final (branch first-word-decode; ECO as committed; slack fails in sign-off: page_tvalid to port_data[27]; 193 ends miss; setup from sign-off; hold and area from the ECO's own timing),-35.6,-1366.0,-0.2,,,5788.3
