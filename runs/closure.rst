@@ -371,6 +371,11 @@ within the ECO's limits (trees frozen, 3% of the cells). Closing it needs the ba
 port registers and their clocks closed for the late window as well, which is the base's
 open late-change item.
 
+A query on V13's routed result with the 256 port_data registers in LVT (SDFHx1) gave
+-4.8 ps of setup and -2.2 ps of hold on the page inputs; the ECO keeps every register on a
+clock net as the base has it, so this was not run as a variant.
+
 Main therefore keeps the lane of release 1.0 (commit 4574c0c reverts the three commits),
-and the peak goal stays in signoff/pending with this attempt. The branch keeps the RTL,
-bench constant and specification of the attempt.
+and the peak goal stays in signoff/pending with this attempt, the first on it. The branch
+keeps the RTL, bench constant and specification of the attempt, the ECO variants as patches
+(eco/variants) and W1's sign-off figures (runs/signoff.csv, written by those runs).
