@@ -371,6 +371,10 @@ within the ECO's limits (trees frozen, 3% of the cells). Closing it needs the ba
 port registers and their clocks closed for the late window as well, which is the base's
 open late-change item.
 
+V11 and V13 were also run on the release base (a copy of the release build's top): they
+gave -5.1 ps and -3.7 ps of setup on the page inputs in the ECO's own timing, against
+-2.3 ps for the committed script (E10), so the committed script stays.
+
 A query on V13's routed result with the 256 port_data registers in LVT (SDFHx1) gave
 -4.8 ps of setup and -2.2 ps of hold on the page inputs; the ECO keeps every register on a
 clock net as the base has it, so this was not run as a variant.

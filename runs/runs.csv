@@ -77,3 +77,5 @@ W1,scan_lane,final (branch first-word-decode at 61ace70 and 3a8201b; clean clone
 W1,bitmap_merge,final (branch first-word-decode; layout as release 1.0; SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
 W1,zone_scan,final (branch first-word-decode; every check passes, goals met; SIGNOFF FAIL on the stale pending row only; slack and area from sign-off),5.4,0,7.9,0,0,5753.8
 W1,zone_scan_eco,final (branch first-word-decode; ECO as committed; slack fails in sign-off: page_tvalid to port_data[27]; 193 ends miss; setup from sign-off; hold and area from the ECO's own timing),-35.6,-1366.0,-0.2,,,5788.3
+V11r,zone_scan_eco,final (release base C11; variant V11; ECO's own timing; not kept),-5.1,-9.3,-1.7,,,5617.8
+V13r,zone_scan_eco,final (release base C11; variant V13; ECO's own timing; not kept),-3.7,-7.0,-1.9,,,5618.9
