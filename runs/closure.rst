@@ -243,8 +243,9 @@ simulator's fast build) classed every lane cycle without an issue. Of 65,536 lan
 not all of its beats written: the unpacker started a page only once its buffer had ended.
 No lane waited for an answer that had not begun, for a dispatch or for link credit.
 
-The lane was changed in three steps on branch first-word-decode (commits 61ace70, 3a8201b
-and 98db1fc), each judged by the same probe and the whole bench (all 12 runs pass at each).
+The lane was changed in three steps, each judged by the same probe and the whole bench (all
+12 runs pass at each). The last step is kept on branch first-word-decode: its RTL (commit
+61ace70), the bench constant that follows it (3a8201b) and the specification (98db1fc).
 
 ================================================  =========  ========  ========  ==========
 Lane                                              Idle lane  Window    Overall   width8
@@ -263,9 +264,8 @@ page buffer then takes the beat for one cycle instead. In its first form a read 
 beat's buffer waited while the register was full; in the kept form the held beat is written
 in the first cycle without a read of its buffer, and at the latest when the next beat comes,
 and only the held word itself waits to be read (specification of branch first-word-decode,
-section 2.2). A trial with an
-ideal two-port memory in place of the macros, which is no design, read 32,015 in the window
-and gives the bound of the idea. The decode of a 1-bit page on an idle lane now starts one
+section 2.2). A trial with an ideal two-port memory in place of the macros, which is no
+design, read 32,015 in the window and gives the bound of the idea. The decode of a 1-bit page on an idle lane now starts one
 cycle earlier, so DONE_PIPE falls from 36 to 35 cycles (probe on u_lane0's done_valid in the
 latency run), and the bench's constant follows (3a8201b). The specification's section 7.3
 keeps its refill terms as a floor.
