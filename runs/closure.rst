@@ -379,7 +379,18 @@ A query on V13's routed result with the 256 port_data registers in LVT (SDFHx1) 
 -4.8 ps of setup and -2.2 ps of hold on the page inputs; the ECO keeps every register on a
 clock net as the base has it, so this was not run as a variant.
 
+A second build, W2 (branch commit 6ea46ee), was to give the base top LVT port registers
+from the scan swap on. The swap made all 256 u_spine/port_data flops LVT, but the placement
+stage's repair took them back to RVT and resized them (131 SDFHx1, 124 SDFHx2, 1 SDFHx3 in
+the final DEF), so W2 did not test the idea, and keeping them as made with dont_touch
+stopped the scan stitching, which must connect their pins. The setting was taken out again
+(b2a2f9d). W2's top, rebuilt on the same lanes (final DEF equal to W1's), gave +4.6 ps of
+setup and +2.5 ps of hold in the flow, and the late change ECO on it -121.8 ps on the page
+inputs as committed, -77.9 ps with V11 and -76.1 ps with V13, all in the ECO's own timing:
+its first round took off 307 hold buffers against 542 on W1, and its repair stopped at
+-68 ps. The late window moves with each rebuild of the top.
+
 Main therefore keeps the lane of release 1.0 (commit 4574c0c reverts the three commits),
-and the peak goal stays in signoff/pending with this attempt, the first on it. The branch
+and the peak goal stays in signoff/pending with this attempt, the first on it (W2 did not test its own idea and is not counted). The branch
 keeps the RTL, bench constant and specification of the attempt, the ECO variants as patches
 (eco/variants) and W1's sign-off figures (runs/signoff.csv, written by those runs).

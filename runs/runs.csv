@@ -79,3 +79,7 @@ W1,zone_scan,final (branch first-word-decode; every check passes, goals met; SIG
 W1,zone_scan_eco,final (branch first-word-decode; ECO as committed; slack fails in sign-off: page_tvalid to port_data[27]; 193 ends miss; setup from sign-off; hold and area from the ECO's own timing),-35.6,-1366.0,-0.2,,,5788.3
 V11r,zone_scan_eco,final (release base C11; variant V11; ECO's own timing; not kept),-5.1,-9.3,-1.7,,,5617.8
 V13r,zone_scan_eco,final (release base C11; variant V13; ECO's own timing; not kept),-3.7,-7.0,-1.9,,,5618.9
+W2,zone_scan,final (branch first-word-decode at 6ea46ee; lanes as W1; LVT setting for the page port registers undone by placement repair; flow figures),4.6,0,2.5,,,5689.9
+W2,zone_scan_eco,final (W2 base; ECO as committed; ECO's own timing),-121.8,-15900.4,-0.2,,,5995.2
+V11w,zone_scan_eco,final (W2 base; variant V11; ECO's own timing),-77.9,-12496.5,-2.1,,,5958.3
+V13w,zone_scan_eco,final (W2 base; variant V13; ECO's own timing),-76.1,-12243.8,-2.6,,,5930.5
