@@ -23,6 +23,9 @@ module page_buffer
 
   // Unpacker side
   output logic [BUFFERS_PER_LANE-1:0]         buffer_ready,
+  output logic [BUFFERS_PER_LANE-1:0]         buffer_filling,
+  output logic [BUFFERS_PER_LANE-1:0]         buffer_writing,
+  output logic [BUFFERS_PER_LANE-1:0]         buffer_held,
   output logic [BUFFERS_PER_LANE-1:0]         buffer_tlast,
   output logic [BUFFERS_PER_LANE-1:0]         buffer_error,
   output logic [BUFFERS_PER_LANE-1:0][6:0]    buffer_beats,
@@ -54,6 +57,11 @@ module page_buffer
   logic [BUFFERS_PER_LANE-1:0]      tlast_seen;
   logic [BUFFERS_PER_LANE-1:0]      error;
   logic [BUFFERS_PER_LANE-1:0][6:0] beats;
+
+  logic                             hold_valid;
+  logic                             hold_buffer;
+  logic [5:0]                       hold_address;
+  logic [255:0]                     hold_data;
 
   logic [6:0]                       beat_count;
   logic [6:0]                       beat_expected;
@@ -131,6 +139,16 @@ module page_buffer
   end
 
   assign buffer_ready = ended;
+  assign buffer_filling = filling;
+
+  // The held beat (below) takes its buffer's memory port in a cycle with a new
+  // beat, and its word, the buffer's last written one, is not yet readable
+  always_comb begin
+    for (int b = 0; b < BUFFERS_PER_LANE; b++) begin
+      buffer_held[b]    = hold_valid && hold_buffer == 1'(b);
+      buffer_writing[b] = buffer_held[b] && beat_write;
+    end
+  end
   assign buffer_tlast = tlast_seen;
   assign buffer_error = error;
   assign buffer_beats = beats;
@@ -139,30 +157,63 @@ module page_buffer
   // Memory ports
   // ==========================================================================
 
-  // Writes go only to a filling buffer and reads only to an ended one, so one
-  // memory never sees both in a cycle.
+  // Writes go only to a filling buffer. A beat whose buffer the unpacker
+  // reads in the same cycle, or that comes while a beat is held, waits in the
+  // hold register. The held beat is written in the first cycle without a read
+  // of its buffer, and at the latest when the next beat comes, which then takes
+  // its place; the unpacker reads neither that buffer in such a cycle
+  // (buffer_writing) nor the held word, its buffer's last written one
+  // (buffer_held). One memory never sees a read and a write in a cycle, and at
+  // most one memory is written in a cycle.
   logic [BUFFERS_PER_LANE-1:0]      port_enable;
   logic [BUFFERS_PER_LANE-1:0]      port_write;
   logic [BUFFERS_PER_LANE-1:0][5:0] port_address;
   logic [255:0]                     write_data;
 
+  logic                             hold_drain;
+  logic                             write_direct;
+  logic                             write_held;
+  logic [BUFFERS_PER_LANE-1:0]      write_port;
+
+  always_comb begin
+    hold_drain   = hold_valid && (beat_write || !(read_valid && read_buffer == hold_buffer));
+    write_direct = beat_write && !hold_valid && !(read_valid && read_buffer == beat_buffer);
+    write_held   = beat_write && !write_direct;
+    for (int b = 0; b < BUFFERS_PER_LANE; b++) begin
+      write_port[b] = (hold_drain && hold_buffer == 1'(b)) || (write_direct && beat_buffer == 1'(b));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       port_enable <= '0;
       port_write  <= '0;
+      hold_valid  <= 1'b0;
     end else begin
       for (int b = 0; b < BUFFERS_PER_LANE; b++) begin
-        port_enable[b] <= (beat_write && beat_buffer == 1'(b)) || (read_valid && read_buffer == 1'(b));
-        port_write[b]  <= beat_write && beat_buffer == 1'(b);
+        port_enable[b] <= write_port[b] || (read_valid && read_buffer == 1'(b));
+        port_write[b]  <= write_port[b];
       end
+      hold_valid <= write_held || (hold_valid && !hold_drain);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS_PER_LANE; b++) begin
-      port_address[b] <= (beat_write && beat_buffer == 1'(b)) ? beats[b][5:0] : read_address;
+      if (hold_drain && hold_buffer == 1'(b)) begin
+        port_address[b] <= hold_address;
+      end else if (write_direct && beat_buffer == 1'(b)) begin
+        port_address[b] <= beats[b][5:0];
+      end else begin
+        port_address[b] <= read_address;
+      end
     end
-    write_data <= beat_data;
+    write_data <= hold_valid ? hold_data : beat_data;
+    if (write_held) begin
+      hold_buffer  <= beat_buffer;
+      hold_address <= beats[beat_buffer][5:0];
+      hold_data    <= beat_data;
+    end
   end
 
   for (genvar b = 0; b < BUFFERS_PER_LANE; b++) begin : g_memory

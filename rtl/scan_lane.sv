@@ -106,6 +106,9 @@ module scan_lane
   // ==========================================================================
 
   logic [BUFFERS_PER_LANE-1:0]         buffer_ready;
+  logic [BUFFERS_PER_LANE-1:0]         buffer_filling;
+  logic [BUFFERS_PER_LANE-1:0]         buffer_writing;
+  logic [BUFFERS_PER_LANE-1:0]         buffer_held;
   logic [BUFFERS_PER_LANE-1:0]         buffer_tlast;
   logic [BUFFERS_PER_LANE-1:0]         buffer_error;
   logic [BUFFERS_PER_LANE-1:0][6:0]    buffer_beats;
@@ -162,6 +165,9 @@ module scan_lane
     .beat_last       (page_last_q),
     .beat_data       (page_data_q),
     .buffer_ready    (buffer_ready),
+    .buffer_filling  (buffer_filling),
+    .buffer_writing  (buffer_writing),
+    .buffer_held     (buffer_held),
     .buffer_tlast    (buffer_tlast),
     .buffer_error    (buffer_error),
     .buffer_beats    (buffer_beats),
@@ -185,6 +191,9 @@ module scan_lane
     .reset              (reset),
     .scan_en            (scan_en),
     .buffer_ready       (buffer_ready),
+    .buffer_filling     (buffer_filling),
+    .buffer_writing     (buffer_writing),
+    .buffer_held        (buffer_held),
     .buffer_tlast       (buffer_tlast),
     .buffer_error       (buffer_error),
     .buffer_beats       (buffer_beats),

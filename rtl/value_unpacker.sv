@@ -11,6 +11,9 @@ module value_unpacker
 
   // Buffer status
   input  logic [BUFFERS_PER_LANE-1:0]         buffer_ready,
+  input  logic [BUFFERS_PER_LANE-1:0]         buffer_filling,
+  input  logic [BUFFERS_PER_LANE-1:0]         buffer_writing,
+  input  logic [BUFFERS_PER_LANE-1:0]         buffer_held,
   input  logic [BUFFERS_PER_LANE-1:0]         buffer_tlast,
   input  logic [BUFFERS_PER_LANE-1:0]         buffer_error,
   input  logic [BUFFERS_PER_LANE-1:0][6:0]    buffer_beats,
@@ -63,6 +66,11 @@ module value_unpacker
   logic [1:0]         page_column;
   logic [4:0]         page_slot;
   logic               page_error;
+  logic               page_final;
+
+  logic [6:0]         cur_beats;
+  logic               cur_ended;
+  logic [BUFFERS_PER_LANE-1:0] startable;
 
   logic [14:0]        group_first_bit;
   logic [14:0]        group_last_bit;
@@ -76,6 +84,7 @@ module value_unpacker
   logic               next_last_read;
   logic [9:0]         next_row;
   logic               next_more;
+  logic               next_wait;
 
   logic               start_buffer;
   logic [5:0]         start_width;
@@ -88,32 +97,48 @@ module value_unpacker
   logic               want_last_read;
   logic               want_emit;
   logic               issue;
+  logic [6:0]         read_word;
 
   function automatic logic emits(input logic [4:0] row);
     emits = (6'(row) + 6'(VALUES_PER_CYCLE)) >= 6'd32;
   endfunction
 
-  // Next group of the open page
+  // Beats of the open page: written so far while its buffer fills, final
+  // once it has ended. The count is kept from the page's last read on, since
+  // the buffer may then be dispatched again.
+  always_comb begin
+    cur_beats = page_final ? page_beats : buffer_beats[page_buffer];
+    cur_ended = page_final || buffer_ready[page_buffer];
+  end
+
+  // Next group of the open page. A word is read once written; the last word
+  // is known only once the page has ended.
   always_comb begin
     next_last_bit  = group_last_bit + 15'(page_stride);
     next_word      = next_last_bit[14:8];
     next_new_word  = next_word != group_last_bit[14:8];
-    next_read      = next_new_word && (next_word < page_beats);
-    next_last_read = next_new_word && (next_word == page_beats - 7'd1);
+    next_read      = next_new_word && (next_word < cur_beats);
+    next_wait      = next_new_word && !cur_ended && (next_word >= cur_beats);
+    next_last_read = next_new_word && cur_ended && (next_word == cur_beats - 7'd1);
     next_row       = 10'(group_row) + 10'(VALUES_PER_CYCLE);
     next_more      = (next_row + 10'(VALUES_PER_CYCLE)) < 10'(ROWS);
   end
 
-  // First group of the next page, alternating when both buffers are ready
+  // First group of the next page, alternating when both buffers can start. A
+  // page starts once its first word is written, ahead of its last beat.
   always_comb begin
-    start_buffer    = buffer_ready[~last_buffer] ? ~last_buffer : last_buffer;
+    for (int b = 0; b < BUFFERS_PER_LANE; b++) begin
+      startable[b] = buffer_ready[b] || (buffer_filling[b] && buffer_beats[b] != 7'd0);
+    end
+    start_buffer    = startable[~last_buffer] ? ~last_buffer : last_buffer;
     start_width     = {1'b0, buffer_width[start_buffer]} + 6'd1;
     start_stride    = 9'(VALUES_PER_CYCLE * start_width);
-    start_last_read = buffer_beats[start_buffer] == 7'd1;
+    start_last_read = buffer_ready[start_buffer] && buffer_beats[start_buffer] == 7'd1;
   end
 
   // The read of a page's last word waits for its tlast, so the page error is final
   always_comb begin
+    read_word = page_active ? next_word : 7'd0;
     if (page_active) begin
       select_buffer  = page_buffer;
       candidate      = 1'b1;
@@ -122,12 +147,15 @@ module value_unpacker
       want_emit      = emits(next_row[4:0]);
     end else begin
       select_buffer  = start_buffer;
-      candidate      = |buffer_ready;
+      candidate      = |startable;
       want_read      = 1'b1;
       want_last_read = start_last_read;
       want_emit      = emits(5'd0);
     end
     issue = candidate
+         && !(page_active && next_wait)
+         && !(want_read && buffer_writing[select_buffer])
+         && !(want_read && buffer_held[select_buffer] && read_word == buffer_beats[select_buffer] - 7'd1)
          && !(want_last_read && !buffer_tlast[select_buffer])
          && !(want_emit && !link_space);
   end
@@ -163,9 +191,11 @@ module value_unpacker
       group_first_bit <= group_last_bit + 15'd1;
       group_last_bit  <= next_last_bit;
       group_row       <= next_row[8:0];
-      group_room      <= group_room - 16'(page_stride);
+      group_room      <= 16'({cur_beats, 8'd0}) - 16'(group_last_bit) - 16'd1;
       if (next_last_read) begin
         page_error <= buffer_error[page_buffer];
+        page_final <= 1'b1;
+        page_beats <= cur_beats;
       end
     end
     if (issue && !page_active) begin
@@ -173,6 +203,7 @@ module value_unpacker
       page_width      <= start_width;
       page_stride     <= start_stride;
       page_beats      <= buffer_beats[start_buffer];
+      page_final      <= start_last_read;
       page_column     <= buffer_column[start_buffer];
       page_slot       <= buffer_slot[start_buffer];
       page_error      <= start_last_read && buffer_error[start_buffer];
