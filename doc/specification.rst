@@ -560,8 +560,8 @@ that tlast edge to the fetch, subtracts DONE_PIPE and reports done_to_dispatch_c
 assertion in zone_scan checks the bound on every dispatch that follows a done.
 
 A page whose tlast comes after its stated length has already been decoded waits only for
-that tlast. Its done_valid then leaves the lane within DONE_PIPE less the first word's
-decode (36 - 32 = 4 cycles) of the tlast, so the freed buffer is fetched again within
+that tlast. Its done_valid then leaves the lane 4 cycles after the tlast (the tlast's path
+into the lane and the read of the last word), so the freed buffer is fetched again within
 4 + 6 cycles of it. The latency run checks this on eight such pages, one for each buffer.
 
 7.2 Peak rate
@@ -726,8 +726,10 @@ of the released RTL are those of the sign-off size check: 17,030 cells in a lane
 the merge and 17,751 in the top's own logic (record "Release 1.0"). Trial synthesis maps
 each level alone, and the whole block in one run, at SS before the layout flow. The bench figures come from the runs of the self-checking
 testbench at VALUES_PER_CYCLE = 8. DONE_PIPE was measured in the latency run with a probe on
-u_lane0's done_valid. Most of it is the decode of the page's first word (32 cycles), because
-the lane reads the second word only when the unpacker's window needs it.
+u_lane0's done_valid (36 cycles before the lane decoded a page from its first written word,
+35 since, because the decode now starts at the first beat rather than at the tlast beat).
+Most of it is the decode of the page's first word (32 cycles), because the lane reads the
+second word only when the unpacker's window needs it.
 
 ==========================  ============================  ==================================
 Value                       Figure                        Run
@@ -748,7 +750,7 @@ Flops per scan chain        Lane 4 x 1,113, merge 877 to  Closure of every level
                             880, top 1,381, 1,382,        scan stitching
                             1,382, 1,209
 RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
-DONE_PIPE (section 7.1)     36 cycles                     Latency run
+DONE_PIPE (section 7.1)     35 cycles                     Latency run
 header_to_fetch_cycles      3 (bound 7)                   Latency run
 done_to_dispatch_cycles     3 (bound 6)                   Latency run
 Workload rate               31,638 rows per 1,000         Workload run, Verilator (31,719 in

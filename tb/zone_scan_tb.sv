@@ -15,10 +15,10 @@ module zone_scan_tb;
 
   // Page-done of a 1-bit page on an idle lane, counted from its tlast edge,
   // as the specification states it for VALUES_PER_CYCLE = 8
-  localparam int DONE_PIPE_CYCLES       = 36;
+  localparam int DONE_PIPE_CYCLES       = 35;
   // Page-done of a page whose decode waits at its last word, counted from its
-  // tlast: DONE_PIPE less the decode of the first word
-  localparam int SURPLUS_DONE_CYCLES    = DONE_PIPE_CYCLES - 256 / zone_scan_pkg::VALUES_PER_CYCLE;
+  // tlast, as the specification states it
+  localparam int SURPLUS_DONE_CYCLES    = 4;
   localparam int SURPLUS_PAUSE_CYCLES   = 60;
 
   localparam int QUIET_CYCLES           = 256;
