@@ -120,10 +120,20 @@ bmp\_.
 
 page_buffer holds two 64x256 single-port macros. Each holds one page of 512 values (2w beats
 of 256 bits). A buffer is FREE, FILLING from its dispatch until the page ends, and then
-ENDED until it is released. One buffer fills while the other is read, so a macro is never
-read and written in the same cycle.
+ENDED until it is released. A page is read from its first written word on, so a buffer can
+be read while it fills. A beat whose buffer is read in the same cycle waits one cycle in a
+hold register (256 bits, with its buffer and address). The held beat is written in the
+first cycle without a read of its buffer, and at the latest when the next beat comes, which
+then takes its place; the unpacker reads neither that buffer in such a cycle nor the held
+word. So a macro is never read and written in the same cycle, at most one macro is written
+in a cycle, and page_tready never falls for the lanes.
 
-value_unpacker issues reads of the ENDED buffer, registers the macro output into a two-word
+value_unpacker starts a page once its first word is written, and reads each further word
+once it is written, waiting otherwise. Before the page ends, a group of values is issued
+only when all of its bits are written, so the row limit (rows whose last bit lies in a
+written beat) is that of the ended page. The page's last word is known only once the page has
+ended, and from that read on the unpacker keeps the page's beat count, since the buffer can
+then be dispatched again. It registers the macro output into a two-word
 window, aligns the window in a coarse and a fine shift, and extracts VALUES_PER_CYCLE values
 of w bits, zero-extended to 32 bits. A value may straddle two words. The page's width,
 column, slot and error flag are copied into the unpacker when its first word is read, and
@@ -590,9 +600,9 @@ Condition    The window ends before the query's last fetch is transferred
 ===========  =====================================================================
 
 The start leaves the first fill of both buffers of every lane behind, and the condition
-keeps fetches going to the end of the window. Answers of up to 40 cycles can still leave a
-lane without its next page for a few cycles (section 7.3), and the window counts those
-cycles. A lane holds at most two
+keeps fetches going to the end of the window. A lane whose next page has not yet brought
+its first word, or whose read waits for a word or for the hold register (section 2.2),
+decodes nothing in that cycle, and the window counts those cycles. A lane holds at most two
 pages, so the count can differ from the rows decoded in the window by up to 4 x 2 x 512 =
 4,096 values, which is 250 rows per 1,000 cycles over this length.
 
@@ -600,7 +610,11 @@ pages, so the count can differ from the rows decoded in the window by up to 4 x 
 ------------------
 
 With two buffers, a lane sustains the peak only if the refill of its freed buffer fits in
-one page's decode time. A is the answer time in cycles, from the presentation of a fetch at
+one page's decode time. The lane starts a page at its first written word (section 2.2), so
+the refill needs only the first word in time and each later word before the decode reaches
+it. The terms below were set for a lane that waits for the page's last beat, as the first
+design did; for the lane as built they give a floor, and the measured rates stand above it
+(section 12). A is the answer time in cycles, from the presentation of a fetch at
 fetch\_ to its first beat at page\_, with the beats of one page back to back. The time per
 page of each lane (V = VALUES_PER_CYCLE) is then as follows.
 
@@ -627,10 +641,13 @@ Width  A = 24         A = 32         A = 40
 =====  =============  =============  =============
 
 At V = 4 the decode term (128 cycles) dominates every entry, and the rate is 16 rows per
-cycle throughout. At w = 8 and A = 40 the rate is 2,048 / 74 = 27.68 rows per cycle, that is
-27,675 rows per 1,000 cycles. The width8 run answers every fetch after exactly 40 cycles and
-must reach that rate, measured from the first header accepted to the last bitmap beat. The
-run is long enough that its fill and drain cost less than 2%.
+cycle throughout. At w = 8 and A = 40 the floor is 2,048 / 74 = 27.68 rows per cycle, that
+is 27,675 rows per 1,000 cycles. The width8 run answers every fetch after exactly 40 cycles
+and must reach that rate, measured from the first header accepted to the last bitmap beat.
+The run is long enough that its fill and drain cost less than 2%. At w = 8 the data port
+term equals the decode term, so the four lanes need a beat in every cycle, and each cycle in
+which the port waits for an answer costs rate: the width8 run stays about 1% under 32 rows
+per cycle (section 12).
 
 8 Quiet time after core reset
 =============================
