@@ -110,7 +110,10 @@ the same cycle as the slot. The scheduler closes row groups, sends their descrip
 merge, and counts headers and pages.
 
 page_spine registers page data within 30 um of the page pins, decodes page_tid, and carries
-each beat east and west to the four lanes through registered branches. It also holds the
+each beat east and west to the four lanes through registered branches. Its data, tag and
+last registers take the pins every cycle, and a registered page_tvalid marks the beats, so
+page_tvalid drives no load enable of the 260 data registers and each page input keeps its
+hold delay on a net of its own (section 10). It also holds the
 quiet-time counter of section 8. bitmap_output is a FIFO of OUTPUT_CREDITS = 8 entries
 placed in the east channel. It returns one credit to the merge for every beat that leaves at
 bmp\_.

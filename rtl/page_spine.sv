@@ -56,12 +56,13 @@ module page_spine
     end
   end
 
+  // These take the port's lines every cycle, and port_valid marks a beat.
+  // With no load enable, page_tvalid reaches no data register, so each
+  // input's hold delay sits on its own net and fits the late page budget.
   always_ff @(posedge clk) begin
-    if (page_tvalid && page_tready) begin
-      port_data <= page_tdata;
-      port_tid  <= page_tid;
-      port_last <= page_tlast;
-    end
+    port_data <= page_tdata;
+    port_tid  <= page_tid;
+    port_last <= page_tlast;
   end
 
   // ==========================================================================
