@@ -122,15 +122,16 @@ proc budget_interface {reference budget inputs outputs} {
     }
 }
 
-# The flow gives the bitmap outputs the late change's budget (500 ps), so
-# that the base carries the margin that the late change's ECO cannot add
-# with the clock trees frozen. The page data inputs keep 450 ps: at 550 ps
-# their hold repair (about 95 ps at FF, most of it the derates on the
-# clock latency of the reference register) no longer fits beside setup.
-# bmp_tready keeps 400 ps: 50 ps more left it 1 ps better in the base and
-# no better at its later site. Sign-off's modes keep the base budgets.
+# The flow gives the page data inputs and the bitmap outputs the late
+# change's budgets (550 and 500 ps), so that the base carries the margin
+# that the late change's ECO cannot add with the clock trees frozen. Their
+# hold delay (about 95 ps at FF, most of it the derates on the clock
+# latency of the reference register) fits beside 550 ps only because the
+# page port registers have no load enable. bmp_tready keeps 400 ps: 50 ps
+# more left it 1 ps better in the base and no better at its later site.
+# Sign-off's modes keep the base budgets.
 if {$sdc_mode eq "flow"} {
-    set page_data_budget  $page_budget
+    set page_data_budget  550
     set bitmap_out_budget 500
     set bitmap_in_budget  $bitmap_budget
 } else {
