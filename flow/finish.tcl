@@ -5,6 +5,9 @@
 # Sourced after common.tcl, which has read the slow corner as the session's
 # first libraries, so those link the design and set the units.
 
+# Cells that repair may not use once the tree stands, beyond the common list
+set tree_repair_dont_use {}
+
 source $flow_dir/$level.finish.tcl
 
 # ----------------------------------------------------------------------------
@@ -43,6 +46,9 @@ proc read_built_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  if {$::tree_repair_dont_use ne {}} {
+    set_dont_use [get_lib_cells $::tree_repair_dont_use]
+  }
 }
 
 # Options that only the router has come from the hook file; none without it

@@ -73,6 +73,13 @@ set setup_margin    5
 set hold_margin     10
 set routed_hold_margin 5
 
+# Repair behind the tree takes LVT buffers only. Port and crossing paths
+# share no clock path with their capture, so their hold delay at FF must fit
+# within their setup time at SS, and an LVT buffer's delay changes less
+# between the corners: BUFx2 is 1.80 times slower at SS than at FF in LVT
+# and 1.97 times in RVT (Liberty tables at 10 ps and 2.9 fF).
+set tree_repair_dont_use {*/BUF*_ASAP7_75t_R}
+
 # Hold buffers may reach this share of the cells; a cap that is reached
 # stops the stage. Port and crossing paths share no clock path with their
 # capture, so the 5% derates of a clock latency of about 550 ps at the fast
