@@ -28,6 +28,8 @@ module zone_scan_tb;
   localparam int RESET_RELEASE_CYCLES   = 16;
   localparam int HEADER_TO_FETCH_LIMIT  = 7;
   localparam int DONE_TO_DISPATCH_LIMIT = 6;
+  localparam int WORKLOAD_ROWS_LIMIT    = 28000;
+  localparam int PEAK_ROWS_LIMIT        = 32000;
   localparam int PEAK_WINDOW_START      = 1024;
   localparam int PEAK_WINDOW_CYCLES     = 16384;
   localparam int WORKLOAD_GROUPS        = 320;
@@ -1066,6 +1068,11 @@ module zone_scan_tb;
              first_page_edge + PEAK_WINDOW_START, first_page_edge + PEAK_WINDOW_START + PEAK_WINDOW_CYCLES,
              peak_values, fetch_edges[$]);
     $display("FIGURE peak_rows_per_kilocycle %0d", peak);
+
+    if (average < WORKLOAD_ROWS_LIMIT)
+      fail($sformatf("workload reached %0d rows per 1000 cycles, below %0d", average, WORKLOAD_ROWS_LIMIT));
+    if (peak < PEAK_ROWS_LIMIT)
+      fail($sformatf("workload's steady window reached %0d rows per 1000 cycles, below %0d", peak, PEAK_ROWS_LIMIT));
   endtask
 
   // ==========================================================================
