@@ -7,7 +7,7 @@ chesterlite-scan design review
 
 The architecture was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found
-then. Rows S1 to S6 come from the review of the changes that followed, and rows M1 to M7 from
+then. Rows S1 to S7 come from the review of the changes that followed, and rows M1 to M7 from
 the counterexamples and decisions of the protocol models (Protocol models, sections 6 and 7).
 Row P1 comes from the merge's sign-off power check after the RTL freeze, and rows C1 to C9
 from a review of the runs, reports and layout picture of the first full pass.
@@ -98,6 +98,12 @@ group in error. The rows that name it are not covered until it passes.
    stages on the end-of-row-group pulse, so BUSY falls a cycle later. Payload registers of
    fetch\_ and bmp\_ behind clock gates.", "Top placement: scan ports and RTL paths;
    latency (header to fetch 3)"
+   S7, "With a page read while it still fills, a read and a beat's write meet at the lane's
+   single-port page macro. With the write first, the workload's steady window lost 60 lane
+   cycles and read 31,922.", medium, "A one-beat hold register in the page buffer takes the
+   colliding beat and writes it in the next cycle without a read of its buffer, and only
+   the held word waits to be read (Specification, section 2.2).", "workload (window 32,000);
+   every bench run; RC3 sign-off of the lane"
    M1, "START then CLOSE with no header. close_sync rose while the configuration loaded, the
    edge was missed and the query never ended.", high, "The core takes CLOSE as a level while
    its header input is open.", "errors (CLOSE with no header); slot_protocol model"
@@ -146,13 +152,13 @@ group in error. The rows that name it are not covered until it passes.
    and barred again (page pin overflow).", "Top: hold repair by cause; Closure of every level,
    section 4 (10,578 hold cells at global route, 7,550 on the shadow registers; open)"
    C3, "On the base layout the page data inputs read -89.3 ps at the late change's 550 ps and
-   bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow times
-   the bitmap outputs at 500 ps. The page inputs at 550 ps did not fit beside their hold
-   repair in three attempts, and stay open with their cause. The ECO takes off the padding
-   that hold leaves room for, on the port paths and on page_tvalid's fanout branches.",
-   "make late-change-timing-eco on the ECO E10 of C11 (page +1.6 ps, bitmap outputs +41.1 ps,
-   bmp_tready +3.9 ps); sign-off slack of E10 (+0.7 ps setup, +5.9 ps hold); the base alone
-   stays open (make late-change-timing on C11: page -86.0 ps, bmp_tready -107.1 ps)"
+   bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow
+   times the page data inputs at 550 ps and the bitmap outputs at 500 ps. The page port
+   registers have no load enable, and repair behind the top's tree uses LVT buffers, whose
+   delay changes less between the corners, so the page inputs' hold delay fits beside the
+   late budget. bmp_tready at its later site is left to the ECO, after three attempts on
+   the base.", "make late-change-timing on RC3 (page +12.1 ps; bmp_tready -100.3 ps, open);
+   make late-change-timing-eco and sign-off of the ECO on RC3 (closure record, section 10)"
    C4, "The merge placed at 59.1% in a region sized before its row-limit logic.", medium,
    "Merge 102 x 96 um (49.5% with its clock gates), lanes 128 x 96 um (53.6%), west region 54
    um wide, outline unchanged.", "floorplan and scan check on C11"
@@ -167,11 +173,9 @@ group in error. The rows that name it are not covered until it passes.
    4,145 clk flops allow in three chains beside the hclk chain. The check holds each level to
    its own planned length.", "floorplan and scan check on C11"
    C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page\_
-   in a steady window of the workload run (Specification, section 7.2). Decoding a page from
-   its first written word reads 32,000, but the late change's ECO does not close on the top
-   built with it, so that lane stays on branch first-word-decode.", "workload (31,812
-   against 32,000; open); build W1 of the branch (32,000, base top passes every other
-   check; ECO page inputs -9.1 ps at best)"
+   in a steady window of the workload run (Specification, section 7.2). A lane decodes a
+   page from its first written word, which brings the window to 32,000.", "workload
+   (32,000); RC3 sign-off goals of both top configurations (closure record, section 10)"
    C9, "The top's surviving mutants were judged by reading only.", low, "The mutated top was
    run against the current testbench, and every survivor was compared with the design at
    every output in all twelve runs.", "Peak rate at the ports and the top's mutant runs (28

@@ -585,7 +585,7 @@ in every cycle while each has its next page ready. That is the peak (32 rows per
 8). Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. The
 workload run (widths 1 to 8, answers after 24 to 40 cycles) must reach 28,000 rows per 1,000
 cycles overall, from the first header accepted to the last bitmap beat, and 32,000 in its
-steady window.
+steady window. The workload run fails below either figure.
 
 The steady window counts rows at page\_, where every value that enters is decoded exactly
 once and page_tready stays high through a query. The window is given in the following
@@ -715,17 +715,23 @@ change. The design is prepared from the first floorplan, as follows.
 * No scan pin or other port is placed in the east fifth of the south edge.
 * From the first clock-tree run, the flow also times the base layout with the late
   change's budgets and pin sites, while registers and the tree can still move.
-* The flow times the bitmap outputs at the late change's 500 ps in the base.
+* The flow times the page data inputs and the bitmap outputs at the late change's 550 and
+  500 ps in the base. Sign-off judges the base at its own budgets.
+* The page port registers have no load enable, so each page input's hold delay sits on a
+  net of its own (section 2.1).
+* Repair behind the top's tree uses LVT buffers only. A port path shares no clock path with
+  its capture, so its hold delay at FF must fit within its setup time at SS, and an LVT
+  buffer's delay changes less between the corners (BUFx2 1.80 times from FF to SS, against
+  1.97 in RVT).
 
 The late change is a script on the routed top (eco/zone_scan_eco.tcl), proved equivalent to
 the unchanged RTL and to the base netlist, and both revisions are delivered. It moves the
 bitmap pins, takes off the hold padding of the port paths where the fast corner leaves
-room, and repairs and resizes the port paths. The page data inputs keep about 82 ps of hold
-delay at FF, because their budget counts from a reference register and the 5% derates act
-on both whole clock latencies. They therefore reach 550 ps only within a few ps: once the
-hold buffers of page_tvalid's fanout branches come off where hold at FF leaves room,
-sign-off reads +0.7 ps of setup and +5.9 ps of hold on the late change ("Late change ECO
-on the routed top", section 8).
+room, and repairs and resizes the port paths. The page data inputs need about 100 ps of
+hold delay at FF, because their budget counts from a reference register and the 5% derates
+act on both whole clock latencies. The base therefore carries the late page budget itself,
+and the ECO mainly repairs bmp_tready at its new site ("Closure of every level",
+section 10).
 
 11 Protocol models
 ==================
@@ -773,10 +779,10 @@ RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
 DONE_PIPE (section 7.1)     35 cycles                     Latency run
 header_to_fetch_cycles      3 (bound 7)                   Latency run
 done_to_dispatch_cycles     3 (bound 6)                   Latency run
-Workload rate               31,638 rows per 1,000         Workload run, Verilator (31,719 in
-                            cycles (required 28,000)      the simulator)
-Workload steady window      31,812 (required 32,000)      Workload run, Verilator
-width8 rate                 31,661 (stated 27,675)        width8 run
+Workload rate               31,858 rows per 1,000         Workload run, Verilator
+                            cycles (required 28,000)
+Workload steady window      32,000 (required 32,000)      Workload run, Verilator
+width8 rate                 31,676 (stated 27,675)        width8 run
 ==========================  ============================  ==================================
 
 The clean rebuild synthesized the lane and the merge to the same counts as the first
@@ -790,6 +796,11 @@ selected"). One change followed, for a reason from a report: commit 77c7a01 put 
 on the merge's link buffer entries and slot descriptors (section 6.7), after the merge's
 power check showed its registers loading under common enables. The merge's bench,
 coverage, mutants and the equivalence of its placed and routed netlists with the RTL were
-run again on that change. No other file in rtl/ has changed since c20d444. A later RTL
-change needs a reason from a report, a review or a failing test, given in its commit. The
-late change of section 10 leaves rtl/ as it is.
+run again on that change. Two more followed, each for a reason from a report, and every
+level's bench, coverage, mutants and equivalence were run again on them in the whole run
+RC4: the lane decodes a page from its first written word (section 2.2), since every idle
+lane cycle of the workload's steady window was a lane waiting for a page that had begun to
+arrive, and the page port registers take the pins every cycle (section 2.1), since the late
+change's ECO on the top built with the new lane missed its page budget on page_tvalid's
+load-enable paths. A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit. The late change of section 10 leaves rtl/ as it is.

@@ -83,3 +83,10 @@ W2,zone_scan,final (branch first-word-decode at 6ea46ee; lanes as W1; LVT settin
 W2,zone_scan_eco,final (W2 base; ECO as committed; ECO's own timing),-121.8,-15900.4,-0.2,,,5995.2
 V11w,zone_scan_eco,final (W2 base; variant V11; ECO's own timing),-77.9,-12496.5,-2.1,,,5958.3
 V13w,zone_scan_eco,final (W2 base; variant V13; ECO's own timing),-76.1,-12243.8,-2.6,,,5930.5
+W3,scan_lane,final (branch free-port-capture at 5790dd3; clean clone; lane as W1; SIGNOFF PASS; flow figures),40.8,0,13.2,0,,3681.7
+W3,zone_scan,final (page port registers without load enable; flow figures; sign-off stopped during the merge's run once the ECO had failed),3.6,0,5.4,0,,5600.1
+W3,zone_scan_eco,final (W3 base; ECO as committed; page_tdata[200] to port_data[200]; ECO's own timing),-31.7,-755.0,-0.4,,,5589.3
+W4,zone_scan,final (W3 and the flow's page budget at 550 ps; bmp_tready and hdr_tvalid miss at the flow's 410 ps; page hold -4.9 ps; flow figures),-19.6,-47.5,-4.9,0,,5781.1
+W4,zone_scan_eco,final (W4 base; ECO as committed; ECO's own timing),4.9,0,0.4,,,5784.8
+E1,zone_scan,final (W4 and LVT buffers for repair behind the tree; hold miss on clk to hclk status copies; flow figures; final DEF equal to RC3's),-0.1,-0.1,-5.7,0,,5844.3
+E1,zone_scan_eco,final (E1 base; ECO as committed; 483 cells changed (1.03%); ECO's own timing),3.8,0,3.9,,,5859.6
