@@ -126,9 +126,10 @@ proc budget_interface {reference budget inputs outputs} {
 # change's budgets (550 and 500 ps), so that the base carries the margin
 # that the late change's ECO cannot add with the clock trees frozen. Their
 # hold delay (about 95 ps at FF, most of it the derates on the clock
-# latency of the reference register) fits beside 550 ps only because the
-# page port registers have no load enable. bmp_tready keeps 400 ps: 50 ps
-# more left it 1 ps better in the base and no better at its later site.
+# latency of the reference register) fits beside 550 ps because the page
+# port registers have no load enable and repair behind the tree uses LVT
+# buffers. bmp_tready keeps 400 ps: 50 ps more left it 1 ps better in the
+# base and no better at its later site.
 # Sign-off's modes keep the base budgets.
 if {$sdc_mode eq "flow"} {
     set page_data_budget  550
