@@ -191,6 +191,8 @@ to the unchanged RTL and to the base netlist. It has its own sign-off configurat
 same limits. Its status and figures are given in the run record "Late change ECO on the
 routed top" (runs/).
 
-Release 1.0 delivers both revisions from one build. The partitions pass sign-off, and the
-top of each revision passes every sign-off check but the goals check, which stays open on
-the workload's peak rate (record "Release 1.0").
+Release 1.1 delivers both revisions from one build (run RC4, "Closure of every level",
+section 10), and every level of both revisions passes sign-off. On the base revision the
+page inputs already meet the late change's 550 ps. bmp_tready meets its late budget only
+in the late change, whose ECO buffers the moved net, so the base's views must not be used
+with the bitmap bus on the south edge.

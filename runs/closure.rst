@@ -394,3 +394,164 @@ Main therefore keeps the lane of release 1.0 (commit 4574c0c reverts the three c
 and the peak goal stays in signoff/pending with this attempt, the first on it (W2 did not test its own idea and is not counted). The branch
 keeps the RTL, bench constant and specification of the attempt, the ECO variants as patches
 (eco/variants) and W1's sign-off figures (runs/signoff.csv, written by those runs).
+
+10 Peak rate: the late change made robust
+==========================================
+
+The lane of section 9 meets the peak goal, and its base top passes sign-off, but the late
+change's ECO did not close on the top built with it (W1). Two further attempts were made on
+the cause of that miss, the page inputs' window between hold at FF and setup at SS at the
+page port registers. Both keep the lane of section 9 (commits 00a9850, e7b8521 and 0402002
+of branch free-port-capture-late, the same changes as 61ace70, 3a8201b and 98db1fc).
+
+Attempt 2 (build W3, commit 5790dd3) takes page_tvalid off the page port registers' D pins.
+W1's ECO failed on 193 ends whose worst paths ran from page_tvalid through its buffered
+fanout and hold padding to an AO32 load-enable mux at each of the 260 data, tag and last
+registers. Every register behind the port loads only under port_valid, so the port
+registers now take the pins every cycle, and each page input keeps its hold delay on a net
+of its own. The bench passes all 12 runs (window 32,000). W3's base closed in the flow
+(+3.6 ps setup, +5.4 ps hold) and its lane passed sign-off (SIGNOFF PASS, 28 checks), but
+its ECO left the page inputs at -31.7 ps of setup in its own timing (page_tdata[200] to
+port_data[200], TNS -755.0 ps). The enable paths were gone, and the data paths themselves
+no longer fitted the window: on this base the port registers' capture clock lay 113 ps
+after the inputs' reference at FF (582.6 against 469.7 ps), against 79 ps on the release
+base, so each page input needed about 126 ps of hold delay at FF. Built of RVT BUFx4
+(17.0 ps at FF, 41.5 ps at SS on these paths) that takes about 307 ps at SS, and SS left
+313 ps. The sign-off run of W3 was stopped during the merge's run, since its late change
+could not pass.
+
+Attempt 3 closes the base for the late window itself, as the late change's readiness asks
+(specification, section 10), in two steps judged on the routed top and its ECO.
+
+=====  =====================================================  ===================  ===================
+Build  Change over W3                                         Base top (flow)      ECO (own timing)
+=====  =====================================================  ===================  ===================
+W3     none                                                   +3.6 ps, +5.4 ps     -31.7 ps, -0.4 ps
+W4     the flow times the page data inputs at 550 ps          -19.6 ps, -4.9 ps    +4.9 ps, +0.4 ps
+       (commit 49504b4)
+E1     W4, and repair behind the top's tree takes LVT         -0.1 ps, -5.7 ps     +3.8 ps, +3.9 ps
+       buffers only (commit 6e490c7)
+=====  =====================================================  ===================  ===================
+
+With the page inputs at 550 ps in the flow, W4's ECO closed, but the base's hold repair no
+longer fitted beside setup on the page inputs (page_tdata[7] -4.9 ps at FF), and two other
+ports timed from the same reference (bmp_tready -19.6 ps and hdr_tvalid -11.1 ps at the
+flow's 410 ps) missed setup behind their hold padding. Every such path has no clock path in
+common with its capture, so its hold delay at FF must fit within its setup time at SS. An
+LVT buffer's delay changes less between the corners than an RVT one's (BUFx2 1.80 times
+from FF to SS in LVT, 1.97 in RVT; BUFx4 1.84 and 2.03, Liberty tables at 10 ps and
+2.9 fF), so E1 bars the RVT buffers from every repair behind the top's tree. The page
+inputs then met hold in the base, bmp_tready came within 0.1 ps of the flow's margin, and
+the top's hold cells rose from 12,061 (W3) to 12,948, all LVT. The flow's last hold
+figure (-5.7 ps) is on clk to hclk status copies in u_bridge, which sign-off times at
++4.9 ps or better (below). The ECO changed 483 cells (1.03%) and met the late budgets in its
+own timing (page inputs +3.8 ps, bitmap outputs +15.9 ps, bmp_tready +5.9 ps).
+make late-change-timing on E1's base gave the page inputs +12.1 ps at 550 ps, and
+bmp_tready -100.3 ps at its late site, which the ECO repairs.
+
+RC3 is the whole run of commit 6e490c7: ``make -j 3 SIGNOFF_CORES=12 signoff`` in a clean
+clone with an empty build folder, with signoff/pending as at c6986c8 (pulled before the
+sign-off runs began; that commit takes off the two peak goal rows, which would only have
+failed the goals check). Its final DEF of every level equals E1's. Every sign-off
+configuration passed, and so did every project check but the base's late-change-timing.
+
+==========================  ============================  =============================
+Figure                      Base (zone_scan)              Late change (zone_scan_eco)
+==========================  ============================  =============================
+Verdict                     SIGNOFF PASS (29 checks)      SIGNOFF PASS (30 checks)
+Setup, worst (SS)           +7.7 ps, bmp_tready           +9.2 ps, u_bridge status copy
+Hold, worst (FF)            +4.9 ps, bmp_tready           +6.8 ps, page_tdata[13]
+Page inputs, setup, hold    +112.1 ps at 450 ps, +9.3 ps  +11.3 ps at 550 ps, +6.8 ps
+bmp_tready, setup           +7.7 ps                       +13.3 ps at the late site
+Peak, overall (goals)       32,000, 31,858                32,000, 31,858
+IR drop, power              1.26%, 155.6 mW               1.26%, 155.7 mW
+Mutants                     28/30, 15/20                  28/30, 15/20
+Flat timing                 +8.9 ps, +5.0 ps              +9.2 ps, +6.0 ps
+make late-change-timing     page +12.1 ps, bmp_tready     page +11.2 ps, bmp_tready
+                            -100.3 ps (fails)             +13.3 ps (passes)
+==========================  ============================  =============================
+
+The lane passed with +46.1 ps and +10.5 ps (26/30, 17/20 mutants), and the merge as
+released (+36.1 ps, +7.3 ps). The ECO changed 483 cells (1.03%) and was proved equal to
+the RTL and to the base. The floorplan and scan check, scan shift through every chain of
+the final netlists (4, 4 and 24 chains), four-state after reset, SLVT share (0%) and
+clock-gate share (lane 32.90%, top 22.67%, merge 43.22%, block 32.24%) passed. The base's
+late-change-timing stays open on bmp_tready at its late site, as before (signoff/pending).
+
+10.1 Survivors
+--------------
+
+The mutant draws follow the RTL, so RC3's survivors differ from the release's. Each was
+run again through the 12 bench runs from its sign-off run's own mutated build, once with
+the mutant and once without, with +trace_ports, and the port traces were compared. Two
+survivors lowered only the rate: lane 100 (the unpacker's last-buffer choice, window
+31,988) and top 106 (a page starts only once its buffer has ended, as in release 1.0,
+window 31,812). The bench printed both figures but judged neither. The workload run now
+fails below 28,000 overall or 32,000 in the window (commit b4afcf6); the same bench with
+the release's lane stopped with "BENCH FAIL workload: workload's steady window reached
+31812 rows per 1000 cycles, below 32000". The other survivors are given in the following
+table.
+
+==========  ==============================================  ============  ==========================
+Mutant      Change                                          Verdict       Port traces, 12 runs
+==========  ==============================================  ============  ==========================
+lane 0      group_first_bit taken in idle cycles            equivalent    identical
+lane 11     bit 19 of range word 21 stuck at 0              not reached   identical
+lane 13     link credit count steps on idle cycles          timing only   10 identical, 2 reset
+                                                                          runs move their cut
+lane 21     dispatch leaves buffer 0's ended flag set       equivalent    identical
+lane 101    link_last set in reset                          equivalent    identical
+lane 103    every surplus beat of buffer 0 pulses           equivalent    identical
+            page_error
+merge 5     slot 31's gated clock inverted                  not reached   identical
+merge 15    error flag of lane 0's link entry 2 inverted    not reached   identical
+merge 17    last-grant pointer records a wrong lane         timing only   width8 moves cycles
+merge 95    a grant to lane 2 keeps the old pointer         timing only   width8, pages move cycles
+merge 98    out_last set in reset                           equivalent    identical
+merge 102   lane 0's link entry 3 loads on every push       not reached   identical
+merge 107   tracker slot 14 loads without desc_valid        not reached   identical
+top 11      a lower-half write to bank 0 clears bit 55      unreachable   identical
+top 19      lane 1 page memory 1 output follows the         equivalent    identical
+            address while disabled
+top 96      header port register loads in every cycle       equivalent    identical
+top 102     spine west_last loads in every cycle            equivalent    identical
+top 103     far configuration data loads in every cycle     equivalent    identical
+top 107     bank grant pointers reset to lane 0, not 3      timing only   identical
+==========  ==============================================  ============  ==========================
+
+The equivalent, unreachable and timing-only verdicts follow the reasons given for the same
+lines in "Peak rate at the ports and the top's mutant runs", sections 3 and 4. A
+difference counts as timing only where the bench's model accepts every beat and only the
+cycles move; in the reset runs that also moves the beat at which a reset cuts a row group
+short, so the streams differ there. Five survivors are not reached by the bench's
+stimulus and stay as listed misses: range limits never use bit 19 of word 21 in a way that
+changes a selection (lane 11); no run's result depends on slot 31's registers loading at
+the rising edge in a zero-delay simulation (merge 5); a page's last write through lane 0's
+link always lands in entry 3, so entry 2's error flag is never read (merge 15); lane 0's
+link never holds entry 3 while a later push arrives (merge 102); and desc_slot never
+names slot 14 on a cycle without desc_valid in a way that changes its contents (merge 107).
+Runs that would reach them need range limits spread over all 32 bits of every word, a
+truncated or short page in lane 0 with an error, and a merge slowed by bank conflicts so
+that the link buffers fill. None was added in this work. The verdicts rest on reading the
+RTL and on the trace comparison, which covers the bench's stimulus only.
+
+10.2 Run of record
+------------------
+
+RC4 is the whole run of commit 662807a, the same as RC3 with the bench's rate checks
+(b4afcf6) and documents: ``make -j 3 SIGNOFF_CORES=12 signoff`` in a clean clone with an
+empty build folder. Its final DEF of every level and of the late change equals RC3's, and
+so do its sign-off figures. The mutants check now catches lane 100 and top 106, which
+leaves lane 26 of 30 and 18 of 20, merge 27 of 30 and 16 of 20, and top 28 of 30 and 16 of 20, in both top configurations.
+Every level of both revisions gave SIGNOFF PASS, and the project's own checks gave RC3's
+results, make late-change-timing on the base failing on bmp_tready (-100.3 ps), the item
+that signoff/pending lists. runs/signoff.csv holds RC4's figures, written by its sign-off
+runs, and the layout pictures in runs/ are RC4's. The run took 107 minutes. Its verdicts
+and the base's late-change-timing read as follows::
+
+    SIGNOFF PASS scan_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bitmap_merge: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zone_scan: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS zone_scan_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    late_change: late     page_ in   12.1 ps, bmp_ out    4.4 ps, bmp_tready -100.3 ps, overall -100.3 ps
+    late_change: FAIL negative bmp_tready setup slack -100.3 ps after the late change

@@ -90,3 +90,11 @@ W4,zone_scan,final (W3 and the flow's page budget at 550 ps; bmp_tready and hdr_
 W4,zone_scan_eco,final (W4 base; ECO as committed; ECO's own timing),4.9,0,0.4,,,5784.8
 E1,zone_scan,final (W4 and LVT buffers for repair behind the tree; hold miss on clk to hclk status copies; flow figures; final DEF equal to RC3's),-0.1,-0.1,-5.7,0,,5844.3
 E1,zone_scan_eco,final (E1 base; ECO as committed; 483 cells changed (1.03%); ECO's own timing),3.8,0,3.9,,,5859.6
+RC3,scan_lane,final (commit 6e490c7; clean clone; SIGNOFF PASS; slack and area from sign-off),46.1,0,10.5,0,0,3681.7
+RC3,bitmap_merge,final (SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
+RC3,zone_scan,final (SIGNOFF PASS; final DEF equal to E1's; slack and area from sign-off),7.7,0,4.9,0,0,5844.3
+RC3,zone_scan_eco,final (SIGNOFF PASS; 483 cells changed (1.03%); slack from sign-off),9.2,0,6.8,,0,5859.6
+RC4,scan_lane,final (commit 662807a; clean clone; make signoff; SIGNOFF PASS; final DEF equal to RC3's; slack and area from sign-off),46.1,0,10.5,0,0,3681.7
+RC4,bitmap_merge,final (SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
+RC4,zone_scan,final (SIGNOFF PASS; release 1.1; slack and area from sign-off),7.7,0,4.9,0,0,5844.3
+RC4,zone_scan_eco,final (SIGNOFF PASS; 483 cells changed (1.03%); slack from sign-off),9.2,0,6.8,,0,5859.6

@@ -1,8 +1,8 @@
 name,figure,value
 bitmap_merge,bench_done_to_dispatch_cycles,3
 bitmap_merge,bench_header_to_fetch_cycles,3
-bitmap_merge,bench_peak_rows_per_kilocycle,31812
-bitmap_merge,bench_rows_per_kilocycle,31638
+bitmap_merge,bench_peak_rows_per_kilocycle,32000
+bitmap_merge,bench_rows_per_kilocycle,31858
 bitmap_merge,cell_area_um2,2662.99
 bitmap_merge,core_area_um2,9349.51
 bitmap_merge,die_area_um2,9792
@@ -10,58 +10,58 @@ bitmap_merge,excepted_endpoints,0
 bitmap_merge,exceptions,6
 bitmap_merge,hold_slack_ns,0.007328
 bitmap_merge,period_ns,1
-bitmap_merge,power_mw,55.5385
+bitmap_merge,power_mw,55.5466
 bitmap_merge,setup_slack_ns,0.036133
 bitmap_merge,synth_cells,12296
 bitmap_merge,timed_endpoints,25002
 bitmap_merge,wire_length_um,118936
 scan_lane,bench_done_to_dispatch_cycles,3
 scan_lane,bench_header_to_fetch_cycles,3
-scan_lane,bench_peak_rows_per_kilocycle,31812
-scan_lane,bench_rows_per_kilocycle,31638
-scan_lane,cell_area_um2,3490.95
+scan_lane,bench_peak_rows_per_kilocycle,32000
+scan_lane,bench_rows_per_kilocycle,31858
+scan_lane,cell_area_um2,3681.65
 scan_lane,core_area_um2,11788.1
 scan_lane,die_area_um2,12288
 scan_lane,excepted_endpoints,0
 scan_lane,exceptions,6
-scan_lane,hold_slack_ns,0.009732
+scan_lane,hold_slack_ns,0.010499
 scan_lane,period_ns,1
-scan_lane,power_mw,18.7646
-scan_lane,setup_slack_ns,0.037486
-scan_lane,synth_cells,17030
-scan_lane,timed_endpoints,28545
-scan_lane,wire_length_um,151289
+scan_lane,power_mw,19.1264
+scan_lane,setup_slack_ns,0.04607
+scan_lane,synth_cells,17760
+scan_lane,timed_endpoints,30135
+scan_lane,wire_length_um,151506
 zone_scan,bench_done_to_dispatch_cycles,3
 zone_scan,bench_header_to_fetch_cycles,3
-zone_scan,bench_peak_rows_per_kilocycle,31812
-zone_scan,bench_rows_per_kilocycle,31638
-zone_scan,cell_area_um2,5655.06
+zone_scan,bench_peak_rows_per_kilocycle,32000
+zone_scan,bench_rows_per_kilocycle,31858
+zone_scan,cell_area_um2,5844.28
 zone_scan,core_area_um2,84502
 zone_scan,die_area_um2,86400
 zone_scan,excepted_endpoints,2334
 zone_scan,exceptions,14
-zone_scan,hold_slack_ns,0.006947
+zone_scan,hold_slack_ns,0.004901
 zone_scan,max_delays_ns,3.5
 zone_scan,period_ns,1
-zone_scan,power_mw,153.871
-zone_scan,setup_slack_ns,0.007774
-zone_scan,synth_cells,17751
+zone_scan,power_mw,155.647
+zone_scan,setup_slack_ns,0.007694
+zone_scan,synth_cells,17518
 zone_scan,timed_endpoints,37855
-zone_scan,wire_length_um,442907
+zone_scan,wire_length_um,426034
 zone_scan_eco,bench_done_to_dispatch_cycles,3
 zone_scan_eco,bench_header_to_fetch_cycles,3
-zone_scan_eco,bench_peak_rows_per_kilocycle,31812
-zone_scan_eco,bench_rows_per_kilocycle,31638
-zone_scan_eco,cell_area_um2,5676.96
+zone_scan_eco,bench_peak_rows_per_kilocycle,32000
+zone_scan_eco,bench_rows_per_kilocycle,31858
+zone_scan_eco,cell_area_um2,5859.59
 zone_scan_eco,core_area_um2,84502
 zone_scan_eco,die_area_um2,86400
 zone_scan_eco,excepted_endpoints,2334
 zone_scan_eco,exceptions,14
-zone_scan_eco,hold_slack_ns,0.00585
+zone_scan_eco,hold_slack_ns,0.00675
 zone_scan_eco,max_delays_ns,3.5
 zone_scan_eco,period_ns,1
-zone_scan_eco,power_mw,153.635
-zone_scan_eco,setup_slack_ns,0.000729
-zone_scan_eco,synth_cells,17751
+zone_scan_eco,power_mw,155.653
+zone_scan_eco,setup_slack_ns,0.009165
+zone_scan_eco,synth_cells,17518
 zone_scan_eco,timed_endpoints,37855
-zone_scan_eco,wire_length_um,453952
+zone_scan_eco,wire_length_um,438272
