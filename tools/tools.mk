@@ -15,7 +15,10 @@ EXTRACTOR      := openroad
 GDS_PYTHON     ?= $(PYTHON_EXE)
 
 THREADS        := 4
-PNR_HOOKS      := $(CURDIR)/tools/pnr_hooks.tcl
+# The stamps name the hooks by their path in the checkout, so that a stage
+# is not redone when the checkout moves; the tool gets the full path
+PNR_HOOKS_FILE := tools/pnr_hooks.tcl
+PNR_HOOKS      := $(CURDIR)/$(PNR_HOOKS_FILE)
 
 # Routed parasitics come from the extraction that sign-off runs, in a
 # session of its own that the layout scripts start
