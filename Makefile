@@ -92,7 +92,7 @@ $(BUILD)/$(1)/3_1_stitch.odb: $(BUILD)/$(1)/3_1_stitch.sum
 	$$(call pnr_run,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_stitch.log,$(call stage_env,$(1)))
 
 $(BUILD)/$(1)/3_2_place.sum: $(BUILD)/$(1)/3_1_stitch.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl \
-                             $($(1)_SDC_FILES) $(PNR_HOOKS) FORCE
+                             $($(1)_SDC_FILES) $(PNR_HOOKS_FILE) FORCE
 	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
 
 $(BUILD)/$(1)/3_2_place.odb: $(BUILD)/$(1)/3_2_place.sum
@@ -129,7 +129,7 @@ zone_scan_GDS_BLOCKS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 define finish_stage
 
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(4).odb flow/$(3) $(FLOW_FINISH) flow/$(1).tcl flow/$(1).finish.tcl \
-                        $($(1)_SDC_FILES) $($(1)_LEFS) $($(1)_VIEWS) $($(1)_FAST_VIEWS) $(PNR_HOOKS) $(5) FORCE
+                        $($(1)_SDC_FILES) $($(1)_LEFS) $($(1)_VIEWS) $($(1)_FAST_VIEWS) $(PNR_HOOKS_FILE) $(5) FORCE
 	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum

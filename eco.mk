@@ -20,7 +20,7 @@ ECO_CELL_LIMIT := 3
 
 $(ECO_DIR)/final.sum: $(BUILD)/$(ECO_LEVEL)/final.odb $(ECO_SCRIPT) $(FLOW_FINISH) flow/$(ECO_LEVEL).tcl \
                       flow/$(ECO_LEVEL).finish.tcl $(ECO_SDC_FILES) $(zone_scan_LEFS) $(zone_scan_VIEWS) \
-                      $(zone_scan_FAST_VIEWS) $(PNR_HOOKS) FORCE
+                      $(zone_scan_FAST_VIEWS) $(PNR_HOOKS_FILE) FORCE
 	$(call update_sum,$@,$(filter-out FORCE,$^),$(ECO_LEVEL) eco)
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/final.sum
