@@ -10,7 +10,11 @@ concrete cases through it and recomputing its budgets. Rows R1 to R13 are the fa
 then. Rows S1 to S7 come from the review of the changes that followed, and rows M1 to M7 from
 the counterexamples and decisions of the protocol models (Protocol models, sections 6 and 7).
 Row P1 comes from the merge's sign-off power check after the RTL freeze, and rows C1 to C9
-from a review of the runs, reports and layout picture of the first full pass.
+from a review of the runs, reports and layout picture of the first full pass. Rows T1 to T9
+come from the review of the test clocking of release 1.2 (Specification, section 9.1),
+made against the requirements, the specification and the RTL before the constraints
+changed, by working the three cases of that section and the remaining port paths through
+it.
 Every fix is part of the Specification and the Interface specification. The last column
 names the bench run (+test=NAME), the model run by make model or the flow run that checks
 the case, and says so where that check has not run yet. The findings are given in the
@@ -180,3 +184,36 @@ group in error. The rows that name it are not covered until it passes.
    run against the current testbench, and every survivor was compared with the design at
    every output in all twelve runs.", "Peak rate at the ports and the top's mutant runs (28
    of 30, 16 of 20)"
+   T1, "The hold exception between the clocks also cut SI pins. A later stitch that put an hclk
+   flop into a clk chain would race in shift, where both clocks pulse, and no check would
+   see it.", medium, "The exceptions of the capture, shift and flow modes end on D pins only,
+   so SI pins keep their in-phase hold check.", "Constraints as read in capture and shift on
+   the RC4 layout (hold between the clocks left only on scan_out[1] and one SI pin of the
+   hclk chain); sign-off of run RC5"
+   T2, "With the registers cut apart in the test modes, the crossings check might treat
+   capture and shift as crossing modes, and the hclk chain's scan_out would be
+   unlisted.", medium, "The check was run. It still takes the clocks as related in the test
+   modes, where the ports are timed across them, and lists only rst_n there. The comment
+   on related_clocks says so.", "Crossings check on the placed top with the new constraints
+   (1 passed: 1,284 rows in func, 2 in capture); sign-off of run RC5"
+   T3, "The count of hold cells on the crossings cited a record section that did not
+   exist.", medium, "The routed top of RC4 was counted by class, and the figure cites that
+   count.", "Hold cells by cause, section 2"
+   T4, "The flow still padded hclk to the core clock for a reason that the change
+   removes.", medium, "hclk stays balanced, because the hclk chain's scan ports and scan_en
+   count from the core clock's reference and the views keep the tree. The comments give that
+   reason, and the cost of a short hclk tree is stated.", "Specification, section 9.1; not run
+   as a layout"
+   T5, "The integration notes did not say which scan ports belong to the hclk chain, that they
+   count from clk, how to set up test generation, or that the test-mode constraints collect
+   registers by clock.", medium, "Integration notes, sections 2, 6 and 7.", "Read only"
+   T6, "Row C2 was not updated.", low, "Row C2 names the change and its runs.", "Row C2"
+   T7, "No run backed the change, and synthesis might not accept the register
+   collections.", low, "Synthesis read the constraints with no warning, and the top was laid
+   out again and signed off with them.", "Hold cells by cause, sections 3 and 4; run RC5"
+   T8, "Section 9.1 left out the synchronizers' first stages and the enable of the shadow load,
+   and the documents said that the scan data ports had no external delay in func.", low,
+   "Section 9.1 and the integration notes corrected. In func the scan data ports keep 40% of
+   the core period, as the constraints give.", "Read only"
+   T9, "Changes to the stage stamps rode in the same change.", low, "Committed apart.", "Commit
+   history"

@@ -34,9 +34,12 @@ scan_in, scan_out      South      x 8 to 556 um                          test mo
 
 Every input is timed as driven by BUFx4_ASAP7_75t_R and every output as loading 10 fF. In the
 test modes every port has 40% of the 10 ns period on each side. In func mode scan_en and
-test_mode are held at 0, scan_in is held still and scan_out is not sampled, so the scan data
-ports are timed there with no external delay. The chain of the top's hclk registers (one of
-scan_in[2:0] and scan_out[2:0], chosen at stitching) is shifted in phase with hclk. The top's
+test_mode are held at 0, scan_in is held still and scan_out is not sampled, and the scan data
+ports keep 40% of the core period on each side. The chain of the top's hclk registers is one
+of scan_in[2:0] and scan_out[2:0], chosen at stitching (the chain whose root is hclk in the
+stitch report; chain 1 in release 1.2). Its ports are counted from the core clock's
+reference like the other scan ports, so clk and hclk must reach the block's pins in phase in
+the test modes, within the hold margin of those ports, or the chip must time them itself. The top's
 own scan ports sit at their chains' ends: scan_in[2:0] and scan_out[2:0] under the top west
 region (x 8 to 48 um), scan_in[3] at x = 330 um and scan_out[3] at x = 556 um; the partitions'
 scan ports sit under their partitions. The east fifth of the south edge holds no pin in the
@@ -112,7 +115,30 @@ per rail from those pins (1.5% in the top level and 1.5% in each partition), so 
 must deliver the nominal supply at the M7 straps. Macro power is 23.4 mW, and the logic's
 power follows the workload's activity. Full scan uses 24 chains, four per partition and four
 in the top's own logic, with scan_en as the shift enable and the clock gates' test enable. In
-test_mode the rst_n synchronizer is bypassed, so rst_n acts directly in capture.
+test_mode the rst_n synchronizer is bypassed, so rst_n reaches the first register of the reset
+pipeline directly and the units two or three clk edges later.
+
+The tester drives clk and hclk from one source, in phase, at 10 ns. What it drives in each
+mode is given in the following table (Specification, section 9.1).
+
+=======  =======  =========  ========================================================
+Mode     scan_en  test_mode  Clocks and resets
+=======  =======  =========  ========================================================
+shift    1        1          clk and hclk pulse together on every shift cycle. rst_n
+                             and hresetn are held inactive
+capture  0        1          Each capture cycle pulses clk or hclk, never both. rst_n
+                             acts on clk's edges, hresetn on hclk's
+func     0        0          clk and hclk asynchronous; scan_in still, scan_out not
+                             sampled
+=======  =======  =========  ========================================================
+
+Patterns that pulse clk and hclk on the same capture edge are not supported, because the
+constraints time paths from one clock's registers to the other's D pins as a crossing in
+every mode, with no hold check, so such a capture can race. Test generation must therefore
+treat clk and hclk as two capture clocks that are never pulsed in one cycle, pulse both in
+every shift cycle, hold both low between pulses (the clock gates are latches transparent
+while the clock is low), and settle scan_en before the first capture edge. The capture and
+shift constraints that the views carry (section 7) assume this procedure.
 
 7 Views handed off
 ==================
@@ -146,7 +172,10 @@ constraints/                         func, capture,    (all)        Constraints 
 ===================================  ================  ===========  ====================================================
 
 The test modes have no Liberty model. At 10 ns they are timed from the netlists, the SPEF
-files and the capture and shift constraints. The constraints source the sign-off command's
+files and the capture and shift constraints. The capture and shift constraints collect the block's registers with
+all_registers -clock clk and -clock hclk. Read in a chip-level session they would take every
+register on clocks of those names, so a chip team that merges them must first limit the two
+collections to the block's instance. The constraints source the sign-off command's
 clock-arrival procedures, which place the port budgets at the mean clock arrival of the
 top's registers. The base revision's modes are zone_scan.func.sdc, zone_scan.capture.sdc and
 zone_scan.shift.sdc, which read zone_scan.sdc. The late change's modes are

@@ -698,7 +698,69 @@ bypassed by the port. Clock gates take their test enable from scan_en, so they a
 through the shift. In the test modes every port has 40% of the 10 ns period on each side.
 The scan pins lie on the south edge outside its east fifth; the top's own chains have theirs
 at the chains' ends, as the Integration notes, section 2, give. In func mode the scan data
-ports carry nothing and are timed with no external delay.
+ports carry nothing and keep 40% of the core period on each side, and those of the hclk
+chain are bounded to one hclk period.
+
+9.1 Test clocking
+-----------------
+
+The tester drives clk and hclk from one source, in phase, at the 10 ns test period. The two
+trees share no clock path, so a path between them gets no reconvergence credit, and a hold
+check at their common edge carries the 5% derates on both whole latencies (about 1 ns each
+at SS). In release 1.1 that check held 9,108 of the routed top's 12,948 hold cells (run RC4,
+counted by class in the record "Hold cells by cause", section 2). The tester therefore never
+pulses the two clocks on the same capture edge. The procedure is given in the following
+table.
+
+==========  =========  =========  ======================================================
+Step        scan_en    test_mode  Clocks
+==========  =========  =========  ======================================================
+Shift       1          1          clk and hclk pulse together on every shift cycle
+Capture     0          1          Each capture cycle pulses clk or hclk, never both. A
+                                  pattern may capture in both domains, on separate cycles
+Func        0          0          Asynchronous, as in section 4.1
+==========  =========  =========  ======================================================
+
+In shift every scan multiplexer selects SI, and each chain keeps to one clock root (three
+on clk and one on hclk in the top), so no register captures data from the other clock and
+no chain needs a lockup latch. In capture a path from one clock's registers to the other's
+D pins is launched by the last shift edge or by an earlier capture cycle, and is captured at
+least one test period later. No edge of either test mode therefore launches and captures
+such a path. The constraints time it in every mode within one core period (1.0 ns),
+ignoring clock latency, with no hold check, which is the written reason for the exception
+in the capture and shift modes. In func the same bound runs from clock to clock. In the test
+modes it runs from registers to D pins only, so a path into an SI pin keeps its hold check,
+and a chain that joined the two roots would fail it. The ports keep their budgets and hold
+checks, counted from the core clock's reference for scan_en, test_mode, rst_n and the scan
+data ports, and from the fabric's for the AHB ports and hresetn.
+
+The trees stay balanced to each other as in release 1.1 (section 6.7), because the hclk
+chain's scan ports and scan_en are counted from the core clock's reference. An hclk tree
+without the trunk stages that pad it would need about 0.4 ns of hold delay on scan_out of
+the hclk chain and would change the insertion delay that the views give for hclk.
+
+Three cases were worked through against this procedure.
+
+* Shift across the former domain boundary. The hclk chain runs from its own scan_in to its
+  own scan_out, and no clk chain contains an hclk register, so a shift edge moves data only
+  within one clock. The shadow registers (clk) shift their SI while the configuration
+  holding registers (hclk) shift theirs on the same edge. The path between them ends at the
+  shadow's D pin, which scan_en = 1 does not select.
+* Capture of a shadow load. The holding registers and the bridge's phase, req_sync and
+  quiet registers are loaded by the last shift edge. The shadow registers load in a clk
+  capture cycle only when that state gives the configuration copy's enable (phase idle,
+  req_sync and quiet_done, all on clk). They then take data that has been still for a whole
+  test period, as do the first stages of req_sync and close_sync. In an hclk capture cycle
+  the status copies and the first stage of ack_sync take clk data in the same way, and the
+  shadows keep what was shifted in.
+* A fabric reset in test_mode. hresetn is the hclk domain's synchronous reset, with no
+  synchronizer and no bypass, so it acts only at an hclk capture edge through the D path and
+  has no effect in shift. rst_n in test_mode bypasses the synchronizer and reaches the first
+  register of the reset pipeline (section 4.2), so it reaches the units two or three clk
+  capture edges later.
+
+The bench does not exercise the test modes. The scan shift check flushes every chain in the
+routed netlists, and the capture procedure rests on the constraints and on this section.
 
 10 Late change readiness
 ========================
