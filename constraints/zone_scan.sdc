@@ -8,6 +8,9 @@
 # Mode figures
 # ============================================================================
 
+# Crossings between the clocks keep the functional core period in every mode
+set crossing_bound 1000
+
 switch -- $sdc_mode {
     func - flow {
         set clk_period    1000
@@ -41,11 +44,11 @@ set_clock_uncertainty -setup $hclk_setup       [get_clocks hclk]
 set_clock_uncertainty -hold  $hold_uncertainty [get_clocks hclk]
 
 if {$sdc_mode eq "flow"} {
-    # The flow repairs hold between the clocks with 20 ps more in hand. On
-    # the routed top of the first whole sign-off run, the flow timed the
-    # worst clk to hclk path (a status copy in the bridge) at -1.9 ps at the
-    # fast corner and sign-off at -11.5 ps in the test modes, with both
-    # trees' latencies about 40 ps later in sign-off's extraction.
+    # The flow repairs hold between the two trees with 20 ps more in hand.
+    # Only ports remain timed across them (scan_en, test_mode and the hclk
+    # chain's scan data, counted from the core clock's reference), and on
+    # the routed top of the first whole sign-off run the flow's extraction
+    # put both trees up to 40 ps earlier than sign-off's.
     set_clock_uncertainty -hold [expr {$hold_uncertainty + 20}] -from [get_clocks clk] -to [get_clocks hclk]
     set_clock_uncertainty -hold [expr {$hold_uncertainty + 20}] -from [get_clocks hclk] -to [get_clocks clk]
 }
@@ -204,19 +207,28 @@ if {$sdc_mode eq "func"} {
 # ============================================================================
 # Crossings between clk and hclk
 # ============================================================================
-# In the test modes the tester drives clk and hclk from one source in phase,
-# so paths between them are timed as ordinary paths there.
+# The tester drives clk and hclk from one source, in phase, in the test
+# modes. Shift pulses both clocks together, and every chain keeps to one
+# clock root. Capture pulses clk or hclk in each capture cycle, never both
+# (specification, section 9.1). A path from one clock's registers to the
+# other's D pins is therefore never launched and captured on one edge, in
+# any mode. SI pins stay out of these exceptions, so that a chain joining
+# the two roots would still fail hold in shift.
+set clk_registers  [all_registers -clock clk]
+set hclk_registers [all_registers -clock hclk]
+set clk_data_pins  [get_pins -of_objects $clk_registers -filter "lib_pin_name == D"]
+set hclk_data_pins [get_pins -of_objects $hclk_registers -filter "lib_pin_name == D"]
 
 if {!$test_modes} {
     # Fabric to core: req and close_req enter two-flop synchronizers, and the
     # configuration holding registers stay still while req is high, so the
     # shadow load is qualified by the synchronized req. One core period bounds
     # their skew below the synchronizer's two stages.
-    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
     # Core to fabric: ack enters a two-flop synchronizer, and the counters and
     # flags are copied only while BUSY is 0, when the core holds them still.
     # One core period is well inside the synchronizer's two fabric periods.
-    set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
     # The top's chain of hclk registers takes its scan input and output
     # ports, which the tester drives and samples only in the test modes, in
     # phase with hclk. In func mode scan_en is 0, so such an input reaches
@@ -234,13 +246,28 @@ if {!$test_modes} {
         # Same reason as above, from the chain's last hclk register to its port.
         set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_ports {scan_out[*]}]
     }
+} else {
+    # Capture pulses one clock per capture cycle, so data that crosses from
+    # one clock's registers to the other's D pins was launched at least one
+    # test period before it is captured, by the last shift edge or an earlier
+    # capture cycle. In shift, scan_en holds every D pin unselected. These
+    # paths keep the functional bound of one core period, ignoring clock
+    # latency, as the synchronizers and qualified copies above.
+    set_max_delay $crossing_bound -ignore_clock_latency -from $hclk_registers -to $clk_data_pins
+    # Same reason as above, from the core's registers to the fabric's.
+    set_max_delay $crossing_bound -ignore_clock_latency -from $clk_registers -to $hclk_data_pins
 }
 
-# The flow keeps hold timed between the clocks at their common edge, which is
-# the test modes' check, so that the repair there covers capture and shift.
 if {$sdc_mode eq "func"} {
     # Hold between asynchronous clocks has no fixed edge to check against.
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
     # Hold between asynchronous clocks has no fixed edge to check against.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+} else {
+    # No edge of the test modes launches and captures a path from one
+    # clock's registers to the other's D pins, as above, and the flow shares
+    # the test modes' exception. SI pins and ports keep their hold checks.
+    set_false_path -hold -from $hclk_registers -to $clk_data_pins
+    # Same reason as above, from the core's registers to the fabric's.
+    set_false_path -hold -from $clk_registers -to $hclk_data_pins
 }

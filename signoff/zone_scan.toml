@@ -6,7 +6,8 @@ include = "signoff/zone_scan.limits.toml"
 design  = "design.json"
 
 # The tester drives clk and hclk from one source in the test modes, where the
-# SDC times them together. The functional SDC bounds and cuts them apart.
+# SDC times the ports and SI pins across them together, and bounds and cuts
+# the paths between their registers' D pins as the functional SDC does.
 related_clocks = [["clk", "hclk"]]
 
 # ============================================================================
