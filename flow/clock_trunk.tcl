@@ -244,8 +244,8 @@ foreach tap $partition_taps {
 # Each tap's tree is balanced on its own. Delay buffers ahead of the
 # earlier branches bring each one's mean register arrival to that of the
 # latest branch: the own taps, each partition (its clock pin plus the
-# insertion delay of its view) and hclk, which the flow constraints time
-# against clk at the common edge.
+# insertion delay of its view) and hclk, whose chain's scan ports count
+# from the core clock's reference.
 set pad_master [[ord::get_db] findMaster $pad_buffer]
 
 proc registers_below {net} {

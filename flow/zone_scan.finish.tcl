@@ -61,11 +61,10 @@ set gate_pads       {u_scheduler/u_fetch_gate/u_cell 3}
 set local_clocks    {hclk}
 
 # hclk is brought this much (midway between the corners) after the core
-# clock's branches. The test modes time the two in phase with no common
-# clock path, and the 1,078 shadow registers of u_bridge (hclk to clk)
-# took three quarters of the top's hold cells, sized at SS, where the
-# midway balance left hclk about 60 ps early. The 84 status copies (clk to
-# hclk) pay for the later hclk at FF.
+# clock's branches, as in release 1.1. The paths between the two clocks'
+# registers are no longer held at a common edge, but the hclk chain's scan
+# ports and scan_en still count from the core clock's reference, and the
+# released views keep this tree.
 set local_clock_offset 40.0
 
 set clock_skew      25
@@ -81,9 +80,9 @@ set routed_hold_margin 5
 set tree_repair_dont_use {*/BUF*_ASAP7_75t_R}
 
 # Hold buffers may reach this share of the cells; a cap that is reached
-# stops the stage. Port and crossing paths share no clock path with their
-# capture, so the 5% derates of a clock latency of about 550 ps at the fast
-# corner count in full against hold, and 40% was not enough.
+# stops the stage. Port paths share no clock path with their capture, so
+# the 5% derates of a clock latency of about 550 ps at the fast corner
+# count in full against hold.
 set hold_buffer_percent 100
 
 # ----------------------------------------------------------------------------
@@ -97,7 +96,9 @@ set hold_buffer_percent 100
 # what detailed routing can fill), among the page spine's registers and
 # their hold buffers. With the scan-port hold fixed, one M4 edge beside the
 # page pins (x 325 um, y 109 um) still came out at 15 tracks for 14, so M4
-# keeps every track.
+# keeps every track. Without the hold padding of the crossings between clk
+# and hclk, one M6 edge over the header FIFO (x 21 um, y 105 um) came out at
+# 9 tracks for 8 with tracks free, so M6 keeps every track too.
 set route_bottom    M2
 set route_top       M7
 
@@ -105,5 +106,7 @@ set layer_adjustments {
   M2     0.10
   M3     0.20
   M4     0.00
-  M5-M7  0.05
+  M5     0.05
+  M6     0.00
+  M7     0.05
 }
