@@ -5,8 +5,10 @@
 # Sourced after common.tcl, which has read the slow corner as the session's
 # first libraries, so those link the design and set the units.
 
-# Cells that repair may not use once the tree stands, beyond the common list
+# Cells that repair may not use once the tree stands, beyond the common list,
+# and cells of that list that it may use
 set tree_repair_dont_use {}
+set tree_repair_use      {}
 
 source $flow_dir/$level.finish.tcl
 
@@ -48,6 +50,9 @@ proc read_built_constraints {} {
   set_propagated_clock [all_clocks]
   if {$::tree_repair_dont_use ne {}} {
     set_dont_use [get_lib_cells $::tree_repair_dont_use]
+  }
+  if {$::tree_repair_use ne {}} {
+    unset_dont_use [get_lib_cells $::tree_repair_use]
   }
 }
 

@@ -79,6 +79,13 @@ set routed_hold_margin 5
 # and 1.97 times in RVT (Liberty tables at 10 ps and 2.9 fF).
 set tree_repair_dont_use {*/BUF*_ASAP7_75t_R}
 
+# Hold repair behind the tree may also take the LVT delay cells HB1xp67 to
+# HB4xp67, which the common list bars with the other xp cells. Each gives
+# more delay than a BUFx2 in no more area. With the crossings cut, they took
+# the routed top from 5,380 hold cells to 2,528 and its cell area from 4,967
+# to 4,627 um2, with sign-off slack of +16.6 and +4.6 ps (builds X1 and XB).
+set tree_repair_use {*/HB*_ASAP7_75t_L}
+
 # Hold buffers may reach this share of the cells; a cap that is reached
 # stops the stage. Port paths share no clock path with their capture, so
 # the 5% derates of a clock latency of about 550 ps at the fast corner
