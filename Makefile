@@ -32,6 +32,7 @@ zone_scan_LEFS     := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
 scan_lane_SDC      ?= constraints/scan_lane.flow.sdc
 bitmap_merge_SDC   ?= constraints/bitmap_merge.flow.sdc
 zone_scan_SDC      ?= constraints/zone_scan.flow.sdc
+zone_scan_SDC_FILES ?= $(zone_scan_SDC) constraints/zone_scan.sdc constraints/zone_scan.reference.sdc
 $(foreach l,$(LEVELS),$(eval $(l)_SDC_FILES ?= $($(l)_SDC) constraints/$(l).sdc))
 
 # ----------------------------------------------------------------------------

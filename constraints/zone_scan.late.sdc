@@ -7,8 +7,7 @@
 # bus to the south edge, so the page data inputs get 550 ps outside the
 # block instead of 450, and the bitmap outputs 500 ps instead of 400. Only
 # the late (-max) delays change; hold keeps the base budgets.
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+source [file join [file dirname [info script]] zone_scan.reference.sdc]
 
 set late_page_budget   550
 set late_bitmap_budget 500

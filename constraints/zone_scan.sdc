@@ -73,17 +73,7 @@ set_load 10 [all_outputs]
 # ============================================================================
 # Budgets count from the mean clock arrival at the port registers.
 
-source /opt/signoff/sdc.tcl
-if {[info exists ::top_reference_pins]} {
-    # Flat timing across the levels reads every partition's registers too.
-    # It names the top's own register nearest their mean itself, the one
-    # that this level's timing finds, so the budgets stay where they are.
-    set core   [list -clock clk  -reference_pin [get_pins [dict get $::top_reference_pins clk]]]
-    set fabric [list -clock hclk -reference_pin [get_pins [dict get $::top_reference_pins hclk]]]
-} else {
-    set core   [at_mean_arrival clk]
-    set fabric [at_mean_arrival hclk]
-}
+source [file join [file dirname [info script]] zone_scan.reference.sdc]
 
 if {$test_modes} {
     # The tester takes 40% of its period at every port, each way.
