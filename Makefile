@@ -227,6 +227,34 @@ base_HANDOFF_SDC := $(foreach m,func capture shift,constraints/zone_scan.$(m).sd
 eco_HANDOFF_TOP  := $(BUILD)/zone_scan_eco
 eco_HANDOFF_SDC  := $(foreach m,func capture shift,constraints/zone_scan_eco.$(m).sdc) \
                     constraints/zone_scan.late.sdc $(base_HANDOFF_SDC)
+eco_HANDOFF_LATE := constraints/zone_scan.late.sdc
+
+# The constraints find their reference pins with the sign-off command's
+# helper, which a chip team does not have. Each corner's pins are taken
+# from the helper here, in a session of their own, and the hand-off's
+# zone_scan.reference.sdc reads them from a generated file instead.
+HANDOFF_WORK    := $(BUILD)/handoff_pins
+HANDOFF_PINS    := scripts/handoff_reference_pins.tcl
+HANDOFF_TIMER   := openroad -no_init -no_splash -threads 1 -exit
+HANDOFF_PIN_SDC := constraints/zone_scan.func.sdc constraints/zone_scan.sdc constraints/zone_scan.reference.sdc
+
+# handoff_pin_rules: revision, corner
+define handoff_pin_rules
+
+$(HANDOFF_WORK)/$(1)_$(2).txt: $($(1)_HANDOFF_TOP)/final.odb $($(1)_HANDOFF_TOP)/final.def $($(1)_HANDOFF_TOP)/final.spef \
+                               $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p)_$(2).lib) \
+                               $(zone_scan_LEFS) $(HANDOFF_PINS) $(HANDOFF_PIN_SDC) $($(1)_HANDOFF_LATE)
+	@mkdir -p $(HANDOFF_WORK)
+	LEVEL=zone_scan RESULTS_DIR=$($(1)_HANDOFF_TOP) BUILD_DIR=$(BUILD) CORNER=$(2) HANDOFF_REVISION=$(1) \
+	  HANDOFF_MODE_SDC=constraints/zone_scan.func.sdc HANDOFF_LATE_SDC=$($(1)_HANDOFF_LATE) HANDOFF_PINS=$$@.new \
+	  timeout 30m $(HANDOFF_TIMER) $(HANDOFF_PINS) > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2).log; false; }
+	@grep -h '^handoff_reference_pins:' $(HANDOFF_WORK)/$(1)_$(2).log
+	mv $$@.new $$@
+
+endef
+
+$(foreach revision,base eco,$(foreach c,$(CORNERS),$(eval $(call handoff_pin_rules,$(revision),$(c)))))
 
 # handoff_rules: revision
 define handoff_rules
@@ -234,7 +262,8 @@ define handoff_rules
 .PHONY: handoff-$(1)
 handoff-$(1): $($(1)_HANDOFF_TOP)/final.gds $($(1)_HANDOFF_TOP)/abstract/zone_scan.lef \
               $(foreach c,$(CORNERS),$($(1)_HANDOFF_TOP)/abstract/zone_scan_$(c).lib) \
-              $($(1)_HANDOFF_TOP)/final.spef $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.spef)
+              $($(1)_HANDOFF_TOP)/final.spef $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.spef) \
+              $(foreach c,$(CORNERS),$(HANDOFF_WORK)/$(1)_$(c).txt) constraints/zone_scan.reference.handoff.sdc
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/constraints
 	cp $($(1)_HANDOFF_TOP)/final.gds $(HANDOFF)/$(1)/zone_scan.gds
@@ -245,6 +274,10 @@ handoff-$(1): $($(1)_HANDOFF_TOP)/final.gds $($(1)_HANDOFF_TOP)/abstract/zone_sc
 	for p in $(PARTITIONS); do \
 	  cp $(BUILD)/$$$$p/final.v $(HANDOFF)/$(1)/$$$$p.v; cp $(BUILD)/$$$$p/final.spef $(HANDOFF)/$(1)/$$$$p.spef; done
 	cp $($(1)_HANDOFF_SDC) $(HANDOFF)/$(1)/constraints/
+	cp constraints/zone_scan.reference.handoff.sdc $(HANDOFF)/$(1)/constraints/zone_scan.reference.sdc
+	tclsh scripts/handoff_pins_file.tcl $(1) $(HANDOFF)/$(1)/constraints/zone_scan.reference_pins.tcl \
+	  $$$$(git rev-parse --short HEAD) $(notdir $($(1)_HANDOFF_TOP))/final.def \
+	  $(foreach c,$(CORNERS),$(HANDOFF_WORK)/$(1)_$(c).txt)
 	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "handoff-$(1): $$$$(wc -l < $(HANDOFF)/$(1)/MANIFEST) files in $(HANDOFF)/$(1), commit $$$$(git rev-parse --short HEAD)"
 
