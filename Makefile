@@ -285,8 +285,10 @@ endef
 
 $(foreach revision,base eco,$(eval $(call handoff_rules,$(revision))))
 
+# The check reads each folder as a chip team would, after both are written
 .PHONY: handoff
 handoff: handoff-base handoff-eco
+	$(MAKE) --no-print-directory handoff-check
 
 # ----------------------------------------------------------------------------
 # Targets over all levels
@@ -327,6 +329,7 @@ include checks.mk
 include model/model.mk
 include timing.mk
 include eco.mk
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
