@@ -141,18 +141,61 @@ scan_lane.v, bitmap_merge.v          (all)             (all)        Verilog of t
 zone_scan.spef                       (all)             SS, TT, FF   Extracted parasitics of the top. The kit has one
                                                                     set of extraction rules, which serves every corner.
 scan_lane.spef, bitmap_merge.spef    (all)             SS, TT, FF   Extracted parasitics of the partitions
-constraints/                         func, capture,    (all)        Constraints by mode and the files they read, with
-                                     shift                          every timing exception and its reason
+constraints/                         func, capture,    slow,        Constraints by mode and the files they read, with
+                                     shift             typical,     every timing exception and its reason, and the
+                                                       fast         generated reference pins of each corner
 ===================================  ================  ===========  ====================================================
 
 The test modes have no Liberty model. At 10 ns they are timed from the netlists, the SPEF
-files and the capture and shift constraints. The constraints source the sign-off command's
-clock-arrival procedures, which place the port budgets at the mean clock arrival of the
-top's registers. The base revision's modes are zone_scan.func.sdc, zone_scan.capture.sdc and
-zone_scan.shift.sdc, which read zone_scan.sdc. The late change's modes are
-zone_scan_eco.func.sdc, zone_scan_eco.capture.sdc and zone_scan_eco.shift.sdc, which read the
-base files and zone_scan.late.sdc. Both revisions contain the same partitions, so
-scan_lane.v, bitmap_merge.v and their SPEF files are equal in the two folders.
+files and the capture and shift constraints. The base revision's modes are
+zone_scan.func.sdc, zone_scan.capture.sdc and zone_scan.shift.sdc, which read zone_scan.sdc.
+The late change's modes are zone_scan_eco.func.sdc, zone_scan_eco.capture.sdc and
+zone_scan_eco.shift.sdc, which read the base files and zone_scan.late.sdc. Both revisions
+contain the same partitions, so scan_lane.v, bitmap_merge.v and their SPEF files are equal
+in the two folders.
+
+Every port budget counts from the mean clock arrival at the top's own registers. The
+constraints place it at a reference pin, the clock pin of the register nearest that mean,
+which differs by corner and by revision. zone_scan.sdc and zone_scan.late.sdc take the pins
+from zone_scan.reference.sdc. The shipped copy of that file reads them from
+zone_scan.reference_pins.tcl, which make handoff generates in one timing session per
+revision and corner, with that corner's Liberty views, the routed top and its SPEF, in the
+same way that sign-off chooses them. The shipped file also propagates clk and hclk, because
+the block's clock trees are built. The constraints read no file outside the folder.
+
+The corner must be named before a mode file is read, by setting the Tcl variable
+zone_scan_corner to slow, typical or fast, as in the following example. The constraints stop
+with an error when the variable is not set, names another corner, or when a reference pin
+is missing from the netlist.
+
+.. code-block:: tcl
+
+   set zone_scan_corner slow
+   read_sdc constraints/zone_scan_eco.func.sdc
+
+The reference pins of release 1.1 are given in the following table. They are the pins of
+sign-off's own sessions in every mode.
+
+========  =======  ==========================================  =========================================
+Revision  Corner   clk reference                               hclk reference
+========  =======  ==========================================  =========================================
+Base      slow     u_scheduler/s2_retest$_SDFF_PP0_/CLK        u_registers/range_high[420]$_DFFE_PP_/CLK
+Base      typical  cfg_far_data[9]$_DFFE_PP_/CLK               u_registers/range_high[285]$_DFFE_PP_/CLK
+Base      fast     u_bridge/shadow_range_low[210]$_DFF_P_/CLK  u_registers/range_low[234]$_DFFE_PP_/CLK
+Late      slow     u_bridge/outstanding[3]$_DFF_P_/CLK         u_registers/range_high[46]$_DFFE_PP_/CLK
+Late      typical  u_header_fifo/read_landing$_DFF_P_/CLK      u_registers/range_high[285]$_DFFE_PP_/CLK
+Late      fast     u_output/entries[7][5]$_DFFE_PP_/CLK        u_registers/range_high[255]$_DFFE_PP_/CLK
+========  =======  ==========================================  =========================================
+
+make handoff then reads each folder as a chip team would (make handoff-check). A session of
+the open timer for every revision, mode and corner reads only the folder and the kit's and
+macros' Liberty, links the netlists flat with their SPEF files and reads the mode's
+constraints. It fails on a file from elsewhere, a message while the constraints are read, a
+port delay without its reference pin, or an unclocked register or unconstrained endpoint
+beyond those that the top's sign-off configuration allows. On release 1.1 its func and
+capture sessions gave sign-off's worst setup and hold slack, and its shift sessions failed
+on unconstrained endpoints that sign-off does not report. The figures and the open cause are
+in the run record "Hand-off constraints without the sign-off helper" (runs/).
 
 8 The late change
 =================

@@ -23,7 +23,9 @@ a clean checkout rebuilt every level of both revisions and ran every
 sign-off configuration: every level of both revisions gives SIGNOFF PASS.
 The project's own checks pass, except `make late-change-timing` on the
 base, which stays open on bmp_tready at its late pin site (the late
-change's ECO repairs it). Open items stand in `signoff/pending` with their
+change's ECO repairs it), and `make handoff-check`, added after RC4, whose
+shift sessions fail on unconstrained endpoints (run record "Hand-off
+constraints without the sign-off helper"). Open items stand in `signoff/pending` with their
 figures and causes.
 
 ## Targets and results
@@ -122,7 +124,8 @@ check. Other targets:
 | `make flat-timing`, `make flat-timing-eco`, `make late-change-timing` | timing across the levels, of the base and of the late change, and the base with the late change's budgets |
 | `make eco`, `make eco-gds` | the late change's ECO on a copy of the routed top, and its GDS |
 | `make eco-cell-count`, `make late-change-timing-eco`, `make check-floorplan-eco`, `make equiv-eco`, `make scan-shift-eco`, `make four-state-eco` | the ECO's own checks (each with a `-test` target on a bad input, `equiv-eco-base-test` for equivalence; the last two use the scripts of `make checks` and their tests) |
-| `make handoff` | the views for chip integration of both revisions (GDS, LEF, Liberty, netlists, SPEF, constraints) |
+| `make handoff` | the views for chip integration of both revisions (GDS, LEF, Liberty, netlists, SPEF, constraints with each corner's reference pins), then `make handoff-check` |
+| `make handoff-check`, `make handoff-check-test` | each hand-off folder's constraints timed flat in sta from the folder alone, for every mode and corner, and the check on two bad folders |
 | `make signoff` | every level and the late change's ECO to GDS, one whole recorded sign-off run a level and revision, then the own checks |
 | `signoff run signoff/LEVEL.toml` | the sign-off of one level, one run at a time |
 
