@@ -43,16 +43,6 @@ set_clock_uncertainty -hold  $hold_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup $hclk_setup       [get_clocks hclk]
 set_clock_uncertainty -hold  $hold_uncertainty [get_clocks hclk]
 
-if {$sdc_mode eq "flow"} {
-    # The flow repairs hold between the two trees with 20 ps more in hand.
-    # Only ports remain timed across them (scan_en, test_mode and the hclk
-    # chain's scan data, counted from the core clock's reference), and on
-    # the routed top of the first whole sign-off run the flow's extraction
-    # put both trees up to 40 ps earlier than sign-off's.
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + 20}] -from [get_clocks clk] -to [get_clocks hclk]
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + 20}] -from [get_clocks hclk] -to [get_clocks clk]
-}
-
 # ============================================================================
 # Derates
 # ============================================================================
