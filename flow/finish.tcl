@@ -6,7 +6,7 @@
 # first libraries, so those link the design and set the units.
 
 # Cells that repair may not use once the tree stands, beyond the common list,
-# and cells of that list that it may use
+# and cells of that list that hold repair may use
 set tree_repair_dont_use {}
 set tree_repair_use      {}
 
@@ -51,8 +51,17 @@ proc read_built_constraints {} {
   if {$::tree_repair_dont_use ne {}} {
     set_dont_use [get_lib_cells $::tree_repair_dont_use]
   }
+}
+
+# Hold repair behind the tree, with the cells of tree_repair_use freed for
+# it alone: setup and slew repair would take them as slow buffers
+proc repair_hold {args} {
   if {$::tree_repair_use ne {}} {
     unset_dont_use [get_lib_cells $::tree_repair_use]
+  }
+  repair_timing -hold {*}$args
+  if {$::tree_repair_use ne {}} {
+    set_dont_use [get_lib_cells $::tree_repair_use]
   }
 }
 

@@ -81,9 +81,10 @@ set tree_repair_dont_use {*/BUF*_ASAP7_75t_R}
 
 # Hold repair behind the tree may also take the LVT delay cells HB1xp67 to
 # HB4xp67, which the common list bars with the other xp cells. Each gives
-# more delay than a BUFx2 in no more area. With the crossings cut, they took
-# the routed top from 5,380 hold cells to 2,528 and its cell area from 4,967
-# to 4,627 um2, with sign-off slack of +16.6 and +4.6 ps (builds X1 and XB).
+# more delay than a BUFx2 in no more area, and changes as much between the
+# corners (1.8 times from FF to SS). Only hold repair takes them: build X3,
+# where every repair could, put an HB1xp67 in as a slew buffer on bmp_tready's
+# path, which missed setup by 5.7 ps in sign-off.
 set tree_repair_use {*/HB*_ASAP7_75t_L}
 
 # Hold buffers may reach this share of the cells; a cap that is reached
