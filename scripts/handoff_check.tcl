@@ -14,6 +14,33 @@ set label  "$mode $corner"
 set faults {}
 
 # ----------------------------------------------------------------------------
+# Clock gates in shift
+# ----------------------------------------------------------------------------
+
+# The kit's ICG views hold the clock arcs under the condition (ENA) +
+# (!ENA * SE). With scan_en held at 1 in shift, the timer then passes no
+# edge through a gate and leaves its registers unclocked. The session reads
+# copies of the sequential views without that condition, as sign-off does.
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
+set gate_views  [file normalize $reports/liberty]
+file mkdir $gate_views
+foreach vt {RVT LVT SLVT} {
+  set kit_view [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_*.lib]] 0]
+  set handle [open $kit_view]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+  if {$count == 0} {
+    puts "handoff_check: FAIL no clock gate condition in $kit_view"
+    exit 1
+  }
+  set handle [open $gate_views/[file tail $kit_view] w]
+  puts -nonewline $handle $text
+  close $handle
+  dict set seq_views $vt $gate_views/[file tail $kit_view]
+}
+
+# ----------------------------------------------------------------------------
 # Files the session may read
 # ----------------------------------------------------------------------------
 
@@ -21,7 +48,7 @@ set faults {}
 # a file is stood in for, and a file from anywhere else is refused.
 proc readable {file} {
   set path [file normalize $file]
-  foreach root [list $::handoff $::platform] {
+  foreach root [list $::handoff $::platform $::gate_views] {
     if {[string first $root/ $path] == 0} {
       return 1
     }
@@ -77,17 +104,16 @@ foreach command {exec load} {
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
-
 # The kit's cells carry timing groups on output pins, which the timer skips
 suppress_msg 1212
 
 # Standard cells first: the first Liberty sets the units (ps, fF)
 foreach vt {RVT LVT SLVT} {
-  foreach group {SIMPLE INVBUF AO OA SEQ} {
+  foreach group {SIMPLE INVBUF AO OA} {
     set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib*]]
     read_liberty [lindex $files 0]
   }
+  read_liberty [dict get $seq_views $vt]
 }
 
 # The memories ship a typical view only, used at every corner
