@@ -221,10 +221,15 @@ the open timer for every revision, mode and corner reads only the folder and the
 macros' Liberty, links the netlists flat with their SPEF files and reads the mode's
 constraints. It fails on a file from elsewhere, a message while the constraints are read, a
 port delay without its reference pin, or an unclocked register or unconstrained endpoint
-beyond those that the top's sign-off configuration allows. On release 1.1 its func and
-capture sessions gave sign-off's worst setup and hold slack, and its shift sessions failed
-on unconstrained endpoints that sign-off does not report. The figures and the open cause are
-in the run record "Hand-off constraints without the sign-off helper" (runs/).
+beyond those that the top's sign-off configuration allows. The figures are in the run
+record "Hand-off constraints without the sign-off helper" (runs/).
+
+The kit's ICGx1 views hold the clock arcs under the condition (ENA) + (!ENA * SE). With
+scan_en held at 1 in shift, OpenSTA then passes no edge through a clock gate and leaves the
+gated registers unclocked (8,942 flops over the top and the partitions, Specification,
+section 6.7). Sign-off and make handoff-check read copies of the kit's sequential views
+without that condition. A chip team that times the shift mode in OpenSTA must do the same,
+or it loses the shift timing of every gated register.
 
 8 The late change
 =================
