@@ -1,0 +1,196 @@
+==============================
+Hold cells by cause
+==============================
+
+1 Design
+========
+
+Hold repair pads every path whose capture clock can come later than its
+launch by more than the data path takes. Release 1.1 (run RC4) carried
+22,690 hold cells in its routed layouts, 12,948 of them in the top, whose
+46,937 placed cells were then 28% delay. This record counts them by cause,
+and records the changes of release 1.2 that took them back and the ideas
+that were judged and not kept.
+
+The counts come from ``scripts/hold_classes.tcl``, run in the
+place-and-route shell with a level's stage environment (LEVEL, RESULTS_DIR,
+BUILD_DIR, SDC_FILE) and STAGE and HOLD_REPORTS set. Each cell named
+``hold*`` takes the class of the worst fast-corner hold path through its
+input, with the flow constraints that the stage was built with, and each end
+of such a path is counted once. The classes follow the path's start and end
+points and their clocks. A cell whose worst path is not the one it was
+inserted for is counted under the path that is worst now, so classes that
+share nets (for example the bitmap FIFO's entries, fed both by the merge and
+by their own hold loop) can trade cells between them.
+
+2 Release 1.1
+=============
+
+The hold cells of every level of run RC4 (commit 662807a) are given in the
+following table, counted by the script on the routed databases.
+
+==============  ===========  ============  =============
+Level           Hold cells   Placed cells  Cell area um2
+==============  ===========  ============  =============
+zone_scan       12,948       46,937        5,844.3
+scan_lane       1,935        22,843        3,681.7
+bitmap_merge    2,002        17,256        2,663.0
+Block           22,690       155,565       23,233.9
+==============  ===========  ============  =============
+
+The block counts the four lanes and the merge beside the top. The top's
+classes at global route and routed are given in the following table (ends /
+hold cells). The two crossing classes hold 9,108 of the routed top's 12,948
+cells.
+
+=======================================  ==============  ==============
+Class                                    Global route    Routed
+=======================================  ==============  ==============
+crossing_hclk_to_clk (shadow registers)  1,078 / 8,627   1,078 / 8,627
+crossing_clk_to_hclk (status copies)     73 / 390        73 / 481
+input_page_header                        317 / 2,123     317 / 2,142
+input_fabric                             46 / 299        47 / 302
+input_core_port, input_test_port         38 / 150        39 / 173
+output_core_port, output_test_port       101 / 218       106 / 287
+scan_clk, scan_hclk                      217 / 429       302 / 676
+partition_clk                            25 / 39         165 / 184
+internal_clk, internal_hclk              45 / 61         60 / 76
+Total                                    1,940 / 12,336  2,187 / 12,948
+=======================================  ==============  ==============
+
+The lane's 1,935 cells are 960 on scan hops, 721 on its page inputs, 148 on
+its other inputs and 106 inside. The merge's 2,002 are 1,140 on scan hops,
+768 on its inputs and 94 inside.
+
+3 Changes judged at global route
+================================
+
+Each change was laid out from the top's synthesis (the partitions of RC4
+unchanged), judged at global route by the classes, and taken to a routed
+top with sign-off's slack, clocks and electrical checks where it was kept.
+The figures are given in the following table. Cells and cell area are the
+flow's, slack at global route is the flow's (setup at SS, hold at FF) and
+sign-off slack is that of the func mode.
+
+=====  ======================================  ==========  =======  =========  ============  ============
+Build  Change                                  Hold cells  Cells    Area um2   Flow at GR    Sign-off
+=====  ======================================  ==========  =======  =========  ============  ============
+RC4    release 1.1                             12,948      46,937   5,844.3    -5.3/-20.7    +7.7/+4.9
+X1     one capture clock per cycle             5,380       38,775   4,966.9    -1.0/-18.8    +11.0/+9.3
+XB     X1, with LVT delay cells in repair      2,528       34,996   4,627.1    -9.2/-33.7    +16.6/+4.6
+=====  ======================================  ==========  =======  =========  ============  ============
+
+The hold cells of this table are routed counts; at global route X1 held
+5,369 and XB 1,986. X1 and XB were built while the constraints were still
+being written: their tree and global route read the first form of the
+crossing exceptions (registers to registers, which matches the same paths
+as the committed form, registers to D pins) and their detailed route the
+committed one.
+
+3.1 Test clocking (X1)
+----------------------
+
+The test modes had timed clk and hclk in phase. Their trees share no clock
+path, so every path between them earned no reconvergence credit and the 5%
+derates counted on both whole latencies, about 1 ns each at SS. The tester
+now pulses one clock in each capture cycle (Specification, section 9.1), and
+the constraints time the paths between the clocks' registers as crossings in
+every mode. Both crossing classes went, and the repair that they had crowded
+out moved elsewhere. The classes of X1 against RC4, routed, are given in the
+following table (ends / hold cells).
+
+==========================================  ==============  ==============
+Class                                       RC4             X1
+==========================================  ==============  ==============
+crossing_hclk_to_clk, crossing_clk_to_hclk  1,151 / 9,108   0 / 0
+input_page_header                           317 / 2,142     322 / 2,141
+input_fabric                                47 / 302        66 / 434
+input_core_port, input_test_port            39 / 173        37 / 195
+output_core_port, output_test_port          106 / 287       122 / 469
+scan_clk, scan_hclk                         302 / 676       303 / 812
+partition_clk                               165 / 184       7 / 42
+internal_clk, internal_hclk                 60 / 76         718 / 1,287
+Total                                       2,187 / 12,948  1,575 / 5,380
+==========================================  ==============  ==============
+
+In RC4 the rows near the bitmap FIFO were packed at global route, and the
+repair left 531 ends there to the routed stage. In X1 it had room, and put
+1,108 cells on the FIFO's entry nets at global route, which the merge's
+output data (partition_clk) and the entries' own hold loop share. They are
+counted under internal_clk, whose worst path through them is now the loop.
+One M6 edge over the header FIFO came out one track over its adjusted
+capacity, and M6 now keeps every track.
+
+3.2 Delay cells (XB)
+--------------------
+
+The platform's list bars every xp cell, the HB delay cells among them, and
+repair behind the tree took BUFx2 and BUFx4 in LVT, about 10 to 14 ps each
+at FF. The top now frees HB1xp67 to HB4xp67 in LVT for that repair, which
+give more delay in no more area. In the closure of release 1.0 the same
+cells had overflowed the page pins at global route, when the crossings
+still took thousands of cells there. XB routed without an overflow edge or a wiring
+fault. The classes of XB, routed, are given in the following table.
+
+=======================================  ==============
+Class                                    XB
+=======================================  ==============
+input_page_header                        310 / 1,386
+input_fabric                             62 / 152
+input_core_port, input_test_port         41 / 108
+output_core_port, output_test_port       96 / 157
+scan_clk, scan_hclk                      303 / 583
+partition_clk                            81 / 83
+internal_clk, internal_hclk              58 / 59
+Total                                    951 / 2,528
+=======================================  ==============
+
+XB's sign-off hold (+4.6 ps, bmp_tready into the bitmap FIFO's count at FF)
+is 0.3 ps under RC4's. That input's hold and its setup at the late site
+both bind, as in every release. Its setup rose from +7.7 to +16.6 ps.
+
+3.3 Runs not kept
+-----------------
+
+Two builds with the committed constraints did not keep XB's result. They
+are given in the following table.
+
+=====  ==============================================  ==========  =========  ============  ============
+Build  Change against XB                               Hold cells  Cells      Flow at GR    Sign-off
+=====  ==============================================  ==========  =========  ============  ============
+X2     20 ps more hold between the trees in the flow   not         37,124     -36.4/-7.7    not run
+       (scan_en, test_mode, the hclk chain's ports)    counted
+X3     without that margin; every repair may take      2,275       34,687     -8.6/-26.9    -5.7/+5.1
+       the delay cells
+=====  ==============================================  ==========  =========  ============  ============
+
+X2's margin padded scan_en's paths into the 1,209 hclk registers, which
+sign-off never times (scan_en is a constant in both test modes), and its
+repair at global route lost 36 ps of setup on the page inputs. On XB's
+routed top the ports that are timed across the trees (scan_in and scan_out
+of the hclk chain) held +121.8 and +176.2 ps of hold at FF, so the margin
+came off. In X3 repair_design took an HB1xp67 as a slew buffer on
+bmp_tready's path to the bitmap FIFO's count, and that input missed setup
+by 5.7 ps in sign-off. The delay cells are now freed for hold repair alone
+(``repair_hold`` in flow/finish.tcl).
+
+4 Not tried
+===========
+
+The following ideas of the port class and the latency were not laid out in
+this release, because the two changes above met the cell targets with the
+partitions unchanged.
+
+- An hclk tree without the 24 trunk stages that pad it to the core clock.
+  The hclk chain's scan ports and scan_en count from the core clock's
+  reference, so scan_out of the hclk chain would need about 0.4 ns of hold
+  delay, and the views' hclk insertion would change.
+- The page port registers and their reference register on one short branch.
+  The page class is now the largest (1,386 cells in XB). Its ports count
+  from a reference register on another own tap, and the budget gets no
+  reconvergence credit.
+- The partitions' input minimum delays taken from the top's extracted
+  arrivals less a margin, proved by flat timing. The lanes' page inputs hold
+  721 cells each.
+- A faster trunk or a lower balance target for the own taps, which would cut
+  every derate term in proportion to the latency.
