@@ -484,12 +484,16 @@ global_route -start_incremental
 
 # Hold buffers of the port paths, where the fast corner leaves room. The
 # target lies well above the repair's margin because the moved nets are
-# estimated here and route round the merge partition later.
-set unbuffer_target 50
+# estimated here and route round the merge partition later. The hold floor
+# is kept above the routed margin: on the base of build X4 a floor of 5 ps
+# took 197 buffers off and left the page inputs at +0.6 ps of hold in the
+# flow's final extraction and +4.2 ps in sign-off.
+set unbuffer_target     50
+set unbuffer_hold_floor 8
 set unbuffered 0
 foreach {option ports} [list -from $page_inputs -to $bmp_outputs -from $bmp_inputs] {
   foreach port [get_ports $ports] {
-    incr unbuffered [unbuffer_port $option $port $unbuffer_target $routed_hold_margin]
+    incr unbuffered [unbuffer_port $option $port $unbuffer_target $unbuffer_hold_floor]
   }
 }
 puts "eco: $unbuffered buffers taken off the port paths"
