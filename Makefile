@@ -332,6 +332,33 @@ include eco.mk
 include handoff.mk
 
 # ----------------------------------------------------------------------------
+# Hold cells by cause
+# ----------------------------------------------------------------------------
+
+# Each routed level and the late change, counted by class for the record;
+# the databases are read and never made
+HOLD_DIR := $(BUILD)/hold_cells
+
+# hold_cells_rules: name, level, results folder, flow constraints
+define hold_cells_rules
+
+.PHONY: hold-cells-$(1)
+hold-cells-$(1):
+	@test -f $(3)/final.odb || { echo "hold-cells: no routed database $(3)/final.odb" >&2; false; }
+	@mkdir -p $(HOLD_DIR)/$(1)
+	$$(call pnr_run,scripts/hold_classes.tcl,$(HOLD_DIR)/$(1).log,LEVEL=$(2) RESULTS_DIR=$(3) BUILD_DIR=$(BUILD) \
+	  SDC_FILE=$(4) STAGE=final HOLD_REPORTS=$(HOLD_DIR)/$(1))
+	@echo "hold-cells: $(1) $$$$(tail -1 $(HOLD_DIR)/$(1)/final_classes.txt)"
+
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call hold_cells_rules,$(l),$(l),$(BUILD)/$(l),$($(l)_SDC))))
+$(eval $(call hold_cells_rules,zone_scan_eco,$(ECO_LEVEL),$(ECO_DIR),$(ECO_SDC)))
+
+.PHONY: hold-cells
+hold-cells: $(foreach name,$(LEVELS) zone_scan_eco,hold-cells-$(name))
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 

@@ -152,9 +152,11 @@ group in error. The rows that name it are not covered until it passes.
    C2, "About 11,000 hold cells at the top, a quarter of its cells, three quarters of them on
    the shadow registers that the test modes time from hclk to clk.", medium, "Partition
    branches balanced at their insertion midway between the corners, which lowered the
-   balance target from 853 to 781 ps. hclk 40 ps after clk. The HB delay cells were tried
-   and barred again (page pin overflow).", "Top: hold repair by cause; Closure of every level,
-   section 4 (10,578 hold cells at global route, 7,550 on the shadow registers; open)"
+   balance target from 853 to 781 ps. In release 1.2 the tester pulses one clock in each
+   capture cycle (Specification, section 9.1), so the paths between the clocks' registers
+   are crossings in every mode, and hold repair behind the top's tree may take the LVT delay
+   cells.", "Hold cells by cause (12,948 hold cells on the routed top of RC4, 9,108 of them
+   on the crossings; 4,174 in build X4); sign-off of run RC5"
    C3, "On the base layout the page data inputs read -89.3 ps at the late change's 550 ps and
    bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow
    times the page data inputs at 550 ps and the bitmap outputs at 500 ps. The page port

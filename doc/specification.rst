@@ -781,10 +781,11 @@ change. The design is prepared from the first floorplan, as follows.
   500 ps in the base. Sign-off judges the base at its own budgets.
 * The page port registers have no load enable, so each page input's hold delay sits on a
   net of its own (section 2.1).
-* Repair behind the top's tree uses LVT buffers only. A port path shares no clock path with
-  its capture, so its hold delay at FF must fit within its setup time at SS, and an LVT
-  buffer's delay changes less between the corners (BUFx2 1.80 times from FF to SS, against
-  1.97 in RVT).
+* Repair behind the top's tree uses LVT buffers only, and hold repair there also the LVT
+  delay cells HB1xp67 to HB4xp67. A port path shares no clock path with its capture, so its
+  hold delay at FF must fit within its setup time at SS, and an LVT cell's delay changes
+  less between the corners (BUFx2 and the delay cells about 1.80 times from FF to SS,
+  against 1.97 for BUFx2 in RVT).
 
 The late change is a script on the routed top (eco/zone_scan_eco.tcl), proved equivalent to
 the unchanged RTL and to the base netlist, and both revisions are delivered. It moves the
@@ -865,4 +866,6 @@ lane cycle of the workload's steady window was a lane waiting for a page that ha
 arrive, and the page port registers take the pins every cycle (section 2.1), since the late
 change's ECO on the top built with the new lane missed its page budget on page_tvalid's
 load-enable paths. A later RTL change needs a reason from a report, a review or a failing
-test, given in its commit. The late change of section 10 leaves rtl/ as it is.
+test, given in its commit. The late change of section 10 leaves rtl/ as it is, and so does
+release 1.2, whose test clocking (section 9.1) changes the constraints and the tester's
+procedure only.

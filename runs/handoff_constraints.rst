@@ -46,11 +46,11 @@ the check of the two commits after it, so their MANIFEST and pin files name c29c
 The generator's 12 pins (two clocks, three corners, two revisions) are equal to the pins in
 the constraints that sign-off wrote back in its own RC4 sessions, in every mode. The late
 budgets' own calls gave the same pins as the base budgets' in every eco session. A first
-trial ran the generator in laypnr on the base top's database and SPEF. At SS it gave
+trial ran the generator in the place-and-route shell on the base top's database and SPEF. At SS it gave
 u_scheduler/desc_row_group[1]$_DFFE_PP_/CLK for clk and
 u_registers/range_high[377]$_DFFE_PP_/CLK for hclk, where sign-off had chosen
 u_scheduler/s2_retest$_SDFF_PP0_/CLK and u_registers/range_high[420]$_DFFE_PP_/CLK, so
-the generator runs in OpenROAD. OpenROAD cannot read laypnr's database, so it reads the
+the generator runs in OpenROAD. OpenROAD cannot read the place-and-route database, so it reads the
 DEF. The flow's SPEF names the hierarchy divider as /, with which OpenROAD finds no
 instance of the flat top, so a copy with | as divider is read, as in sign-off's own
 extraction. The two SPEF files are otherwise equal.
@@ -148,6 +148,6 @@ corner's clk pin renamed. The check failed both, as it must.
   reference pin, as the base budgets already did, where they used to take the register
   nearest the mean over every partition's registers as well.
 * The Liberty views of the top (zone_scan_slow.lib and the others) were not regenerated.
-  They are written with the flow's constraints in laypnr, which still source the helper.
+  They are written with the flow's constraints in the place-and-route shell, which still source the helper.
 * Make handoff was not run from a clean build or at the final commit, and the shipped
   folders were not read in a commercial timer.
