@@ -78,10 +78,11 @@ Build  Change                                  Hold cells  Cells    Area um2   F
 RC4    release 1.1                             12,948      46,937   5,844.3    -5.3/-20.7    +7.7/+4.9
 X1     one capture clock per cycle             5,380       38,775   4,966.9    -1.0/-18.8    +11.0/+9.3
 XB     X1, with LVT delay cells in repair      2,528       34,996   4,627.1    -9.2/-33.7    +16.6/+4.6
+X4     X1, delay cells in hold repair only     4,174       36,524   4,722.9    -15.6/-10.3   +15.7/+4.9
 =====  ======================================  ==========  =======  =========  ============  ============
 
 The hold cells of this table are routed counts; at global route X1 held
-5,369 and XB 1,986. X1 and XB were built while the constraints were still
+5,369 and XB 1,986. X4 is the build that release 1.2 keeps (section 3.4). X1 and XB were built while the constraints were still
 being written: their tree and global route read the first form of the
 crossing exceptions (registers to registers, which matches the same paths
 as the committed form, registers to D pins) and their detailed route the
@@ -173,6 +174,35 @@ came off. In X3 repair_design took an HB1xp67 as a slew buffer on
 bmp_tready's path to the bitmap FIFO's count, and that input missed setup
 by 5.7 ps in sign-off. The delay cells are now freed for hold repair alone
 (``repair_hold`` in flow/finish.tcl).
+
+3.4 Delay cells for hold repair alone (X4)
+-------------------------------------------
+
+X4 frees the delay cells around the hold repairs after the tree and bars
+them again for every other repair, so no delay cell stands as a slew or
+setup buffer. Its repair took 4,174 cells, more than XB, which had crowded
+the bitmap FIFO's rows with delay cells early. Its classes, routed, are given
+in the following table.
+
+=======================================  ==============
+Class                                    X4
+=======================================  ==============
+input_page_header                        354 / 1,736
+input_fabric                             75 / 199
+input_core_port, input_test_port         39 / 133
+output_core_port, output_test_port       137 / 384
+scan_clk, scan_hclk                      308 / 752
+partition_clk                            6 / 36
+internal_clk, internal_hclk              785 / 934
+Total                                    1,704 / 4,174
+=======================================  ==============
+
+Sign-off read +15.7 ps setup and +4.9 ps hold (bmp_tready into the bitmap
+FIFO's count at FF, as in RC4), with the electrical and clock checks
+passing. The late change's ECO on X4 first took 197 hold buffers off the
+page paths down to the routed margin of 5 ps and read +4.2 ps of hold in
+sign-off, 2.6 ps under RC4's late change. With a floor of 8 ps it took 151
+off and read +11.4 ps setup and +5.0 ps hold (page_tdata[199] at FF).
 
 4 Not tried
 ===========

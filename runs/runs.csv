@@ -98,3 +98,9 @@ RC4,scan_lane,final (commit 662807a; clean clone; make signoff; SIGNOFF PASS; fi
 RC4,bitmap_merge,final (SIGNOFF PASS; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
 RC4,zone_scan,final (SIGNOFF PASS; release 1.1; slack and area from sign-off),7.7,0,4.9,0,0,5844.3
 RC4,zone_scan_eco,final (SIGNOFF PASS; 483 cells changed (1.03%); slack from sign-off),9.2,0,6.8,,0,5859.6
+X1,zone_scan,final (commit cdfa4a4 with the crossings cut in every mode; partitions of RC4; 5,380 hold cells; sign-off slack +11.0/+9.3 ps; flow's figures),4.5,0,6.8,0,,4966.9
+XB,zone_scan,final (X1 with the LVT delay cells free for every repair after the tree; 2,528 hold cells; sign-off slack +16.6/+4.6 ps; flow's figures),8.7,0,1.5,0,,4627.1
+X2,zone_scan,final (commit efe25ee; XB with 20 ps more hold between the trees in the flow; -36.4 ps at global route; not kept; flow's figures),5.1,0,2.4,0,,4756.4
+X3,zone_scan,final (commit d0b945d without that margin; 2,275 hold cells; sign-off setup -5.7 ps at bmp_tready behind an HB1xp67 slew buffer; not kept; flow's figures),-14.5,-14.5,2.7,0,,4609.1
+X4,zone_scan,final (commit 596f643; delay cells for hold repair alone; 4,174 hold cells; sign-off slack +15.7/+4.9 ps; flow's figures),3.7,0,2.3,0,,4722.9
+X4,zone_scan_eco,final (commit 16b7979, ECO hold floor of 8 ps for unbuffering; sign-off slack +11.4/+5.0 ps; ECO's own figures),5.8,0,2.2,,,4718.1
