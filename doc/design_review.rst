@@ -156,7 +156,7 @@ group in error. The rows that name it are not covered until it passes.
    capture cycle (Specification, section 9.1), so the paths between the clocks' registers
    are crossings in every mode, and hold repair behind the top's tree may take the LVT delay
    cells.", "Hold cells by cause (12,948 hold cells on the routed top of RC4, 9,108 of them
-   on the crossings; 4,174 in build X4); sign-off of run RC5"
+   on the crossings; 4,174 in RC5); sign-off of run RC5 (top +15.7/+4.9 ps, every mode)"
    C3, "On the base layout the page data inputs read -89.3 ps at the late change's 550 ps and
    bmp_tready -48.0 ps at its later site, more than the ECO can repair.", high, "The flow
    times the page data inputs at 550 ps and the bitmap outputs at 500 ps. The page port
@@ -191,13 +191,13 @@ group in error. The rows that name it are not covered until it passes.
    see it.", medium, "The exceptions of the capture, shift and flow modes end on D pins only,
    so SI pins keep their in-phase hold check.", "Constraints as read in capture and shift on
    the RC4 layout (hold between the clocks left only on scan_out[1] and one SI pin of the
-   hclk chain); sign-off of run RC5"
+   hclk chain); sign-off of run RC5 (capture and shift pass)"
    T2, "With the registers cut apart in the test modes, the crossings check might treat
    capture and shift as crossing modes, and the hclk chain's scan_out would be
    unlisted.", medium, "The check was run. It still takes the clocks as related in the test
    modes, where the ports are timed across them, and lists only rst_n there. The comment
    on related_clocks says so.", "Crossings check on the placed top with the new constraints
-   (1 passed: 1,284 rows in func, 2 in capture); sign-off of run RC5"
+   (1 passed: 1,284 rows in func, 2 in capture); sign-off crossings check of run RC5"
    T3, "The count of hold cells on the crossings cited a record section that did not
    exist.", medium, "The routed top of RC4 was counted by class, and the figure cites that
    count.", "Hold cells by cause, section 2"
@@ -212,7 +212,7 @@ group in error. The rows that name it are not covered until it passes.
    T6, "Row C2 was not updated.", low, "Row C2 names the change and its runs.", "Row C2"
    T7, "No run backed the change, and synthesis might not accept the register
    collections.", low, "Synthesis read the constraints with no warning, and the top was laid
-   out again and signed off with them.", "Hold cells by cause, sections 3 and 4; run RC5"
+   out again and signed off with them.", "Hold cells by cause, sections 3 and 5; run RC5"
    T8, "Section 9.1 left out the synchronizers' first stages and the enable of the shadow load,
    and the documents said that the scan data ports had no external delay in func.", low,
    "Section 9.1 and the integration notes corrected. In func the scan data ports keep 40% of

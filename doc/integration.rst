@@ -268,8 +268,8 @@ to the unchanged RTL and to the base netlist. It has its own sign-off configurat
 same limits. Its status and figures are given in the run record "Late change ECO on the
 routed top" (runs/).
 
-Release 1.1 delivers both revisions from one build (run RC4, "Closure of every level",
-section 10), and every level of both revisions passes sign-off. On the base revision the
-page inputs already meet the late change's 550 ps. bmp_tready meets its late budget only
-in the late change, whose ECO buffers the moved net, so the base's views must not be used
-with the bitmap bus on the south edge.
+Release 1.2 delivers both revisions from one build (run RC5, "Hold cells by cause",
+section 5), and every level of both revisions passes sign-off. On the base revision the
+page inputs already meet the late change's 550 ps. bmp_tready and the bitmap outputs meet
+their late budgets only in the late change, whose ECO buffers the moved nets, so the base's
+views must not be used with the bitmap bus on the south edge.

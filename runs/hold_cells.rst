@@ -82,7 +82,13 @@ X4     X1, delay cells in hold repair only     4,174       36,524   4,722.9    -
 =====  ======================================  ==========  =======  =========  ============  ============
 
 The hold cells of this table are routed counts; at global route X1 held
-5,369 and XB 1,986. X4 is the build that release 1.2 keeps (section 3.4). X1 and XB were built while the constraints were still
+5,369 and XB 1,986. X4 is the build that release 1.2 keeps (section 3.4).
+The totals count cells by name. The split into classes rests on the
+timing that the script reads, and for X1 and XB that was not the build's
+own extraction: X1's folder still held the SPEF of RC4's top, which the
+script read, and XB's held none, so it timed on global-route estimates.
+Their splits are therefore approximate. X4's and RC5's come from
+``make hold-cells`` with their own extracted SPEF. X1 and XB were built while the constraints were still
 being written: their tree and global route read the first form of the
 crossing exceptions (registers to registers, which matches the same paths
 as the committed form, registers to D pins) and their detailed route the
@@ -191,11 +197,15 @@ input_page_header                        354 / 1,736
 input_fabric                             75 / 199
 input_core_port, input_test_port         39 / 133
 output_core_port, output_test_port       137 / 384
-scan_clk, scan_hclk                      308 / 752
-partition_clk                            6 / 36
-internal_clk, internal_hclk              785 / 934
+scan_clk, scan_hclk                      309 / 753
+partition_clk                            2 / 32
+internal_clk, internal_hclk              788 / 937
 Total                                    1,704 / 4,174
 =======================================  ==============
+
+These are the counts of ``make hold-cells`` on X4's routed database with
+its extracted SPEF. X4's routed DEF is the one that RC5 rebuilt from a
+clean checkout (section 5).
 
 Sign-off read +15.7 ps setup and +4.9 ps hold (bmp_tready into the bitmap
 FIFO's count at FF, as in RC4), with the electrical and clock checks
@@ -224,3 +234,75 @@ partitions unchanged.
   721 cells each.
 - A faster trunk or a lower balance target for the own taps, which would cut
   every derate term in proportion to the latency.
+
+5 Release run RC5
+=================
+
+Run RC5 is ``make -j 3 SIGNOFF_CORES=12 signoff`` from a clean checkout
+of commit 66f0998 with an empty build folder, followed by ``make handoff``
+and ``make hold-cells`` on the same build. It took 93 minutes. Every level
+of both revisions gave SIGNOFF PASS, and the own checks passed except
+``make late-change-timing`` on the base, which stays in signoff/pending.
+The partitions' routed DEF files are equal to RC4's, and the top's to
+build X4's. The levels before and after are given in the following table,
+from sign-off (cells, cell area, workload power at TT and slack) and from
+``make hold-cells``.
+
+==============  ===========  ===========  ============  =============  ==============  ================
+Level           Run          Hold cells   Placed cells  Cell area um2  Power mW         Setup/hold ps
+==============  ===========  ===========  ============  =============  ==============  ================
+zone_scan       RC4          12,948       46,937        5,844.3        155.65          +7.7/+4.9
+zone_scan       RC5          4,174        36,524        4,722.9        154.95          +15.7/+4.9
+zone_scan_eco   RC4          not counted  47,138        5,859.6        155.65          +9.2/+6.8
+zone_scan_eco   RC5          4,036        36,463        4,718.1        154.96          +11.4/+5.0
+scan_lane       RC4, RC5     1,935        22,843        3,681.7        19.13           +46.1/+10.5
+bitmap_merge    RC4, RC5     2,002        17,256        2,663.0        55.55           +36.1/+7.3
+Block (base)    RC4          22,690       155,565       23,233.9
+Block (base)    RC5          13,916       145,152       22,112.5
+==============  ===========  ===========  ============  =============  ==============  ================
+
+The top's power includes the partitions' runs and the macros (144.1 mW in
+both); its leakage fell from 0.304 to 0.278 mW and its clock power rose
+from 3.44 to 3.46 mW. The late change's hold (+5.0 ps) is 1.8 ps under
+RC4's: its ECO takes hold buffers off the page inputs down to a floor of
+8 ps in its own timing, to reach their 550 ps budget, and page_tdata[199]
+is its worst end. The base's hold (+4.9 ps) equals RC4's.
+
+The top's classes in RC5, routed, are given in the following table (ends /
+hold cells), beside the late change's.
+
+=======================================  ==============  ==============
+Class                                    zone_scan       zone_scan_eco
+=======================================  ==============  ==============
+input_page_header                        354 / 1,736     354 / 1,731
+input_fabric                             75 / 199        75 / 199
+input_core_port, input_test_port         39 / 133        39 / 125
+output_core_port, output_test_port       137 / 384       136 / 259
+scan_clk, scan_hclk                      309 / 753       309 / 753
+partition_clk                            2 / 32          2 / 32
+internal_clk, internal_hclk              788 / 937       788 / 937
+Total                                    1,704 / 4,174   1,703 / 4,036
+=======================================  ==============  ==============
+
+The other figures of RC5 against RC4 are given in the following table.
+
+========================================  ==================  ==================
+Figure                                    RC4                 RC5
+========================================  ==================  ==================
+Flat timing, base (setup/hold)            +8.9/+5.0 ps        +14.0/+6.5 ps
+Flat timing, late change                  +9.2/+6.0 ps        +12.4/+5.8 ps
+Late change cells (eco-cell-count)        483 (1.03%)         105 (0.29%)
+Mutants, top (all, control)               28 of 30, 16 of 20  28 of 30, 16 of 20
+Clock-gate share (top, lane, merge)       22.67, 32.90,       22.67, 32.90,
+                                          43.22%              43.22%
+SLVT share                                0%                  0%
+Port skew, top                            9.5 ps              14.3 ps
+Static IR drop, top                       1.26%               1.26%
+late-change-timing, base (bmp_tready,     -100.3, +4.4,       -94.1, -45.9,
+bitmap outputs, page inputs)              +12.1 ps            +12.2 ps
+========================================  ==================  ==================
+
+The mutants that survive are those of RC4 at every level. On the base the
+bitmap outputs now also miss at their late site: their paths at the base
+site have 161.1 ps of slack at 400 ps against RC4's 222.4 ps, and the
+moved nets cost more than that. The ECO meets them (+25.1 ps).

@@ -35,33 +35,33 @@ zone_scan,bench_done_to_dispatch_cycles,3
 zone_scan,bench_header_to_fetch_cycles,3
 zone_scan,bench_peak_rows_per_kilocycle,32000
 zone_scan,bench_rows_per_kilocycle,31858
-zone_scan,cell_area_um2,5844.28
+zone_scan,cell_area_um2,4722.88
 zone_scan,core_area_um2,84502
 zone_scan,die_area_um2,86400
-zone_scan,excepted_endpoints,2334
-zone_scan,exceptions,14
-zone_scan,hold_slack_ns,0.004901
+zone_scan,excepted_endpoints,6982
+zone_scan,exceptions,18
+zone_scan,hold_slack_ns,0.004906
 zone_scan,max_delays_ns,3.5
 zone_scan,period_ns,1
-zone_scan,power_mw,155.647
-zone_scan,setup_slack_ns,0.007694
+zone_scan,power_mw,154.953
+zone_scan,setup_slack_ns,0.015703
 zone_scan,synth_cells,17518
 zone_scan,timed_endpoints,37855
-zone_scan,wire_length_um,426034
+zone_scan,wire_length_um,404352
 zone_scan_eco,bench_done_to_dispatch_cycles,3
 zone_scan_eco,bench_header_to_fetch_cycles,3
 zone_scan_eco,bench_peak_rows_per_kilocycle,32000
 zone_scan_eco,bench_rows_per_kilocycle,31858
-zone_scan_eco,cell_area_um2,5859.59
+zone_scan_eco,cell_area_um2,4718.09
 zone_scan_eco,core_area_um2,84502
 zone_scan_eco,die_area_um2,86400
-zone_scan_eco,excepted_endpoints,2334
-zone_scan_eco,exceptions,14
-zone_scan_eco,hold_slack_ns,0.00675
+zone_scan_eco,excepted_endpoints,6982
+zone_scan_eco,exceptions,18
+zone_scan_eco,hold_slack_ns,0.004993
 zone_scan_eco,max_delays_ns,3.5
 zone_scan_eco,period_ns,1
-zone_scan_eco,power_mw,155.653
-zone_scan_eco,setup_slack_ns,0.009165
+zone_scan_eco,power_mw,154.962
+zone_scan_eco,setup_slack_ns,0.011411
 zone_scan_eco,synth_cells,17518
 zone_scan_eco,timed_endpoints,37855
-zone_scan_eco,wire_length_um,438272
+zone_scan_eco,wire_length_um,416220
