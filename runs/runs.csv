@@ -104,3 +104,7 @@ X2,zone_scan,final (commit efe25ee; XB with 20 ps more hold between the trees in
 X3,zone_scan,final (commit d0b945d without that margin; 2,275 hold cells; sign-off setup -5.7 ps at bmp_tready behind an HB1xp67 slew buffer; not kept; flow's figures),-14.5,-14.5,2.7,0,,4609.1
 X4,zone_scan,final (commit 596f643; delay cells for hold repair alone; 4,174 hold cells; sign-off slack +15.7/+4.9 ps; flow's figures),3.7,0,2.3,0,,4722.9
 X4,zone_scan_eco,final (commit 16b7979, ECO hold floor of 8 ps for unbuffering; sign-off slack +11.4/+5.0 ps; ECO's own figures),5.8,0,2.2,,,4718.1
+RC5,scan_lane,final (commit 66f0998; clean clone; make signoff; SIGNOFF PASS; final DEF equal to RC4's; slack and area from sign-off),46.1,0,10.5,0,0,3681.7
+RC5,bitmap_merge,final (SIGNOFF PASS; final DEF equal to RC4's; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
+RC5,zone_scan,final (SIGNOFF PASS; release 1.2; final DEF equal to X4's; 4,174 hold cells; slack and area from sign-off),15.7,0,4.9,0,0,4722.9
+RC5,zone_scan_eco,final (SIGNOFF PASS; 105 cells changed (0.29%); 4,036 hold cells; slack and area from sign-off),11.4,0,5.0,,0,4718.1
