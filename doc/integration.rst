@@ -202,19 +202,19 @@ is missing from the netlist.
    set zone_scan_corner slow
    read_sdc constraints/zone_scan_eco.func.sdc
 
-The reference pins of release 1.1 are given in the following table. They are the pins of
-sign-off's own sessions in every mode.
+The reference pins of release 1.2 (run RC5) are given in the following table. They are the
+pins of sign-off's own sessions in every mode.
 
-========  =======  ==========================================  =========================================
-Revision  Corner   clk reference                               hclk reference
-========  =======  ==========================================  =========================================
-Base      slow     u_scheduler/s2_retest$_SDFF_PP0_/CLK        u_registers/range_high[420]$_DFFE_PP_/CLK
-Base      typical  cfg_far_data[9]$_DFFE_PP_/CLK               u_registers/range_high[285]$_DFFE_PP_/CLK
-Base      fast     u_bridge/shadow_range_low[210]$_DFF_P_/CLK  u_registers/range_low[234]$_DFFE_PP_/CLK
-Late      slow     u_bridge/outstanding[3]$_DFF_P_/CLK         u_registers/range_high[46]$_DFFE_PP_/CLK
-Late      typical  u_header_fifo/read_landing$_DFF_P_/CLK      u_registers/range_high[285]$_DFFE_PP_/CLK
-Late      fast     u_output/entries[7][5]$_DFFE_PP_/CLK        u_registers/range_high[255]$_DFFE_PP_/CLK
-========  =======  ==========================================  =========================================
+========  =======  ===========================================  ==================================================
+Revision  Corner   clk reference                                hclk reference
+========  =======  ===========================================  ==================================================
+Base      slow     cfg_far_data[10]$_DFFE_PP_/CLK               u_bridge/status_pages_dropped[5]$_SDFFE_PP0P_/CLK
+Base      typical  u_bridge/shadow_range_low[287]$_DFF_P_/CLK   u_registers/range_low[297]$_DFFE_PP_/CLK
+Base      fast     u_bridge/shadow_range_high[265]$_DFF_P_/CLK  u_registers/range_high[365]$_DFFE_PP_/CLK
+Late      slow     u_header_fifo/in_data[92]$_DFFE_PP_/CLK      u_registers/range_low[214]$_DFFE_PP_/CLK
+Late      typical  u_bridge/shadow_range_high[146]$_DFF_P_/CLK  u_bridge/status_pages_fetched[15]$_SDFFE_PP0P_/CLK
+Late      fast     u_bridge/shadow_range_high[11]$_DFF_P_/CLK   u_registers/range_high[365]$_DFFE_PP_/CLK
+========  =======  ===========================================  ==================================================
 
 make handoff then reads each folder as a chip team would (make handoff-check). A session of
 the open timer for every revision, mode and corner reads only the folder and the kit's and

@@ -112,13 +112,60 @@ about 8,900 flops in the partitions and the top, 1,024 D pins in the lanes, and 
 ports such as bmp_tdata), where the allowed list holds none in shift mode. Their setup
 figures equal sign-off's, but the hold figure of the base at FF is 10.9 ps against 4.9 ps,
 and of the late change at TT 18.8 ps against 18.4 ps. Sign-off's shift figures equal its
-capture figures, which suggests that its sessions do not disable the flops' data pins
-under scan_en = 1, while sta here does and also loses the paths into SI. The cause was not
-found in this run, and the check stays as it is, failing, until it is. Over every endpoint, the flat run's worst hold
+capture figures. The cause is given in section 3.3. Over every endpoint, the flat run's worst hold
 at SS is 29.4 ps, on a path inside a partition, which sign-off times in the partition's
 own run.
 
-3.3 Bad inputs
+3.3 Clock gates in shift
+------------------------
+
+The six shift sessions lost the registers behind the clock gates. The kit's
+ICGx1 views hold the clock arcs under the condition (ENA) + (!ENA * SE), and
+with scan_en held at 1 by case analysis the timer passes no edge through a
+gate, so every gated flop (8,942 over the block) is unclocked and its SI and
+D pins and the outputs behind it are unconstrained. Sign-off's sessions read
+run-time copies of the sequential views without that condition. The check
+now does the same, from the kit's files into its report folder, and fails
+if a view holds no such condition. On the RC4 folder the base's shift
+session at FF then read 0 unconstrained endpoints and +4.9 ps of hold,
+sign-off's figure. The integration notes (section 7) tell a chip team that
+times the shift mode in OpenSTA to read the views so.
+
+3.4 Release run RC5
+-------------------
+
+make handoff and make handoff-check-test ran on the build of run RC5
+(commit 66f0998, clean checkout), after make signoff. Each folder holds 21
+files. All 18 sessions passed, and every session's worst setup and hold
+outside the partitions equal sign-off's RC5 figure for that mode and corner,
+with the same reference pins. The figures are given in the following table,
+in ps, as setup / hold.
+
+========  =======  ==============  ==============
+Revision  Corner   func            capture, shift
+========  =======  ==============  ==============
+Base      slow     15.7 / 31.0     382.1 / 31.0
+Base      typical  181.0 / 19.1    577.8 / 19.1
+Base      fast     260.5 / 4.9     684.3 / 4.9
+Late      slow     11.4 / 31.0     382.1 / 31.0
+Late      typical  142.3 / 19.1    577.8 / 19.1
+Late      fast     210.0 / 5.0     684.3 / 5.0
+========  =======  ==============  ==============
+
+The func sessions report one unconstrained endpoint (the first stage of the
+rst_n synchronizer, which only a set_max_delay bounds), the test modes none.
+The capture and shift figures are equal, since the crossings are cut the
+same way in both and scan_en decides only the case analysis.
+
+.. code-block:: text
+
+   handoff_check: 0 unconstrained endpoints, 0 beyond the sign-off modes'
+   handoff_check: shift fast setup worst 684.3 ps, outside the partitions 684.3 ps at u_bridge/status_stale_beats[0]$_SDFFE_PP0P_/D
+   handoff_check: shift fast hold worst 4.9 ps, outside the partitions 4.9 ps at u_spine/port_data[199]$_DFF_P_/D
+   handoff_check: PASS shift fast
+   handoff-check: 18 of 18 sessions pass
+
+3.5 Bad inputs
 --------------
 
 make handoff-check-test copied the base folder twice. The first copy holds the release's
@@ -132,11 +179,15 @@ corner's clk pin renamed. The check failed both, as it must.
    handoff_check: FAIL zone_scan.func.sdc: zone_scan.reference.sdc: no pin u_scheduler/s2_retest$_SDFF_PP0__missing/CLK in the netlist, the clk reference at slow
    handoff-check-test: the check failed the bad folder pin, as it must
 
+On the RC5 build the test failed both bad folders again, the second on the
+renamed pin cfg_far_data[10]$_DFFE_PP__missing/CLK.
+
 4 Not checked
 =============
 
-* Listed miss: the six shift sessions fail on unconstrained endpoints (section 3.2), so
-  make handoff and make handoff-check fail on the RC4 build.
+* On the RC4 build the six shift sessions failed on unconstrained endpoints (section 3.2)
+  until the check read the sequential views without the clock gates' condition (section
+  3.3). The RC4 folders were not read again in full after that change.
 * The generator sources the func mode only. Sign-off's RC4 sessions chose the same pins in
   capture and shift, which the shipped file assumes. A later layout where the modes differ
   would not be noticed.
@@ -144,10 +195,10 @@ corner's clk pin renamed. The check failed both, as it must.
   make flat-timing judge the timing.
 * The check refuses files read by source, open, exec and the timer's read commands. A file
   read by another command (such as an activity file) is not caught.
-* make flat-timing-eco was not rerun. Its late budgets now take the flat run's given
-  reference pin, as the base budgets already did, where they used to take the register
-  nearest the mean over every partition's registers as well.
-* The Liberty views of the top (zone_scan_slow.lib and the others) were not regenerated.
-  They are written with the flow's constraints in the place-and-route shell, which still source the helper.
-* Make handoff was not run from a clean build or at the final commit, and the shipped
-  folders were not read in a commercial timer.
+* make flat-timing-eco ran in RC5 (+12.4 ps setup, +5.8 ps hold). Its late budgets now
+  take the flat run's given reference pin, as the base budgets already did, where they used
+  to take the register nearest the mean over every partition's registers as well.
+* The Liberty views of the top (zone_scan_slow.lib and the others) are written with the
+  flow's constraints in the place-and-route shell, which still source the helper. The views
+  hold no constraint, so the hand-off does not depend on it.
+* The shipped folders were read in OpenSTA only.
