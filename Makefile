@@ -105,13 +105,21 @@ $(BUILD)/$(1)/3_2_place_picture.sum: $(BUILD)/$(1)/3_2_place.odb flow/picture.tc
 $(BUILD)/$(1)/3_2_place.png: $(BUILD)/$(1)/3_2_place_picture.sum
 	$$(call picture_run,flow/picture.tcl,$(BUILD)/$(1)/3_2_place_picture.log,$(call stage_env,$(1)) STAGE=3_2_place)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-grid $(1)-scan $(1)-stitch $(1)-place
+$(BUILD)/$(1)/3_3_spares.sum: $(BUILD)/$(1)/3_2_place.odb flow/spares.tcl $(FLOW_COMMON) flow/$(1).tcl \
+                              $($(1)_SDC_FILES) FORCE
+	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
+
+$(BUILD)/$(1)/3_3_spares.odb: $(BUILD)/$(1)/3_3_spares.sum
+	$$(call pnr_run,flow/spares.tcl,$(BUILD)/$(1)/3_3_spares.log,$(call stage_env,$(1)))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-grid $(1)-scan $(1)-stitch $(1)-place $(1)-spares
 $(1)-synth:     $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
 $(1)-grid:      $(BUILD)/$(1)/2_2_grid.odb
 $(1)-scan:      $(BUILD)/$(1)/2_3_scan.odb
 $(1)-stitch:    $(BUILD)/$(1)/3_1_stitch.odb
 $(1)-place:     $(BUILD)/$(1)/3_2_place.odb $(BUILD)/$(1)/3_2_place.png
+$(1)-spares:    $(BUILD)/$(1)/3_3_spares.odb
 
 endef
 
@@ -163,7 +171,7 @@ $(1)-gds:   $(BUILD)/$(1)/final.gds $(1)-final
 
 endef
 
-$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),4_1_cts,cts.tcl,3_2_place,$($(l)_CTS_EXTRA))))
+$(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),4_1_cts,cts.tcl,3_3_spares,$($(l)_CTS_EXTRA))))
 $(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),5_1_grt,groute.tcl,4_1_cts)))
 $(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),5_2_route,droute.tcl,5_1_grt)))
 $(foreach l,$(LEVELS),$(eval $(call finish_stage,$(l),5_3_fill,fill.tcl,5_2_route)))
@@ -294,13 +302,14 @@ handoff: handoff-base handoff-eco
 # Targets over all levels
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan grid scan stitch place abstract cts grt route fill final gds clean FORCE
+.PHONY: synth floorplan grid scan stitch place spares abstract cts grt route fill final gds clean FORCE
 synth:     $(foreach l,$(LEVELS),$(l)-synth)
 floorplan: $(foreach l,$(LEVELS),$(l)-floorplan)
 grid:      $(foreach l,$(LEVELS),$(l)-grid)
 scan:      $(foreach l,$(LEVELS),$(l)-scan)
 stitch:    $(foreach l,$(LEVELS),$(l)-stitch)
 place:     $(foreach l,$(LEVELS),$(l)-place) abstract
+spares:    $(foreach l,$(LEVELS),$(l)-spares)
 abstract:  $(foreach p,$(PARTITIONS),$(p)-abstract)
 cts:       $(foreach l,$(LEVELS),$(l)-cts)
 grt:       $(foreach l,$(LEVELS),$(l)-grt)

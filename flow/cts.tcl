@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/finish.tcl
 
-load_stage 3_2_place
+load_stage 3_3_spares
 read_constraints
 
 set block [ord::get_db_block]

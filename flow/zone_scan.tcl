@@ -143,3 +143,23 @@ set place_density   0.60
 
 # Far copies go to the loads that they were made for
 set pulled_registers {*_far_*}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The top's logic lies in long narrow channels, so reaching every placed
+# cell within 30 um takes about 55 groups: each has one cell of every kind
+# of the mix, which gives about 1.5% of the routed top's placed cells
+set spare_mix {
+  inv   INVx1_ASAP7_75t_R    1
+  buf   BUFx2_ASAP7_75t_R    1
+  nand2 NAND2x1_ASAP7_75t_R  1
+  nor2  NOR2x1_ASAP7_75t_R   1
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  xor2  XOR2x1_ASAP7_75t_R   1
+  mux2  AO22x1_ASAP7_75t_R   1
+  dff   SDFHx1_ASAP7_75t_R   1
+  tiehi TIEHIx1_ASAP7_75t_R  1
+}
