@@ -219,21 +219,24 @@ Case                                  Outcome
 tlast on the 2w-th beat               Normal page
 tlast on beat b, before the 2w-th     The page ends at b and is in error. A row j is not
                                       selected when (j + 1) w > 256 (b + 1)
-2w-th beat without tlast              The page ends by count and may be decoded. Later
-                                      beats of the tag up to and including tlast are
-                                      dropped, not counted as stale. The page is in error
-                                      and the tag stays in use until tlast. Its bitmap is
-                                      correct, and its row group is flagged in error
-                                      however late the tlast comes
+2w-th beat without tlast              The page ends by count and is decoded. Later beats
+                                      of the tag up to and including tlast are dropped,
+                                      not counted as stale, and set PAGE_ERROR. The tag
+                                      stays in use until tlast. The bitmap is correct, so
+                                      the page does not set its row group's error flag
 Beat of a tag with no page filling    Dropped, STALE_BEATS incremented, STALE_DATA set.
 and no surplus beats awaited          This covers a tag never fetched and a page already
                                       ended by its tlast
 Beat during the quiet time            Dropped, counted as above (section 6.4)
 ====================================  =====================================================
 
-A page in error sets PAGE_ERROR and the error flag of its row group. Because a tag is not
+A short page sets PAGE_ERROR and the error flag of its row group. An overlong page (one that
+ends by count and is followed by surplus beats) sets PAGE_ERROR only. Because a tag is not
 reused before the page's tlast, surplus beats of an overlong page can never land in the next
 page with the same tag.
+
+Up to release 1.3, an overlong page also set its row group's error flag, however late its
+tlast came. Release 1.4 changes the lane by a metal-only fix so that it no longer does.
 
 4.5 Bitmap output
 -----------------
@@ -241,8 +244,8 @@ page with the same tag.
 Row groups leave at bmp\_ in the order in which they were opened, which is increasing
 row_group order, and every closed row group leaves exactly once. A row group leaves once it
 has been closed, every live column's page has been written, and every earlier row group has
-left. Its error flag is set when a column was missing at its close or a page of a live
-column was in error. bmp_tvalid holds each beat until bmp_tready, under any pattern of
+left. Its error flag is set when a column was missing at its close or a live column's page
+was short (section 4.4). bmp_tvalid holds each beat until bmp_tready, under any pattern of
 bmp_tready, and no beat is lost or repeated.
 
 Inside the merge, the half-words from the four lanes are written to eight banks, and each
@@ -295,7 +298,7 @@ Bit   Name            Access  Set by
 8     START_REFUSED   W1C     A refused START
 9     WRITE_IGNORED   W1C     A configuration write while BUSY is 1
 16    HEADER_ERROR    R       A rejected header in the query
-17    PAGE_ERROR      R       A page in error in the query
+17    PAGE_ERROR      R       A short or overlong page in the query
 18    STALE_DATA      R       A stale or quiet-time beat
 ====  ==============  ======  =============================================================
 
