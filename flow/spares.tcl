@@ -20,8 +20,9 @@
 #      open and clocks the flip-flops from the level's clock port, so that
 #      the tree builder takes them as sinks;
 #   6. marks the gates, tie cells and tie nets dont_touch (flip-flops stay
-#      free, since the tree builder stops on a dont_touch sink), legalizes,
-#      fixes the spares in place, and checks and reports the distances.
+#      free, since the tree builder stops on a dont_touch sink), legalizes
+#      the spares alone onto free sites, fixes them in place, and checks and
+#      reports the distances.
 #
 # A spare's name says its group and kind: spare_g<group>_<kind>_<n>; the tie
 # cells are spare_g<group>_tie<n> and drive nets spare_g<group>_lo<n>.
@@ -298,9 +299,23 @@ global_connect
 # Legalization
 # ----------------------------------------------------------------------------
 
-# The spares go onto free sites near their group's point; other cells move
-# only as far as that needs. The spares then stay where they are.
+# The level's own cells are locked, so that the spares take free sites near
+# their group's point and no placed cell moves. The spares then stay where
+# they are.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $created {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 foreach inst $created {
   $inst setPlacementStatus FIRM
