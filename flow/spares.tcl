@@ -11,9 +11,11 @@
 #   2. lays a square grid of points over the core (spare_pitch), keeps each
 #      point that has placed cells within spare_reach, and moves it onto the
 #      placed cell nearest to it, so that a group stands on a row among the
-#      level's own logic and never over a block or memory;
-#   3. adds a group for each placed cell that is still farther than
-#      spare_reach from every group;
+#      level's own logic and never over a block or memory; a point with only
+#      free rows in reach goes onto the nearest row;
+#   3. adds a group for each placed cell or free row point that is still
+#      farther than spare_reach from every group, since the tree builder and
+#      repair place cells on free rows later;
 #   4. gives every group the same whole number of sets of the mix below,
 #      enough for spare_share of the placed cells in all;
 #   5. ties every input low by tie cells of the group, leaves every output
@@ -122,18 +124,40 @@ foreach inst [$block getInsts] {
 puts [format "spares: %d placed cells, %d rows, %d blocks and memories, core %.1f x %.1f um" \
         $placed [llength $rows] $obstacles [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
-# Cells in bins of spare_reach / 2, so that a search looks at nearby bins only
+# Free row area, as points every 4 um along bands of rows 2 um apart, where
+# the tree builder and repair may still put cells
+set room {}
+set seen_room [dict create]
+foreach row $rows {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set band [expr {int(floor($y / 2.0))}]
+  for {set x [expr {[$box xMin] / double($dbu) + 2.0}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + 4.0}]} {
+    set key [list $band [expr {int(floor($x / 4.0))}]]
+    if {![dict exists $seen_room $key]} {
+      dict set seen_room $key 1
+      lappend room [list $x $y]
+    }
+  }
+}
+
+# Points in bins of spare_reach / 2, so that a search looks at nearby bins only
 set bin [expr {$spare_reach / 2.0}]
 proc bin_of {x y} {
   return [list [expr {int(floor(($x - $::core_x0) / $::bin))}] [expr {int(floor(($y - $::core_y0) / $::bin))}]]
 }
-set bins [dict create]
-foreach cell $cells {
-  dict lappend bins [bin_of {*}$cell] $cell
+proc binned {points} {
+  set bins [dict create]
+  foreach point $points {
+    dict lappend bins [bin_of {*}$point] $point
+  }
+  return $bins
 }
+set cell_bins [binned $cells]
+set room_bins [binned $room]
 
-# Placed cells within reach of a point, and the one nearest to it
-proc near {x y reach} {
+# Points of a bin set within reach of a point, and the one nearest to it
+proc near {bins x y reach} {
   lassign [bin_of $x $y] bx by
   set span [expr {int(ceil($reach / $::bin))}]
   set found 0
@@ -141,18 +165,18 @@ proc near {x y reach} {
   set best_d 1e30
   for {set i [expr {$bx - $span}]} {$i <= $bx + $span} {incr i} {
     for {set j [expr {$by - $span}]} {$j <= $by + $span} {incr j} {
-      if {![dict exists $::bins [list $i $j]]} {
+      if {![dict exists $bins [list $i $j]]} {
         continue
       }
-      foreach cell [dict get $::bins [list $i $j]] {
-        lassign $cell cx cy
-        set d [expr {hypot($cx - $x, $cy - $y)}]
+      foreach point [dict get $bins [list $i $j]] {
+        lassign $point px py
+        set d [expr {hypot($px - $x, $py - $y)}]
         if {$d <= $reach} {
           incr found
         }
         if {$d < $best_d} {
           set best_d $d
-          set best $cell
+          set best $point
         }
       }
     }
@@ -164,7 +188,8 @@ proc near {x y reach} {
 # Group sites
 # ----------------------------------------------------------------------------
 
-# Grid points with placed cells in reach, each moved onto its nearest cell
+# Grid points with placed cells or free rows in reach, each moved onto the
+# nearest placed cell, or onto the nearest row where no cell is in reach
 set sites {}
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
 set lines   [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
@@ -172,7 +197,12 @@ for {set j 0} {$j < $lines} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
     set x [expr {$core_x0 + ($i + 0.5) * ($core_x1 - $core_x0) / $columns}]
     set y [expr {$core_y0 + ($j + 0.5) * ($core_y1 - $core_y0) / $lines}]
-    lassign [near $x $y $spare_reach] found best
+    lassign [near $cell_bins $x $y $spare_reach] found best
+    if {$found > 0} {
+      lappend sites $best
+      continue
+    }
+    lassign [near $room_bins $x $y $spare_reach] found best
     if {$found > 0} {
       lappend sites $best
     }
@@ -180,7 +210,7 @@ for {set j 0} {$j < $lines} {incr j} {
 }
 set grid_sites [llength $sites]
 
-# Distance from a cell to the nearest site
+# Distance from a point to the nearest site
 proc nearest_site {x y sites} {
   set best 1e30
   foreach site $sites {
@@ -193,14 +223,14 @@ proc nearest_site {x y sites} {
   return $best
 }
 
-# A cell still out of reach becomes a site itself
-foreach cell $cells {
-  if {[nearest_site {*}$cell $sites] > $spare_reach} {
-    lappend sites $cell
+# A cell or row point still out of reach becomes a site itself
+foreach point [concat $cells $room] {
+  if {[nearest_site {*}$point $sites] > $spare_reach} {
+    lappend sites $point
   }
 }
 set groups [llength $sites]
-puts "spares: $groups groups ($grid_sites on the ${spare_pitch} um grid, [expr {$groups - $grid_sites}] added for cells out of reach)"
+puts "spares: $groups groups ($grid_sites on the ${spare_pitch} um grid, [expr {$groups - $grid_sites}] added for points out of reach), [llength $room] row points"
 
 # ----------------------------------------------------------------------------
 # Group size
