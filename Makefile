@@ -339,6 +339,7 @@ include model/model.mk
 include timing.mk
 include eco.mk
 include handoff.mk
+include spares.mk
 
 # ----------------------------------------------------------------------------
 # Hold cells by cause

@@ -21,6 +21,7 @@ FACING_STRIP_UM = 10.0
 CLOCK_PIN_CENTRE_SHARE = 0.10
 LEGAL_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 PAGE_PIN_SPREAD_UM = 10.0
+SPARE_PREFIX = "spare_"
 
 # Pin sides: each rule is (side, patterns, low, high), the span in um along
 # the edge that every pin must lie in (None for the whole edge)
@@ -545,11 +546,16 @@ def check_chains(report, target, design, masters):
             net_of[instance, pin] = net
             if instance != "PIN" and masters[design.components[instance]["master"]].pins.get(pin, {}).get("direction") == "OUTPUT":
                 driver_of[net] = (instance, pin)
-    flops = {name for name, component in design.components.items() if component["master"].startswith("SDFH")}
+    # Spare flops stay off the chains until a metal fix uses one
+    spares = {name for name, component in design.components.items()
+              if component["master"].startswith("SDFH") and name.startswith(SPARE_PREFIX)}
+    flops = {name for name, component in design.components.items()
+             if component["master"].startswith("SDFH")} - spares
     plain = sorted(name for name, component in design.components.items()
                    if re.match(r"(DFF|DHL|DLL)", component["master"]))
     report.item("scan/flops", not plain and bool(flops),
-                f"{len(flops)} scan flops, {len(plain)} flops without scan{': ' + ', '.join(plain[:3]) if plain else ''}")
+                f"{len(flops)} scan flops, {len(spares)} spare flops off the chains, "
+                f"{len(plain)} flops without scan{': ' + ', '.join(plain[:3]) if plain else ''}")
 
     def trace(net):
         """The chain's flops from its scan output back to its scan input, and how it begins."""
