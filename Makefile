@@ -404,5 +404,5 @@ signoff: gds abstract eco-gds
 	    --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k CHECKS_STAGE=final checks flat-timing late-change-timing \
-	  check-floorplan-final $(ECO_CHECKS) || status=1; \
+	  check-floorplan-final check-spares $(ECO_CHECKS) || status=1; \
 	exit $$status
