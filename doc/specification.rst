@@ -552,6 +552,63 @@ view is an abstract model, so the saving that a gate on the bank clocks shows th
 estimate. Such a gate also needs the clock tree step to leave a gated memory clock pin on
 its gate, because that step moves every memory clock pin onto the register tree.
 
+6.8 Spare cells
+---------------
+
+Every level carries groups of spare cells, so that a functional fix made after the base
+layers are frozen can be wired from spares by a change of the upper masks alone. The groups
+are placed after global placement by their own stage. A square grid of points 36 um apart
+covers the core, and each point that has placed cells or free rows within 26 um is moved
+onto the nearest placed cell, or onto the nearest row where no cell is that near. A group is
+added for every cell or free row still farther than 26 um from one. The spares are then
+legalized onto free sites with the level's own cells held in place, so that no placed cell
+moves. No placed standard cell of a level is farther than 30 um from a spare at sign-off.
+In the top the groups stand in the top west region and the channels, where its own logic
+and its channel stages are, and never over a partition or memory.
+
+The mix of a set is chosen from what a late fix at this block is likely to need: a changed
+condition or enable (NAND2, NOR2, AOI21, OAI21), a polarity or a repeater on a rerouted net
+(INV, BUF), a comparison bit (XOR2), a select (a 2:1 multiplexer, built from AO22 and the
+set's inverter, since the kit has no multiplexer cell), a state bit (SDFH, the scan flop, so
+that a fix can also put it on a chain) and a constant 1 (TIEHI). The cells are the smallest
+sizes that repair itself uses. The contents of a set are given in the following table.
+
+==========  ============  ==========  ============================================
+Kind        Cell          Per set     Use in a fix
+==========  ============  ==========  ============================================
+inv         INVx1         2 (top 1)   Polarity, select of the multiplexer
+buf         BUFx2         2 (top 1)   Repeater
+nand2       NAND2x1       2 (top 1)   Gating term
+nor2        NOR2x1        2 (top 1)   Gating term
+aoi21       AOI21x1       1           Term added to or taken from an enable
+oai21       OAI21x1       1           Term added to or taken from an enable
+xor2        XOR2x1        1           Comparison bit, polarity by a signal
+mux2        AO22x1        1           2:1 multiplexer with an inverter
+dff         SDFHx1        2 (top 1)   State bit
+tiehi       TIEHIx1       1           Constant 1
+==========  ============  ==========  ============================================
+
+Every input of a spare is tied low by a TIELO cell of its group (one for up to 16 inputs),
+every output is open, and the flip-flops take clk from the level's clock port, so that the
+tree builder balances them with the other sinks. Their SE and SI inputs are tied low, which
+keeps them out of the scan chains. The gates, the tie cells and the tie nets are marked
+dont_touch, so that no repair sizes, moves or removes them. The flip-flops are left free,
+because a dont_touch sink stops the tree builder. The spares of each level are given in
+the following table, as make check-spares counts them on the routed layouts.
+
+============  ======  ====  ======  ==========  ===========================
+Level         Groups  Sets  Spares  Tie cells   Share of placed cells
+============  ======  ====  ======  ==========  ===========================
+scan_lane     12      2     360     48          1.58% of 22,838
+bitmap_merge  9       2     270     36          1.54% of 17,478
+zone_scan     59      1     590     118         1.73% of 34,048
+============  ======  ====  ======  ==========  ===========================
+
+A metal-only fix takes the spares nearest to the logic that it changes, moves their inputs
+from the tie net to the signals, connects their outputs, and routes only the nets that it
+touched. The cells, their places and the fill stay as they are. The late change's top
+(section 10) keeps the base's spares.
+
 7 Latency and throughput
 ========================
 
