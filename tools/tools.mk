@@ -64,3 +64,17 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed" >&2; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# The lane's metal-only change reads the hooks with one of its own added
+METAL_HOOKS_FILE := tools/metal_hooks.tcl
+METAL_HOOKS      := $(CURDIR)/$(METAL_HOOKS_FILE)
+
+# metal_run: script, log, environment
+define metal_run
+$(3) PNR_HOOKS=$(METAL_HOOKS) EXTRACT_CMD='$(EXTRACT_CMD)' $(PNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); false; }
+endef
