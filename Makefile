@@ -340,6 +340,7 @@ include timing.mk
 include eco.mk
 include handoff.mk
 include spares.mk
+include metal.mk
 
 # ----------------------------------------------------------------------------
 # Hold cells by cause
