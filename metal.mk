@@ -105,6 +105,7 @@ metal-build: metal metal-views $(foreach t,$(METAL_TOPS),$(BUILD)/$(t)/final.def
 	rm -rf $(METAL_BUILD)
 	mkdir -p $(METAL_BUILD)/signoff
 	ln -s ../scan_lane_metal $(METAL_BUILD)/scan_lane
+	ln -sfn ../scan_lane/3_2_place.def $(METAL_DIR)/3_2_place.def
 	ln -s ../bitmap_merge $(METAL_BUILD)/bitmap_merge
 	ln -s ../../signoff/scan_lane_metal $(METAL_BUILD)/signoff/scan_lane
 	ln -s ../../signoff/bitmap_merge $(METAL_BUILD)/signoff/bitmap_merge
@@ -143,3 +144,27 @@ $(BUILD)/scan_lane/release_views.sha256: $(addprefix $(BUILD)/scan_lane/,$(BASE_
 	{ echo "# Routed lane of the base: SHA-256 of its netlist, DEF and timing views (make base-views)"; \
 	  cd $(BUILD)/scan_lane && sha256sum $(BASE_VIEW_FILES); } > $@.new
 	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Own checks with the changed lane
+# ----------------------------------------------------------------------------
+
+# The checks of release 1.3, on the folder of links, with the changed RTL
+# for the four-state run. The changed lane has five spares in use and one
+# pin of its logic on a spare tie cell.
+METAL_DESIGN      := designs/zone_scan_metal.json
+METAL_RTL_SOURCES  = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_SOURCES))
+METAL_SPARES_USED := 5
+METAL_SPARES_TIED := 1
+
+.PHONY: metal-checks
+metal-checks: metal-build
+	$(MAKE) --no-print-directory -k BUILD=$(METAL_BUILD) $(METAL_OLD) CHECKS_STAGE=final \
+	  RTL_SOURCES='$(METAL_RTL_SOURCES)' SPARE_NAME_scan_lane=scan_lane_metal \
+	  SPARE_ARGS_scan_lane='--used $(METAL_SPARES_USED) --tied $(METAL_SPARES_TIED)' \
+	  checks flat-timing late-change-timing check-floorplan-final check-spares $(ECO_CHECKS)
+
+# Hand-off of both revisions with the changed lane
+.PHONY: metal-handoff
+metal-handoff: metal-build
+	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) $(METAL_OLD) handoff

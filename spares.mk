@@ -5,14 +5,17 @@
 SPARE_CHECK := $(CHECKS_PYTHON) scripts/check_spares.py
 SPARE_LEFS  := $(addprefix --lef ,$(zone_scan_LEFS))
 
+# A lane with a metal-only change is checked with its spares in use
+SPARE_NAME_scan_lane ?= scan_lane
+SPARE_ARGS_scan_lane ?=
+
 .PHONY: check-spares check-spares-test
 
 check-spares: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.def) $(ECO_DIR)/final.def
 	@echo "== checks: spare cells of every routed level"
 	@status=0; \
-	for level in $(PARTITIONS); do \
-	  $(SPARE_CHECK) $$level --def $(BUILD)/$$level/final.def || status=1; \
-	done; \
+	$(SPARE_CHECK) $(SPARE_NAME_scan_lane) $(SPARE_ARGS_scan_lane) --def $(BUILD)/scan_lane/final.def || status=1; \
+	$(SPARE_CHECK) bitmap_merge --def $(BUILD)/bitmap_merge/final.def || status=1; \
 	$(SPARE_CHECK) zone_scan $(SPARE_LEFS) --def $(BUILD)/zone_scan/final.def || status=1; \
 	$(SPARE_CHECK) zone_scan_eco $(SPARE_LEFS) --def $(ECO_DIR)/final.def || status=1; \
 	exit $$status

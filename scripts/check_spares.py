@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the partitions' abstracts")
     parser.add_argument("--used", type=int, default=0, help="spares that a metal fix has taken into the logic")
+    parser.add_argument("--tied", type=int, default=0, help="pins of the logic that a metal fix has tied to a spare tie cell")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -139,10 +140,11 @@ def main():
     report.item("outputs", len(used) == arguments.used,
                 f"{len(used)} spares drive a net, {arguments.used} expected{': ' + ', '.join(sorted(used)[:4]) if used else ''}")
     report.item("clock", not bad_clock, f"{len(bad_clock)} spare flops without a clock")
-    tie_loads = [net for net, instance in driver.items()
-                 if any(not SPARE.match(load) and load != instance for load, _ in design.nets[net])]
-    report.item("tie_nets", not tie_loads,
-                f"{len(tie_loads)} spare tie nets reach a cell that is not a spare{': ' + ', '.join(tie_loads[:3]) if tie_loads else ''}")
+    tied = [f"{load}/{pin}" for net, instance in driver.items() for load, pin in design.nets[net]
+            if not SPARE.match(load) and load != instance]
+    report.item("tie_nets", len(tied) == arguments.tied,
+                f"{len(tied)} pins of the logic on spare tie nets, {arguments.tied} expected"
+                f"{': ' + ', '.join(tied[:3]) if tied else ''}")
     return report.close()
 
 

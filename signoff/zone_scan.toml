@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/zone_scan.limits.toml"
-design  = "design.json"
+design  = "$design_file"
 
 # The tester drives clk and hclk from one source in the test modes, where the
 # SDC times the ports and SI pins across them together, and bounds and cuts
@@ -18,9 +18,13 @@ related_clocks = [["clk", "hclk"]]
 # signoff run signoff/zone_scan.toml --only crossings -D stage=3_2_place
 # A build made in another folder (make BUILD=...) is judged with
 # -D build_dir=FOLDER; the partitions' views and streams come from there too.
+# The tops with the lane's metal-only change are judged with
+# -D build_dir=build/metal -D design_file=designs/zone_scan_metal.json, the
+# changed RTL and bench.
 [vars]
 stage = "final"
 build_dir = "build"
+design_file = "design.json"
 
 [files]
 synth = "$build_dir/zone_scan/1_synth.v"

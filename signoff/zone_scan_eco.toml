@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/zone_scan.limits.toml"
-design  = "design.json"
+design  = "$design_file"
 
 # The tester drives clk and hclk from one source in the test modes, where the
 # SDC times the ports and SI pins across them together, and bounds and cuts
@@ -17,8 +17,12 @@ related_clocks = [["clk", "hclk"]]
 # The ECO writes its databases beside the base's, in zone_scan_eco. A build
 # made in another folder (make BUILD=...) is judged with -D build_dir=FOLDER.
 # The partitions are the base's, unchanged.
+# The tops with the lane's metal-only change are judged with
+# -D build_dir=build/metal -D design_file=designs/zone_scan_metal.json, the
+# changed RTL and bench.
 [vars]
 build_dir = "build"
+design_file = "design.json"
 
 [files]
 synth = "$build_dir/zone_scan/1_synth.v"
