@@ -273,3 +273,40 @@ section 5), and every level of both revisions passes sign-off. On the base revis
 page inputs already meet the late change's 550 ps. bmp_tready and the bitmap outputs meet
 their late budgets only in the late change, whose ECO buffers the moved nets, so the base's
 views must not be used with the bitmap bus on the south edge.
+
+9 Spare cells and metal-only fixes
+==================================
+
+From release 1.3 every level carries spare cells for functional fixes after the base layers
+are frozen (Specification, section 6.8). No placed standard cell is farther than 30 um from
+a spare. The spares of each level are given in the following table.
+
+============  ======  ======  =========  =============================================
+Level         Groups  Spares  Tie cells  Set of a group
+============  ======  ======  =========  =============================================
+scan_lane     12      360     48         Two each of INVx1, BUFx2, NAND2x1, NOR2x1 and
+                                         SDFHx1, one each of AOI21x1, OAI21x1, XOR2x1,
+                                         AO22x1 and TIEHIx1, twice over
+bitmap_merge  9       270     36         As scan_lane
+zone_scan     59      590     118        One of each kind
+============  ======  ======  =========  =============================================
+
+The spares are named spare_gNN_KIND_N, their tie cells spare_gNN_tieN and the tie nets
+spare_gNN_loN, where NN is the group. Every input of a spare is on its group's TIELO net and
+every output is open. The flip-flops are clocked from clk and their SE and SI inputs are tied
+low, so they hold no scan state and appear in no chain. Test generation must treat them as
+unscanned flip-flops with a constant input. The late change's top keeps the base's spares.
+
+A metal-only fix is made on the routed level by a script in the same way as release 1.4's
+change of the lane: it takes the spares nearest to the logic that it changes, moves their
+inputs from the tie net to the signals, connects their outputs, ties inputs of the logic to
+a spare tie net where a term is removed, and routes only the nets that it touched, on M2 to
+M4. The cells, their places and the fill stay as they are. The fix is judged by sign-off's
+frozen check against the routed base (same cells in the same places, and unchanged M5, M6
+and vias V4 and V5 in a partition), and its netlist is proved equivalent to the changed RTL.
+
+Release 1.4 changes the lane in this way (Interface specification, section 4.4): five spare
+gates and one spare tie cell of group 10, near the page buffer's error flags, and the masks
+of M1 to M4 and V1 to V3 only. The four lane instances of the top are the changed lane, and
+the top's own layout, its spares and its views other than the lane's are those of release
+1.3. The figures are in the run record "Metal-only change of the lane" (runs/).

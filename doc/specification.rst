@@ -143,8 +143,12 @@ column, slot and error flag are copied into the unpacker when its first word is 
 the flag then follows the buffer's flag only until the page's tlast. After page-done the
 buffer's description and flags belong to the next page, which a new dispatch can start at
 once. The lane holds a page's last half-word until the page's tlast has been accepted, by
-holding back the read of its last word, so link_error also reports a mismatch found from
-surplus beats. The bitmap of an overlong page is correct and is flagged in error.
+holding back the read of its last word, so the page's tag stays in use until tlast. The
+buffer's error flag is set by a short page only (tlast before the 2w-th beat). The surplus
+beats of an overlong page leave it clear, because the page's bitmap is correct, and raise
+page_error, which sets PAGE_ERROR. Up to release 1.3 they also set the flag, and link_error
+then reported the overlong page. Release 1.4 makes the change by a metal-only fix of the
+lane (section 6.8).
 
 range_compare tests every value against the four ranges of its column (four low and four
 high comparisons per value), from the lane's own copy of all ranges. bitmap_packer packs the
