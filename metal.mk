@@ -102,17 +102,16 @@ METAL_TOP_FILES := 1_synth.v 3_2_place.def final.odb final.def final.v final.spe
 
 .PHONY: metal-build
 metal-build: metal metal-views $(foreach t,$(METAL_TOPS),$(BUILD)/$(t)/final.def $(BUILD)/$(t)/final.spef)
-	rm -rf $(METAL_BUILD)
 	mkdir -p $(METAL_BUILD)/signoff
-	ln -s ../scan_lane_metal $(METAL_BUILD)/scan_lane
+	ln -sfn ../scan_lane_metal $(METAL_BUILD)/scan_lane
 	ln -sfn ../scan_lane/3_2_place.def $(METAL_DIR)/3_2_place.def
-	ln -s ../bitmap_merge $(METAL_BUILD)/bitmap_merge
-	ln -s ../../signoff/scan_lane_metal $(METAL_BUILD)/signoff/scan_lane
-	ln -s ../../signoff/bitmap_merge $(METAL_BUILD)/signoff/bitmap_merge
+	ln -sfn ../bitmap_merge $(METAL_BUILD)/bitmap_merge
+	ln -sfn ../../signoff/scan_lane_metal $(METAL_BUILD)/signoff/scan_lane
+	ln -sfn ../../signoff/bitmap_merge $(METAL_BUILD)/signoff/bitmap_merge
 	for top in $(METAL_TOPS); do \
 	  mkdir -p $(METAL_BUILD)/$$top; \
 	  for file in $(METAL_TOP_FILES); do \
-	    test ! -e $(BUILD)/$$top/$$file || ln -s ../../$$top/$$file $(METAL_BUILD)/$$top/$$file; \
+	    test ! -e $(BUILD)/$$top/$$file || ln -sfn ../../$$top/$$file $(METAL_BUILD)/$$top/$$file; \
 	  done; \
 	done
 	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) $(METAL_OLD) \
