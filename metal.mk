@@ -98,13 +98,14 @@ metal-views: $(foreach c,$(CORNERS),$(METAL_DIR)/abstract/scan_lane_$(c).lib)
 # run make on this folder with every layout marked old (-o), so that no
 # stage of the base is made again there.
 METAL_TOPS := zone_scan zone_scan_eco
-METAL_TOP_FILES := 1_synth.v 3_2_place.def final.odb final.def final.v final.spef
+METAL_TOP_FILES := 1_synth.v 3_2_place.def scan_chains.txt final.odb final.def final.v final.spef
 
 .PHONY: metal-build
 metal-build: metal metal-views $(foreach t,$(METAL_TOPS),$(BUILD)/$(t)/final.def $(BUILD)/$(t)/final.spef)
 	mkdir -p $(METAL_BUILD)/signoff
 	ln -sfn ../scan_lane_metal $(METAL_BUILD)/scan_lane
 	ln -sfn ../scan_lane/3_2_place.def $(METAL_DIR)/3_2_place.def
+	ln -sfn ../scan_lane/scan_chains.txt $(METAL_DIR)/scan_chains.txt
 	ln -sfn ../bitmap_merge $(METAL_BUILD)/bitmap_merge
 	ln -sfn ../../signoff/scan_lane_metal $(METAL_BUILD)/signoff/scan_lane
 	ln -sfn ../../signoff/bitmap_merge $(METAL_BUILD)/signoff/bitmap_merge
@@ -119,8 +120,9 @@ metal-build: metal metal-views $(foreach t,$(METAL_TOPS),$(BUILD)/$(t)/final.def
 	  $(foreach c,$(CORNERS),$(METAL_BUILD)/zone_scan/abstract/zone_scan_$(c).lib)
 
 # Layouts that make must take as they are in the folder of links
-METAL_OLD = $(foreach f,final.odb final.def final.v final.spef 1_synth.v, \
+METAL_OLD = $(foreach f,final.odb final.def final.v 1_synth.v, \
               $(foreach l,scan_lane bitmap_merge zone_scan,-o $(METAL_BUILD)/$(l)/$(f))) \
+            -o $(METAL_BUILD)/scan_lane/final.spef \
             -o $(METAL_BUILD)/zone_scan_eco/final.odb -o $(METAL_BUILD)/zone_scan_eco/final.def \
             -o $(METAL_BUILD)/zone_scan_eco/final.v -o $(METAL_BUILD)/zone_scan_eco/final.spef \
             -o $(METAL_BUILD)/bitmap_merge/final.gds -o $(METAL_BUILD)/scan_lane/final.gds \
