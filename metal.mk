@@ -157,13 +157,14 @@ METAL_DESIGN      := designs/zone_scan_metal.json
 METAL_RTL_SOURCES  = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_SOURCES))
 METAL_SPARES_USED := 5
 METAL_SPARES_TIED := 1
+METAL_CHECK_LIST  ?= checks flat-timing late-change-timing check-floorplan-final check-spares $(ECO_CHECKS)
 
 .PHONY: metal-checks
 metal-checks: metal-build
 	$(MAKE) --no-print-directory -k BUILD=$(METAL_BUILD) $(METAL_OLD) CHECKS_STAGE=final \
 	  RTL_SOURCES='$(METAL_RTL_SOURCES)' SPARE_NAME_scan_lane=scan_lane_metal \
 	  SPARE_ARGS_scan_lane='--used $(METAL_SPARES_USED) --tied $(METAL_SPARES_TIED)' \
-	  checks flat-timing late-change-timing check-floorplan-final check-spares $(ECO_CHECKS)
+	  $(METAL_CHECK_LIST)
 
 # Hand-off of both revisions with the changed lane
 .PHONY: metal-handoff
