@@ -245,7 +245,8 @@ Row groups leave at bmp\_ in the order in which they were opened, which is incre
 row_group order, and every closed row group leaves exactly once. A row group leaves once it
 has been closed, every live column's page has been written, and every earlier row group has
 left. Its error flag is set when a column was missing at its close or a live column's page
-was short (section 4.4). bmp_tvalid holds each beat until bmp_tready, under any pattern of
+was short (section 4.4). A row group with an overlong page leaves only after that page's
+tlast, because the lane holds the page's last half-word until then. bmp_tvalid holds each beat until bmp_tready, under any pattern of
 bmp_tready, and no beat is lost or repeated.
 
 Inside the merge, the half-words from the four lanes are written to eight banks, and each

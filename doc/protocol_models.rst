@@ -229,6 +229,11 @@ Rule: the lane holds a page's last half-word until the page's tlast has been
 accepted, so ``link_error`` always carries a mismatch found from surplus
 beats. The bitmap of an overlong page is correct and is flagged in error.
 
+Release 1.4 changes that rule: an overlong page no longer sets its row group's error flag
+(Interface specification, section 4.4), while the lane still holds the last half-word until
+tlast. The slot_protocol model still models the rule of release 1.3, in which surplus beats
+set the flag, and was not run again for release 1.4.
+
 6.3 Error flag of the next page
 -------------------------------
 

@@ -8,6 +8,12 @@ the flag clear, page_error pulses for each of them, and the status bit is
 sticky. The tag stays in use until tlast, since the unpacker still holds the
 page's last read until then. A short page keeps setting the flag.
 
+page_error keeps its term !error[beat_buffer] for an awaited beat, although
+the flag of a buffer that awaits tlast is now always clear: the metal-only
+fix leaves page_error's logic as release 1.3 built it, and the register's
+next state must equal the changed RTL's in every state for the equivalence
+checks.
+
 --- a/rtl/page_buffer.sv
 +++ b/rtl/page_buffer.sv
 @@ -107,9 +107,10 @@
