@@ -170,3 +170,19 @@ metal-checks: metal-build
 .PHONY: metal-handoff
 metal-handoff: metal-build
 	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) $(METAL_OLD) handoff
+
+# The script's own layer check against a layer that the touched nets use:
+# with M3 and M4 taken as frozen it must stop before routing
+.PHONY: metal-test
+metal-test: $(BUILD)/scan_lane/final.odb
+	@echo "== checks: the metal-only change's layer check against M3 and M4 taken as frozen"
+	@mkdir -p $(CHECKS_BUILD)/metal_test
+	cp $(BUILD)/scan_lane/final.odb $(CHECKS_BUILD)/metal_test/base.odb
+	@status=0; $(call metal_run,$(METAL_SCRIPT),$(CHECKS_BUILD)/metal_test/metal.log,$(call stage_env,scan_lane) \
+	  RESULTS_DIR=$(CHECKS_BUILD)/metal_test METAL_BASE=$(CHECKS_BUILD)/metal_test/base.odb \
+	  METAL_FROZEN_LAYERS='M3 M4') > /dev/null 2>&1 || status=$$?; \
+	grep -h 'has base wires on' $(CHECKS_BUILD)/metal_test/metal.log | head -1; \
+	test $$status -ne 0 || { echo "metal-test: the script ran through" >&2; exit 1; }; \
+	grep -q 'has base wires on' $(CHECKS_BUILD)/metal_test/metal.log \
+	  || { echo "metal-test: the script stopped for another reason" >&2; exit 1; }; \
+	echo "metal-test: the touched nets' wires on M3 and M4 were found"

@@ -226,6 +226,37 @@ puts "metal: [llength [lsearch -all -inline -not $used *_tie*]] spare gates and 
 # Routing
 # ----------------------------------------------------------------------------
 
+# Layers of a net's wires
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {![catch {$decoder getLayer} layer] && $layer ne "NULL"} {
+      lappend layers [$layer getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+# METAL_FROZEN_LAYERS stands in for them only in make metal-test
+set frozen_layers {V4 M5 V5 M6}
+if {[info exists ::env(METAL_FROZEN_LAYERS)]} {
+  set frozen_layers $::env(METAL_FROZEN_LAYERS)
+}
+
+# Every touched net keeps to M2 to M4, and none may have a base wire on a
+# frozen layer, since the range would then route it anew
+foreach name $touched {
+  set high [lmap layer [wire_layers [$block findNet $name]] {expr {$layer in $frozen_layers ? $layer : [continue]}}]
+  if {$high ne {}} {
+    error "metal: $name has base wires on $high"
+  }
+}
+
 # Only the touched nets are routed, on M2 to M4, so that M5, M6 and their
 # vias keep the base's masks. Nets that gained a pin keep their wires and
 # get a branch. A net that lost a pin gives up its wires, which would
@@ -238,7 +269,6 @@ foreach name $lost {
   }
 }
 puts "metal: [llength $new_nets] new nets, [llength $lost] nets that lost a pin routed anew"
-# Every touched net keeps to M2 to M4: none of them has a base wire above M4
 set ::metal_nets $touched
 set ::metal_layers M2-M4
 tool_hook metal_layers
@@ -253,6 +283,15 @@ detailed_route \
   -bottom_routing_layer $route_bottom \
   -top_routing_layer    $route_top \
   -verbose              1
+
+# No touched net may have gained a wire on a frozen layer
+foreach name $touched {
+  set high [lmap layer [wire_layers [$block findNet $name]] {expr {$layer in $frozen_layers ? $layer : [continue]}}]
+  if {$high ne {}} {
+    error "metal: $name was routed on $high"
+  }
+}
+puts "metal: the [llength $touched] touched nets have no wire on [join $frozen_layers {, }]"
 
 set antennas [check_antennas -report_file [reports_dir]/metal_antenna.txt]
 puts "metal: antenna violations $antennas"
