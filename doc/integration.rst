@@ -294,8 +294,12 @@ zone_scan     59      590     118        One of each kind
 The spares are named spare_gNN_KIND_N, their tie cells spare_gNN_tieN and the tie nets
 spare_gNN_loN, where NN is the group. Every input of a spare is on its group's TIELO net and
 every output is open. The flip-flops are clocked from clk and their SE and SI inputs are tied
-low, so they hold no scan state and appear in no chain. Test generation must treat them as
-unscanned flip-flops with a constant input. The late change's top keeps the base's spares.
+low, so they hold no scan state and appear in no chain. Test generation must leave the
+spares out of its fault lists, treat the flip-flops as unscanned with a constant input, and
+generate the patterns again after a fix that takes spares into the logic. The top's spare
+flip-flops are all on clk, so a fix that needs a state bit on hclk (the top west region's
+registers) has no spare on its own clock tree. The late change's top keeps the base's
+spares.
 
 A metal-only fix is made on the routed level by a script in the same way as release 1.4's
 change of the lane: it takes the spares nearest to the logic that it changes, moves their
@@ -305,8 +309,15 @@ M4. The cells, their places and the fill stay as they are. The fix is judged by 
 frozen check against the routed base (same cells in the same places, and unchanged M5, M6
 and vias V4 and V5 in a partition), and its netlist is proved equivalent to the changed RTL.
 
+Because the four lane instances share one layout, a fix of the lane changes all four, and
+the chip's masks of the layers that the fix changes. A fix of a partition may change M1 to
+M4 and V1 to V3, and keeps M5, M6 and V4 and V5. A fix of the top may also change M5 to M7
+outside the partitions, which the partitions' abstracts block.
+
 Release 1.4 changes the lane in this way (Interface specification, section 4.4): five spare
 gates and one spare tie cell of group 10, near the page buffer's error flags, and the masks
-of M1 to M4 and V1 to V3 only. The four lane instances of the top are the changed lane, and
-the top's own layout, its spares and its views other than the lane's are those of release
-1.3. The figures are in the run record "Metal-only change of the lane" (runs/).
+of M1 to M4 and V1 to V3 only. The four lane instances of the top are the changed lane. The
+lane's GDS, netlist, SPEF and Liberty views change, and with them the tops' merged streams
+and Liberty views. The lane's LEF, the tops' netlists, DEF and SPEF, their spares and every
+pin are those of release 1.3. The figures are in the run record "Metal-only change of the
+lane" (runs/).
