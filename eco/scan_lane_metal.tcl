@@ -109,8 +109,9 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# The free spare of a kind nearest to a cell
+# The free spare of a kind nearest to a cell, within the plan's reach
 set used {}
+set spare_reach 30.0
 proc take_spare {kind near} {
   lassign [centre $near] target_x target_y
   set best ""
@@ -129,6 +130,10 @@ proc take_spare {kind near} {
   }
   if {$best eq ""} {
     error "metal: no free spare $kind"
+  }
+  if {$best_d / $::dbu > $::spare_reach} {
+    error [format "metal: the nearest free spare %s is %.1f um from %s, beyond %.0f um" \
+             $kind [expr {$best_d / $::dbu}] [$near getName] $::spare_reach]
   }
   lappend ::used [$best getName]
   puts [format "metal: %s, %.1f um from %s" [$best getName] [expr {$best_d / $::dbu}] [$near getName]]
