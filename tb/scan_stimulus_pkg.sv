@@ -120,6 +120,34 @@ package scan_stimulus_pkg;
       return page;
     endfunction
 
+    // 32-bit values at and next to the column's range limits, with a random
+    // value in every fourth place
+    function scan_page limit_page(scan_config cfg, int column);
+      scan_page     page;
+      logic [255:0] beat;
+      logic [31:0]  limit;
+      logic [31:0]  value;
+      int           range;
+
+      page = new();
+      for (int b = 0; b < 64; b++) begin
+        for (int k = 0; k < 8; k++) begin
+          range = (b + k / 2) % 4;
+          limit = k[0] ? cfg.high[column][range] : cfg.low[column][range];
+          case ((b / 4 + k) % 4)
+            0:       value = limit - 32'd1;
+            1:       value = limit;
+            2:       value = limit + 32'd1;
+            default: value = random32();
+          endcase
+          beat[32 * k +: 32] = value;
+        end
+        page.beats.push_back(beat);
+        page.lasts.push_back(b == 63);
+      end
+      return page;
+    endfunction
+
     // ========================================================================
     // Configurations
     // ========================================================================
@@ -279,7 +307,7 @@ package scan_stimulus_pkg;
     // Each header gets a page of its own at a unique address
     function logic [39:0] add_header(query_plan plan, int row_group, int column, int width, int pass,
                                      tlast_mode_t mode = TLAST_NORMAL, int extra = 0,
-                                     logic reserved = 1'b0);
+                                     logic reserved = 1'b0, scan_page given = null);
       logic [39:0] address;
       logic [31:0] low_bits;
       logic [31:0] minimum;
@@ -290,7 +318,7 @@ package scan_stimulus_pkg;
       low_bits = stimulus.random32();
       address  = {address_serial[27:0], low_bits[11:0]};
       address_serial++;
-      page = stimulus.build_page(width, mode, extra);
+      page = (given != null) ? given : stimulus.build_page(width, mode, extra);
       model.add_page(address, page);
       want = (pass < 0) ? stimulus.chance(50) : (pass != 0);
       stimulus.zone_for(plan.cfg, column, want, minimum, maximum);

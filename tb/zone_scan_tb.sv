@@ -1328,6 +1328,69 @@ module zone_scan_tb;
       randomize_traffic();
       run_query(plan, $sformatf("random query %0d", q));
     end
+    random_limit_bits();
+  endtask
+
+  // Each range holds one random value W, then ~W in a second query, so that
+  // every bit of every range word is 1 in one query and 0 in the other. The
+  // 32-bit values sit at and next to the limits, so a limit bit that is lost
+  // or stuck moves a row in or out. The table is the parity of the four row
+  // bits, so each column's bit shows at bmp_. One row group at a time, with
+  // the columns rotated, so that each column's page takes tags 0 and 1.
+  task automatic random_limit_bits();
+    query_plan   plan;
+    logic [31:0] words [4][4];
+    logic [31:0] word;
+    int          column;
+    string       what;
+
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_gap_percent     = 0;
+    answer_min           = 2;
+    answer_max           = 12;
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 4; r++) begin
+        words[c][r] = stimulus.random32();
+        if (words[c][r] == 32'd0 || words[c][r] == 32'hFFFF_FFFF)
+          words[c][r] = 32'h8000_0001;
+      end
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      what = $sformatf("random range limits over every bit, round %0d", round);
+      plan = make_plan(builder.all_columns_config());
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 4; r++) begin
+          word = (round == 0) ? words[c][r] : ~words[c][r];
+          plan.cfg.low[c][r]  = word;
+          plan.cfg.high[c][r] = word;
+        end
+      end
+      plan.cfg.range_enable  = 16'hFFFF;
+      plan.cfg.column_enable = 4'hF;
+      plan.cfg.combine_table = 16'h6996;
+      plan.cfg.row_groups    = 16'd4;
+      begin_query(plan, 1'b1, 1'b0);
+      for (int g = 0; g < 4; g++) begin
+        for (int k = 0; k < 4; k++) begin
+          column = (g + k) % 4;
+          void'(builder.add_header(plan, g, column, 32, 1, TLAST_NORMAL, 0, 1'b0,
+                                   stimulus.limit_page(plan.cfg, column)));
+        end
+        settle();
+        foreach (plan.headers[i])
+          header_queue.push_back(plan.headers[i]);
+        plan.headers.delete();
+        while (group_edges.size() < g + 1)
+          @(posedge clk);
+        wait_cycles(4);
+      end
+      end_query(plan, what);
+      if (model.pages_fetched != 16)
+        fail($sformatf("%s: %0d pages fetched, expected 16", what, model.pages_fetched));
+    end
   endtask
 
   // ==========================================================================
