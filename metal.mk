@@ -12,7 +12,7 @@
 METAL_DIR     := $(BUILD)/scan_lane_metal
 METAL_SRC     := $(METAL_DIR)/src
 METAL_SCRIPT  := eco/scan_lane_metal.tcl
-METAL_PATCHES := eco/overlong_page_rtl.patch $(wildcard eco/overlong_page_tb.patch)
+METAL_PATCHES := eco/overlong_page_rtl.patch eco/overlong_page_tb.patch
 METAL_BUILD   := $(BUILD)/metal
 METAL_ENV      = $(call stage_env,scan_lane) RESULTS_DIR=$(METAL_DIR)
 
@@ -20,12 +20,14 @@ METAL_ENV      = $(call stage_env,scan_lane) RESULTS_DIR=$(METAL_DIR)
 # Changed sources and their synthesis
 # ----------------------------------------------------------------------------
 
-$(METAL_SRC)/sources.sum: $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) $(METAL_PATCHES) FORCE
+$(METAL_SRC)/sources.sum: $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) scripts/run_bench.sh $(METAL_PATCHES) FORCE
 	$(call update_sum,$@,$(filter-out FORCE,$^),metal sources)
 
 $(METAL_SRC)/patched: $(METAL_SRC)/sources.sum
-	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/scripts
+	mkdir -p $(METAL_SRC)/scripts
 	cp -r rtl tb $(METAL_SRC)/
+	cp scripts/run_bench.sh $(METAL_SRC)/scripts/
 	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
 	touch $@
 
