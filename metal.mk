@@ -188,3 +188,27 @@ metal-test: $(BUILD)/scan_lane/final.odb
 	grep -q 'has base wires on' $(CHECKS_BUILD)/metal_test/metal.log \
 	  || { echo "metal-test: the script stopped for another reason" >&2; exit 1; }; \
 	echo "metal-test: the touched nets' wires on M3 and M4 were found"
+
+# ----------------------------------------------------------------------------
+# The change's bench run on both RTLs
+# ----------------------------------------------------------------------------
+
+# The overlong run passes on the changed RTL, and must fail on release 1.3's
+# lane with the same bench
+.PHONY: overlong-test overlong-test-base
+overlong-test: $(METAL_SRC)/patched
+	@echo "== checks: the overlong run on the changed RTL"
+	cd $(METAL_SRC) && BENCH_JOBS=$(THREADS) scripts/run_bench.sh overlong
+
+overlong-test-base: $(METAL_SRC)/patched
+	@echo "== checks: the overlong run on release 1.3's RTL, which must fail"
+	rm -rf $(CHECKS_BUILD)/overlong_base
+	mkdir -p $(CHECKS_BUILD)/overlong_base/scripts
+	cp -r rtl tb $(CHECKS_BUILD)/overlong_base/
+	cp scripts/run_bench.sh $(CHECKS_BUILD)/overlong_base/scripts/
+	patch -p1 -s -d $(CHECKS_BUILD)/overlong_base < eco/overlong_page_tb.patch
+	@status=0; cd $(CHECKS_BUILD)/overlong_base && BENCH_JOBS=$(THREADS) scripts/run_bench.sh overlong \
+	  > run.txt 2>&1 || status=$$?; \
+	cat run.txt; grep -h 'ERROR\|BENCH FAIL' build/bench/logs/*.log | head -3; \
+	test $$status -eq 1 || { echo "overlong-test-base: the bench exited $$status, not 1" >&2; exit 1; }; \
+	echo "overlong-test-base: the overlong run fails on release 1.3's lane"
