@@ -17,6 +17,9 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+# Spare flip-flops hold no state of the design until a fix takes them, so
+# they are counted apart
+SPARE_FLOP = re.compile(r"(^|[/.])spare_g\d+_dff_\d+$")
 KIT_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 # The wrapper counts as a gate where a netlist keeps it as a black box
@@ -469,6 +472,7 @@ def measure(design):
 
     flops = []
     gates = 0
+    spares = 0
     for master, name, pins in design.cells:
         kit = KIT_CELL.search(master) is not None
         if kit and GATE.match(master):
@@ -492,6 +496,9 @@ def measure(design):
                     add_driver(net, ("repeater", pins["A"][0]))
                 else:
                     add_driver(net, ("cell", f"{name} ({master})"))
+        if FLOP.match(master) and SPARE_FLOP.search(name):
+            spares += 1
+            continue
         if FLOP.match(master):
             clock = pins.get("CLK", [])
             if len(clock) != 1:
@@ -526,7 +533,7 @@ def measure(design):
     counts = {"gated": 0, "port": 0, "other": 0}
     for name, clock in flops:
         counts[source_of(clock, name)] += 1
-    return len(flops), counts, gates
+    return len(flops), counts, gates, spares
 
 
 # ============================================================================
@@ -558,7 +565,7 @@ def main():
             modules = parse_netlist(path)
             top = top_of(modules, path, arguments.top)
             design = Design(modules, top)
-            registers, counts, gates = measure(design)
+            registers, counts, gates, spares = measure(design)
             if registers == 0:
                 raise NetlistError("no flip-flop")
         except (OSError, NetlistError, RecursionError) as error:
@@ -573,7 +580,7 @@ def main():
         share = 100.0 * counts["gated"] / registers
         print(f"CLOCK-GATE-SHARE level {top} registers {registers} gated {counts['gated']} "
               f"share {share:.2f} gates {gates} port {counts['port']} other {counts['other']} "
-              f"netlist {path}")
+              f"spares {spares} netlist {path}")
 
     # A top that places other given levels also gets a figure for the whole block
     for top, (registers, gated, gates, blocks) in levels.items():
