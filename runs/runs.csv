@@ -108,3 +108,12 @@ RC5,scan_lane,final (commit 66f0998; clean clone; make signoff; SIGNOFF PASS; fi
 RC5,bitmap_merge,final (SIGNOFF PASS; final DEF equal to RC4's; slack and area from sign-off),36.1,0,7.3,0,0,2663.0
 RC5,zone_scan,final (SIGNOFF PASS; release 1.2; final DEF equal to X4's; 4,174 hold cells; slack and area from sign-off),15.7,0,4.9,0,0,4722.9
 RC5,zone_scan_eco,final (SIGNOFF PASS; 105 cells changed (0.29%); 4,036 hold cells; slack and area from sign-off),11.4,0,5.0,,0,4718.1
+S1,scan_lane,final (spares legalized with the level's cells free; flow figures),31.6,0,13.3,0,,3735.5
+S1,bitmap_merge,final (spares legalized with the level's cells free; flow figures),44.6,0,13.6,0,,2732.8
+S2,scan_lane,final (level's cells locked while the spares are legalized; flow figures),42.6,0,12.5,0,,3738.6
+S2,bitmap_merge,final (level's cells locked while the spares are legalized; flow figures),32.8,0,13.5,0,,2699.2
+S2,zone_scan,final (57 spare groups; a clock buffer 37.2 um from a spare; flow figures),9.4,0,5.2,0,,4728.0
+RC6,scan_lane,final (commit edc304d; clean clone; make signoff; SIGNOFF PASS; release 1.3; 360 spares; slack and area from sign-off),49.6,0,12.5,0,0,3738.6
+RC6,bitmap_merge,final (SIGNOFF PASS; 270 spares; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
+RC6,zone_scan,final (SIGNOFF PASS; release 1.3; 59 spare groups; 2,146 hold cells; slack and area from sign-off),34.2,0,7.3,0,0,4648.6
+RC6,zone_scan_eco,final (SIGNOFF PASS; 94 cells changed (0.27%); 2,029 hold cells; slack and area from sign-off),11.5,0,7.1,,0,4646.0

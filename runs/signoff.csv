@@ -3,65 +3,65 @@ bitmap_merge,bench_done_to_dispatch_cycles,3
 bitmap_merge,bench_header_to_fetch_cycles,3
 bitmap_merge,bench_peak_rows_per_kilocycle,32000
 bitmap_merge,bench_rows_per_kilocycle,31858
-bitmap_merge,cell_area_um2,2662.99
+bitmap_merge,cell_area_um2,2699.21
 bitmap_merge,core_area_um2,9349.51
 bitmap_merge,die_area_um2,9792
 bitmap_merge,excepted_endpoints,0
 bitmap_merge,exceptions,6
-bitmap_merge,hold_slack_ns,0.007328
+bitmap_merge,hold_slack_ns,0.013494
 bitmap_merge,period_ns,1
-bitmap_merge,power_mw,55.5466
-bitmap_merge,setup_slack_ns,0.036133
+bitmap_merge,power_mw,55.6456
+bitmap_merge,setup_slack_ns,0.034424
 bitmap_merge,synth_cells,12296
 bitmap_merge,timed_endpoints,25002
-bitmap_merge,wire_length_um,118936
+bitmap_merge,wire_length_um,119549
 scan_lane,bench_done_to_dispatch_cycles,3
 scan_lane,bench_header_to_fetch_cycles,3
 scan_lane,bench_peak_rows_per_kilocycle,32000
 scan_lane,bench_rows_per_kilocycle,31858
-scan_lane,cell_area_um2,3681.65
+scan_lane,cell_area_um2,3738.57
 scan_lane,core_area_um2,11788.1
 scan_lane,die_area_um2,12288
 scan_lane,excepted_endpoints,0
 scan_lane,exceptions,6
-scan_lane,hold_slack_ns,0.010499
+scan_lane,hold_slack_ns,0.012516
 scan_lane,period_ns,1
-scan_lane,power_mw,19.1264
-scan_lane,setup_slack_ns,0.04607
+scan_lane,power_mw,19.3947
+scan_lane,setup_slack_ns,0.049587
 scan_lane,synth_cells,17760
 scan_lane,timed_endpoints,30135
-scan_lane,wire_length_um,151506
+scan_lane,wire_length_um,151586
 zone_scan,bench_done_to_dispatch_cycles,3
 zone_scan,bench_header_to_fetch_cycles,3
 zone_scan,bench_peak_rows_per_kilocycle,32000
 zone_scan,bench_rows_per_kilocycle,31858
-zone_scan,cell_area_um2,4722.88
+zone_scan,cell_area_um2,4648.61
 zone_scan,core_area_um2,84502
 zone_scan,die_area_um2,86400
 zone_scan,excepted_endpoints,6982
 zone_scan,exceptions,18
-zone_scan,hold_slack_ns,0.004906
+zone_scan,hold_slack_ns,0.007336
 zone_scan,max_delays_ns,3.5
 zone_scan,period_ns,1
-zone_scan,power_mw,154.953
-zone_scan,setup_slack_ns,0.015703
-zone_scan,synth_cells,17518
+zone_scan,power_mw,156.199
+zone_scan,setup_slack_ns,0.03415
+zone_scan,synth_cells,17542
 zone_scan,timed_endpoints,37855
-zone_scan,wire_length_um,404352
+zone_scan,wire_length_um,394023
 zone_scan_eco,bench_done_to_dispatch_cycles,3
 zone_scan_eco,bench_header_to_fetch_cycles,3
 zone_scan_eco,bench_peak_rows_per_kilocycle,32000
 zone_scan_eco,bench_rows_per_kilocycle,31858
-zone_scan_eco,cell_area_um2,4718.09
+zone_scan_eco,cell_area_um2,4646.05
 zone_scan_eco,core_area_um2,84502
 zone_scan_eco,die_area_um2,86400
 zone_scan_eco,excepted_endpoints,6982
 zone_scan_eco,exceptions,18
-zone_scan_eco,hold_slack_ns,0.004993
+zone_scan_eco,hold_slack_ns,0.007143
 zone_scan_eco,max_delays_ns,3.5
 zone_scan_eco,period_ns,1
-zone_scan_eco,power_mw,154.962
-zone_scan_eco,setup_slack_ns,0.011411
-zone_scan_eco,synth_cells,17518
+zone_scan_eco,power_mw,156.177
+zone_scan_eco,setup_slack_ns,0.011475
+zone_scan_eco,synth_cells,17542
 zone_scan_eco,timed_endpoints,37855
-zone_scan_eco,wire_length_um,416220
+zone_scan_eco,wire_length_um,405850
