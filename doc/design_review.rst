@@ -14,7 +14,11 @@ from a review of the runs, reports and layout picture of the first full pass. Ro
 come from the review of the test clocking of release 1.2 (Specification, section 9.1),
 made against the requirements, the specification and the RTL before the constraints
 changed, by working the three cases of that section and the remaining port paths through
-it.
+it. Rows V1 to V12 come from the review of release 1.4's change of the overlong page rule
+and of the spare cell plan of release 1.3, made against the requirements and the
+specification by working three cases through the RTL with the change (an overlong page in a
+row group that also has a short page, an overlong page whose tlast comes late, and an
+overlong page across a core reset) and by simulating them in a scratch bench.
 Every fix is part of the Specification and the Interface specification. The last column
 names the bench run (+test=NAME), the model run by make model or the flow run that checks
 the case, and says so where that check has not run yet. The findings are given in the
@@ -219,3 +223,52 @@ group in error. The rows that name it are not covered until it passes.
    the core period, as the constraints give.", "Read only"
    T9, "Changes to the stage stamps rode in the same change.", low, "Committed apart.", "Commit
    history"
+   V1, "The bench and its reference model still expected an overlong page to set its row
+   group's error flag, so the pages and latency runs failed on the changed RTL, and the change's
+   rules read a bench patch that did not exist.", high, "The bench patch of the change
+   (reference model, the pages run's overlong cases, and the overlong checks) applies to the
+   changed copy beside the RTL patch.", "Bench runs on the changed RTL; make overlong-test;
+   sign-off of the changed lane and of both tops with it (run RC7)"
+   V2, "No run stated the change's own cases: an overlong and a short page in one row group,
+   a row group that waits for its overlong page's tlast, and a core reset while surplus beats
+   are awaited.", medium, "The overlong checks cover the three cases, and the errors run
+   ends with them.", "make overlong-test (passes), make overlong-test-base (fails on release
+   1.3's lane)"
+   V3, "The Specification (section 2.2) and Protocol models (section 6.2) still gave the old
+   rule, and the slot_protocol model still models it.", medium, "Both documents give the
+   release 1.4 rule. The model keeps the release 1.3 rule, which Protocol models, section
+   6.2 states.", "Read only; the model was not run again"
+   V4, "Interface specification, section 4.5 did not say that a row group with an overlong
+   page waits for that page's tlast.", low, "Section 4.5 says so.", "Read only; the overlong
+   checks of the bench"
+   V5, "make signoff built and signed off only the base, never the changed lane or the tops
+   with it, and the release 1.3 views were not committed.", high, "make signoff builds release
+   1.3, the change and a build folder with the changed lane, and signs off the merge, the
+   changed lane and both tops with it, then runs the own checks there (make metal-checks).
+   The release 1.3 base's LEF and hashes are committed in views/release_1_3.", "Run RC7"
+   V6, "The spare check could not pass on the changed lane, whose fix takes five spares and
+   ties a pin of the logic to a spare tie net.", medium, "The check takes the spares in use
+   and the tied pins as expected counts for the changed lane.", "make metal-checks
+   (check-spares)"
+   V7, "The change's script stated without a check that no rerouted net had a wire above M4,
+   and reported no slack for the added inverter load.", low, "The script stops when a
+   touched net has or gains a wire on V4 to M6 (make metal-test fails it on M3 and M4 taken
+   as frozen), and reports the lane's slack after the change.", "make metal-test; the
+   change's log; sign-off frozen check of the changed lane"
+   V8, "The Integration notes said nothing about spares or releases 1.3 and 1.4.", medium,
+   "Integration notes, section 9: names, mix, test generation, the masks that a fix may
+   change per level, the shared lane masks and the views that release 1.4 changes.", "Read
+   only"
+   V9, "The top's spare flip-flops are all on clk, so a fix in the hclk domain has no spare
+   state bit on its own tree.", low, "Not changed in release 1.3; Integration notes, section
+   9 states it.", "Open"
+   V10, "The reach check measures to the nearest spare of any kind, and the change's script
+   took the nearest spare of a kind with no bound.", low, "The script stops beyond 30 um. The
+   check's way of measuring is stated in the record of the spare cells.", "The change's
+   log (every spare within 9 um); Spare cells of release 1.3, section 4"
+   V11, "The figures of Specification, section 6.8 and the release 1.3 hashes rested on a
+   build with no record.", medium, "Run RC6 is recorded, and the figures come from it.",
+   "Spare cells of release 1.3; runs.csv"
+   V12, "The patch kept a page_error term that is now always true without saying why.",
+   low, "The patch's header says that page_error keeps the logic of release 1.3 for the
+   equivalence of the metal-only change.", "Read only"

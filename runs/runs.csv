@@ -117,3 +117,10 @@ RC6,scan_lane,final (commit edc304d; clean clone; make signoff; SIGNOFF PASS; re
 RC6,bitmap_merge,final (SIGNOFF PASS; 270 spares; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
 RC6,zone_scan,final (SIGNOFF PASS; release 1.3; 59 spare groups; 2,146 hold cells; slack and area from sign-off),34.2,0,7.3,0,0,4648.6
 RC6,zone_scan_eco,final (SIGNOFF PASS; 94 cells changed (0.27%); 2,029 hold cells; slack and area from sign-off),11.5,0,7.1,,0,4646.0
+M1,scan_lane_metal,final (gate at the flags' D pins: INV and AOI21 spares; flow figures; not kept),27.2,0,13.3,0,,3735.5
+M4,scan_lane_metal,final (load terms masked by !beat_awaiting; sign-off equiv failed on 2 registers; not kept),42.6,0,12.5,0,,3738.6
+M5,scan_lane_metal,final (beat_awaiting out of both cones; frozen failed on V4 and M5; not kept),42.6,0,12.5,0,,3738.6
+RC7,scan_lane_metal,final (commit a2d29a2; clean clone; make signoff; SIGNOFF PASS; release 1.4; 5 spare gates and 1 tie cell; slack and area from sign-off),49.6,0,12.5,0,0,3738.6
+RC7,bitmap_merge,final (SIGNOFF PASS; release 1.3's layout rebuilt; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
+RC7,zone_scan,final (SIGNOFF PASS with the changed lane; release 1.3's layout; slack and area from sign-off),34.2,0,7.3,0,0,4648.6
+RC7,zone_scan_eco,final (SIGNOFF PASS with the changed lane; release 1.3's layout; slack and area from sign-off),11.5,0,7.1,,0,4646.0
