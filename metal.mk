@@ -136,7 +136,7 @@ METAL_OLD = $(foreach f,final.odb final.def final.v 1_synth.v, \
 # ----------------------------------------------------------------------------
 
 # Hashes of the routed base lane's netlist, DEF and timing views. Release
-# 1.3 commits this file and the lane's LEF in views/release_1_3, and the
+# 1.3 commits this file in views/release_1_3, and the
 # change's sign-off compares them with the rebuilt base ([[rebuilt]]).
 BASE_VIEW_FILES := final.v final.def $(foreach c,$(CORNERS),abstract/scan_lane_$(c).lib)
 

@@ -245,7 +245,7 @@ group in error. The rows that name it are not covered until it passes.
    with it, and the release 1.3 views were not committed.", high, "make signoff builds release
    1.3, the change and a build folder with the changed lane, and signs off the merge, the
    changed lane and both tops with it, then runs the own checks there (make metal-checks).
-   The release 1.3 base's LEF and hashes are committed in views/release_1_3.", "Run RC7"
+   The hashes of the release 1.3 base's routed views are committed in views/release_1_3.", "Run RC7"
    V6, "The spare check could not pass on the changed lane, whose fix takes five spares and
    ties a pin of the logic to a spare tie net.", medium, "The check takes the spares in use
    and the tied pins as expected counts for the changed lane.", "make metal-checks

@@ -146,9 +146,12 @@ run gained nothing and was not kept.
 
 Run RC7 is one ``make -j 3 SIGNOFF_CORES=12 signoff`` on commit a2d29a2
 from a clean clone with an empty build folder (121 minutes on a loaded
-machine). It rebuilt release 1.3's layouts, and the rebuilt lane's LEF
-and the hashes of its routed netlist, DEF and timing views equal those
-that release 1.3 commits (sign-off rebuilt check). The sign-off verdicts
+machine). It rebuilt release 1.3's layouts, and the hashes of the
+rebuilt lane's routed netlist, DEF and timing views equal those that
+release 1.3 commits (sign-off rebuilt check). RC7 also compared the
+lane's LEF with a committed copy, equal too; that copy carried the
+router's name in its header and was taken out of the repository after
+the run, so the committed check is the hashes alone. The sign-off verdicts
 and figures are given in the following table (setup at SS, hold at FF in
 the worst mode, ps).
 

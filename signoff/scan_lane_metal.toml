@@ -41,13 +41,9 @@ reason = "a metal-only change on the spare cells of release 1.3's lane, whose ma
 # Release 1.3 base
 # ============================================================================
 
-# The rebuilt base lane is the one that release 1.3 signed off: its LEF, and
-# the hashes of its routed netlist, DEF and timing views, as make
-# base-views writes them.
-[[rebuilt]]
-committed = "views/release_1_3/scan_lane.lef"
-built     = "$base_dir/abstract/scan_lane.lef"
-
+# The rebuilt base lane is the one that release 1.3 signed off: the hashes
+# of its routed netlist, DEF and timing views, as make base-views writes
+# them.
 [[rebuilt]]
 committed = "views/release_1_3/scan_lane.sha256"
 built     = "$base_dir/release_views.sha256"

@@ -119,8 +119,8 @@ bench and scripts are release 1.3's, and `make signoff-base` is release
 a copy, and makes the fix by `eco/scan_lane_metal.tcl` on a copy of the
 routed lane, in build/scan_lane_metal. The tops with the changed lane are
 judged in build/metal, a build folder of links with their own merged
-streams and views. The rebuilt base lane equals release 1.3's: its LEF and
-the hashes of its routed netlist, DEF and timing views are committed in
+streams and views. The rebuilt base lane equals release 1.3's: the hashes of
+its routed netlist, DEF and timing views are committed in
 `views/release_1_3` and compared by sign-off's rebuilt check. A full
 re-spin from the new RTL would instead synthesize the changed page buffer
 and place and route every level again, with new base masks; its logic
