@@ -151,7 +151,8 @@ rebuilt lane's routed netlist, DEF and timing views equal those that
 release 1.3 commits (sign-off rebuilt check). RC7 also compared the
 lane's LEF with a committed copy, equal too; that copy carried the
 router's name in its header and was taken out of the repository after
-the run, so the committed check is the hashes alone. The sign-off verdicts
+the run (commit 4949655), so the committed check is the hashes alone;
+rerun on RC7's build at that commit, it passes. The sign-off verdicts
 and figures are given in the following table (setup at SS, hold at FF in
 the worst mode, ps).
 

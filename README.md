@@ -121,7 +121,9 @@ routed lane, in build/scan_lane_metal. The tops with the changed lane are
 judged in build/metal, a build folder of links with their own merged
 streams and views. The rebuilt base lane equals release 1.3's: the hashes of
 its routed netlist, DEF and timing views are committed in
-`views/release_1_3` and compared by sign-off's rebuilt check. A full
+`views/release_1_3` and compared by sign-off's rebuilt check (RC7 also
+compared the lane's LEF, with which it agreed; that copy was taken out at
+commit 4949655 because its header named the router). A full
 re-spin from the new RTL would instead synthesize the changed page buffer
 and place and route every level again, with new base masks; its logic
 would equal the fix's, and its layout, cells and timing would differ.
