@@ -107,9 +107,10 @@ module page_buffer
         end
       end
 
-      // Beats past the 2w-th are dropped up to tlast
+      // Beats past the 2w-th are dropped up to tlast. They leave the error
+      // flag clear, because a page that ended by count has a correct bitmap,
+      // and page_error pulses for each of them (PAGE_ERROR is sticky).
       if (beat_valid && beat_awaiting) begin
-        error[beat_buffer] <= 1'b1;
         if (beat_last) begin
           tlast_seen[beat_buffer] <= 1'b1;
         end

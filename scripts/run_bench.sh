@@ -37,6 +37,7 @@ runs=(
   "+test=fabric_reset"
   "+test=both_resets"
   "+test=registers"
+  "+test=overlong"
 )
 
 # Selection

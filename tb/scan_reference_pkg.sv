@@ -360,9 +360,10 @@ package scan_reference_pkg;
       closed_by_command = 1'b1;
     endfunction
 
-    // Row bits of one page, with the early and late tlast rules
+    // Row bits of one page, with the early and late tlast rules. A short page
+    // sets PAGE_ERROR and its row group's flag, an overlong one PAGE_ERROR only.
     function logic [511:0] page_rows(int column, scan_page page, int width, output bit error,
-                                     output logic [511:0] written_rows);
+                                     output bit flagged, output logic [511:0] written_rows);
       logic [255:0] data [MAX_PAGE_BEATS + 1];
       logic [511:0] window;
       logic [511:0] rows;
@@ -390,14 +391,17 @@ package scan_reference_pkg;
       if (first_last + 1 < page_beats) begin
         written = first_last + 1;
         error   = 1'b1;
+        flagged = 1'b1;
       end
       else if (first_last + 1 == page_beats) begin
         written = page_beats;
         error   = 1'b0;
+        flagged = 1'b0;
       end
       else begin
         written = page_beats;
         error   = 1'b1;
+        flagged = 1'b0;
       end
 
       for (int b = 0; b <= MAX_PAGE_BEATS; b++)
@@ -427,6 +431,7 @@ package scan_reference_pkg;
       logic [3:0]   index;
       bit           error;
       bit           this_error;
+      bit           this_flagged;
       int           live_count;
       expected_beat_t beat;
 
@@ -441,16 +446,16 @@ package scan_reference_pkg;
       for (int c = 0; c < 4; c++) begin
         column_rows[c] = '0;
         if (live[c]) begin
-          column_rows[c] = page_rows(c, open_pages[c], widths[c], this_error, column_written);
+          column_rows[c] = page_rows(c, open_pages[c], widths[c], this_error, this_flagged, column_written);
           all_written    = all_written & column_written;
           if (verbose)
             $display("model: row group %0d column %0d width %0d beats %0d of %0d, rows written %0d",
                      current_row_group, c, widths[c], open_pages[c].beats.size(), 2 * widths[c],
                      $countones(column_written));
-          if (this_error) begin
-            error      = 1'b1;
+          if (this_error)
             page_error = 1'b1;
-          end
+          if (this_flagged)
+            error = 1'b1;
           live_count++;
         end
       end
