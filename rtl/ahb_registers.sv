@@ -67,16 +67,17 @@ module ahb_registers
   logic       write_q;
   logic [9:0] word_q;
 
+  // hresetn can fall at any time. Only access_q takes it, so an access either
+  // reaches its data phase whole or not at all, and the word and direction
+  // never mix old and reset bits.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       access_q <= 1'b0;
-      write_q  <= 1'b0;
-      word_q   <= '0;
     end else begin
       access_q <= ahb_hsel & ahb_htrans[1] & ahb_hready;
-      write_q  <= ahb_hwrite;
-      word_q   <= ahb_haddr[11:2];
     end
+    write_q <= ahb_hwrite;
+    word_q  <= ahb_haddr[11:2];
   end
 
   // ==========================================================================
@@ -91,9 +92,10 @@ module ahb_registers
   logic       control_write;
   logic       status_write;
 
-  // hresetn gates the data phase as well, so that an access that straddles the
-  // reset edge has no effect.
-  assign write_active = access_q & write_q & hresetn;
+  // The data phase takes no term of hresetn. The holding registers' enables
+  // then come from flops alone, so a write whose data phase ends as hresetn
+  // falls is written whole.
+  assign write_active = access_q & write_q;
 
   assign range_word  = (word_q[9:5] == 5'b00010);
   assign range_index = word_q[4:1];

@@ -29,6 +29,7 @@ module config_bridge
   // Core side
   input  logic                 clk,
   input  logic                 core_reset,
+  input  logic                 core_reset_early,
   input  logic                 scan_en,
   input  logic                 quiet_done,
   output logic                 query_clear,
@@ -65,8 +66,10 @@ module config_bridge
 
   logic req;
   logic ack_sync;
+  logic taken_sync;
   logic close_req;
   logic ack;
+  logic taken;
 
   synchronizer u_ack_sync (
     .clk      (hclk),
@@ -74,7 +77,15 @@ module config_bridge
     .data_out (ack_sync)
   );
 
-  assign busy = req | ack_sync;
+  synchronizer u_taken_sync (
+    .clk      (hclk),
+    .data_in  (taken),
+    .data_out (taken_sync)
+  );
+
+  // A request that the core has taken keeps BUSY high after a fabric reset
+  // has cleared req
+  assign busy = req | ack_sync | taken_sync;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -94,13 +105,45 @@ module config_bridge
     end
   end
 
-  // Core counters and flags are stable while ack is low, so the copies load
-  // only while BUSY is 0. A start clears them for the new query.
+  // The core's counters and flags are sampled on every hclk edge, and a copy
+  // takes a field only while BUSY is 0 and two successive samples of it agree.
+  // A field that changes near an edge (a core reset clears them all at once,
+  // and stale beats count between queries) is therefore never copied half
+  // changed. STALE_BEATS is sampled in Gray code and decoded after the samples.
   logic        page_error_flag;
   logic        stale_data_flag;
   logic [15:0] row_groups_sent_count;
   logic [15:0] stale_beats_gray;
 
+  logic [2:0]  status_sample_flags;
+  logic [15:0] status_sample_fetched;
+  logic [15:0] status_sample_dropped;
+  logic [15:0] status_sample_sent;
+  logic [15:0] status_sample_rejected;
+  logic [15:0] status_sample_stale;
+  logic [2:0]  status_last_flags;
+  logic [15:0] status_last_fetched;
+  logic [15:0] status_last_dropped;
+  logic [15:0] status_last_sent;
+  logic [15:0] status_last_rejected;
+  logic [15:0] status_last_stale;
+
+  always_ff @(posedge hclk) begin
+    status_sample_flags    <= {header_error, page_error_flag, stale_data_flag};
+    status_sample_fetched  <= pages_fetched;
+    status_sample_dropped  <= pages_dropped;
+    status_sample_sent     <= row_groups_sent_count;
+    status_sample_rejected <= headers_rejected;
+    status_sample_stale    <= stale_beats_gray;
+    status_last_flags      <= status_sample_flags;
+    status_last_fetched    <= status_sample_fetched;
+    status_last_dropped    <= status_sample_dropped;
+    status_last_sent       <= status_sample_sent;
+    status_last_rejected   <= status_sample_rejected;
+    status_last_stale      <= status_sample_stale;
+  end
+
+  // A start clears the copies for the new query
   always_ff @(posedge hclk) begin
     if (!hresetn || start) begin
       status_header_error     <= 1'b0;
@@ -112,14 +155,30 @@ module config_bridge
       status_headers_rejected <= '0;
       status_stale_beats      <= '0;
     end else if (!busy) begin
-      status_header_error     <= header_error;
-      status_page_error       <= page_error_flag;
-      status_stale_data       <= stale_data_flag;
-      status_pages_fetched    <= pages_fetched;
-      status_pages_dropped    <= pages_dropped;
-      status_row_groups_sent  <= row_groups_sent_count;
-      status_headers_rejected <= headers_rejected;
-      status_stale_beats      <= gray_to_binary(stale_beats_gray);
+      if (status_sample_flags[2] == status_last_flags[2]) begin
+        status_header_error <= status_last_flags[2];
+      end
+      if (status_sample_flags[1] == status_last_flags[1]) begin
+        status_page_error <= status_last_flags[1];
+      end
+      if (status_sample_flags[0] == status_last_flags[0]) begin
+        status_stale_data <= status_last_flags[0];
+      end
+      if (status_sample_fetched == status_last_fetched) begin
+        status_pages_fetched <= status_last_fetched;
+      end
+      if (status_sample_dropped == status_last_dropped) begin
+        status_pages_dropped <= status_last_dropped;
+      end
+      if (status_sample_sent == status_last_sent) begin
+        status_row_groups_sent <= status_last_sent;
+      end
+      if (status_sample_rejected == status_last_rejected) begin
+        status_headers_rejected <= status_last_rejected;
+      end
+      if (status_sample_stale == status_last_stale) begin
+        status_stale_beats <= gray_to_binary(status_last_stale);
+      end
     end
   end
 
@@ -163,11 +222,29 @@ module config_bridge
     .data_out (close_sync)
   );
 
-  // A start is taken from the level of req_sync, so a request that a core
-  // reset interrupted before its acknowledge crossed starts again once the
-  // quiet time has passed.
-  assign load        = (phase == PHASE_IDLE) & req_sync & quiet_done;
+  // A request is taken as soon as it crosses, in the quiet time too, and held
+  // until its query has been loaded, so a fabric reset that clears req cannot
+  // lose it. It is loaded once the quiet time has passed. req falls only on
+  // the acknowledge of the load, so after a core reset that cleared taken the
+  // request is taken again.
+  //
+  // No request is taken or loaded once a core reset has passed its
+  // synchronizer. An acknowledge raised before that lasts until the reset
+  // reaches the bridge, four clk cycles or more, which always crosses to hclk.
+  assign load        = (phase == PHASE_IDLE) & (req_sync | taken) & quiet_done & ~core_reset_early;
   assign query_clear = load;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      taken <= 1'b0;
+    end else if (phase == PHASE_IDLE) begin
+      if (req_sync && !core_reset_early) begin
+        taken <= 1'b1;
+      end
+    end else if (phase == PHASE_LOADING && broadcast_done && !req_sync) begin
+      taken <= 1'b0;
+    end
+  end
 
   assign query_ended = input_closed & (outstanding == 16'd0) & ~descriptor_sent;
 
@@ -204,8 +281,20 @@ module config_bridge
     end
   end
 
+  // A CLOSE that has reached the core is kept until the next load, so a
+  // fabric reset that clears close_req cannot reopen the input
+  logic close_held;
+
+  always_ff @(posedge clk) begin
+    if (core_reset || load) begin
+      close_held <= 1'b0;
+    end else if (close_command) begin
+      close_held <= 1'b1;
+    end
+  end
+
   assign input_open    = (phase == PHASE_RUNNING);
-  assign close_command = (phase == PHASE_RUNNING) & close_sync;
+  assign close_command = (phase == PHASE_RUNNING) & (close_sync | close_held);
 
   // ==========================================================================
   // Shadow configuration

@@ -8,6 +8,7 @@ module reset_control
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  output logic             core_reset_early,
   output logic [3:0]       core_reset_top,
   output logic [LANES-1:0] core_reset_lane,
   output logic             core_reset_merge
@@ -32,6 +33,10 @@ module reset_control
   // The port drives the pipeline directly in test mode, so that the tester
   // controls reset without the synchronizer's two-cycle delay.
   assign reset_source = test_mode ? ~rst_n : ~rst_n_sync;
+
+  // The start handshake stops taking requests as soon as a reset has passed
+  // the synchronizer, ahead of the pipeline
+  assign core_reset_early = reset_source;
 
   // Distribution: root, branch and leaf stage for every destination
   always_ff @(posedge clk) begin

@@ -494,12 +494,26 @@ module scan_scheduler
   assign single_column = (column_enable != '0) & ((column_enable & (column_enable - 1'b1)) == '0);
   assign port_danger   = port_last_group | (single_column & port_last_but_one);
 
+  // A header held over from the previous query is counted again in the cycle
+  // in which the scheduler retests it, once the new configuration is loaded.
+  // It is the query's first header, so only its column can reject it.
+  logic [COLUMNS-1:0] replay_bit;
+  logic               replay_enabled;
+
+  assign replay_bit     = COLUMNS'(1) << s2_column;
+  assign replay_enabled = |(column_enable & replay_bit);
+
   always_ff @(posedge clk) begin
     if (core_reset || query_clear) begin
       port_any    <= 1'b0;
       port_seen   <= '0;
       port_opened <= '0;
       port_closed <= 1'b0;
+    end else if (s2_retest) begin
+      port_any    <= replay_enabled;
+      port_seen   <= replay_enabled ? replay_bit : '0;
+      port_opened <= {15'd0, replay_enabled};
+      port_closed <= replay_enabled & (replay_bit == column_enable) & port_one_short;
     end else begin
       if (port_take) begin
         port_any    <= 1'b1;
@@ -513,10 +527,15 @@ module scan_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (port_take && port_outcome.new_group) begin
+    if (s2_retest) begin
+      port_last <= s2_row_group;
+    end else if (port_take && port_outcome.new_group) begin
       port_last <= port_row_group;
     end
   end
+
+  replay_port_idle : assert property (@(posedge clk) disable iff (core_reset)
+    s2_retest |-> !port_valid && port_opened == '0);
 
   assign admit = processing & ~close_command & ~port_closed & ~port_closing & ~(port_danger & header_ready);
 
@@ -550,46 +569,30 @@ module scan_scheduler
   end
 
   // ==========================================================================
-  // Dispatch
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      dispatch_valid <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        dispatch_valid[lane] <= take & (free_index[2:1] == 2'(lane));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      dispatch_buffer <= free_index[0];
-      dispatch_width  <= s2_width;
-      dispatch_column <= s2_column;
-      dispatch_slot   <= new_group ? ring : group_slot;
-    end
-  end
-
-  // ==========================================================================
   // Fetch port
   // ==========================================================================
 
-  // fetch_tready only steers the port register and the skid pointers, so the
-  // scheduler's decision never waits for the pin.
-  logic [FETCH_BITS-1:0] fetch_entry;
-  logic [FETCH_BITS-1:0] skid_data [SKID];
+  // fetch_tready only steers the port register, the skid pointers and the
+  // dispatch, so the scheduler's decision never waits for the pin. Each entry
+  // also carries the page's dispatch, which leaves for the lane as the fetch
+  // is presented: a tag's beats are taken from its fetch's presentation on,
+  // not while the fetch still waits in the skid buffer.
+  localparam int ENTRY_BITS = FETCH_BITS + 5 + 2 + 5;
+
+  logic [ENTRY_BITS-1:0] fetch_entry;
+  logic [ENTRY_BITS-1:0] skid_data [SKID];
   logic                  skid_head;
   logic                  skid_tail;
   logic                  output_free;
   logic                  skid_push;
   logic                  skid_pop;
-  logic [FETCH_BITS-1:0] fetch_word;
+  logic [ENTRY_BITS-1:0] fetch_word;
   logic [5:0]            page_width;
+  logic [4:0]            page_slot;
 
   assign page_width  = {1'b0, s2_width} + 6'd1;
-  assign fetch_entry = {free_index, page_width, s2_address};
+  assign page_slot   = new_group ? ring : group_slot;
+  assign fetch_entry = {s2_width, s2_column, page_slot, free_index, page_width, s2_address};
 
   assign output_free = ~fetch_tvalid | fetch_tready;
   assign skid_pop    = output_free & (skid_count != '0);
@@ -624,7 +627,7 @@ module scan_scheduler
   end
 
   // The port register sits behind a clock gate, so fetch_tready drives one
-  // gate enable and the skid pointers instead of 49 load enables.
+  // gate enable and the skid pointers instead of 61 load enables.
   logic skid_any;
   logic fetch_load;
   logic fetch_clk;
@@ -639,12 +642,39 @@ module scan_scheduler
     .gated_clk   (fetch_clk)
   );
 
+  logic [ENTRY_BITS-1:0] next_word;
+
+  assign next_word = skid_any ? skid_data[skid_head] : fetch_entry;
+
   always_ff @(posedge fetch_clk) begin
-    fetch_word <= skid_any ? skid_data[skid_head] : fetch_entry;
+    fetch_word <= next_word;
   end
 
   // The beat count is twice the width, so its low bit is a constant 0
   assign fetch_tdata = {{(64-FETCH_BITS-1){1'b0}}, fetch_word[FETCH_BITS-1:40], 1'b0, fetch_word[39:0]};
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      dispatch_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        dispatch_valid[lane] <= fetch_load & (next_word[FETCH_BITS-2 +: 2] == 2'(lane));
+      end
+    end
+  end
+
+  assign dispatch_buffer = fetch_word[FETCH_BITS-3];
+  assign dispatch_slot   = fetch_word[FETCH_BITS +: 5];
+  assign dispatch_column = fetch_word[FETCH_BITS+5 +: 2];
+  assign dispatch_width  = fetch_word[FETCH_BITS+7 +: 5];
+
+  dispatch_with_fetch : assert property (@(posedge clk) disable iff (core_reset)
+    |dispatch_valid |-> fetch_tvalid && dispatch_valid == (LANES'(1) << fetch_tdata[49:48])
+                        && dispatch_buffer == fetch_tdata[47]);
 
   // ==========================================================================
   // Counters and flags

@@ -64,11 +64,13 @@ module zone_scan
   logic             reset_north;
   logic             reset_south;
   logic             reset_east;
+  logic             reset_early;
 
   reset_control u_reset (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
+    .core_reset_early (reset_early),
     .core_reset_top   (core_reset_top),
     .core_reset_lane  (core_reset_lane),
     .core_reset_merge (core_reset_merge)
@@ -178,6 +180,7 @@ module zone_scan
     .status_stale_beats      (status_stale_beats),
     .clk                     (clk),
     .core_reset              (reset_west),
+    .core_reset_early        (reset_early),
     .scan_en                 (scan_en),
     .quiet_done              (quiet_done_west),
     .query_clear             (query_clear),
@@ -380,6 +383,36 @@ module zone_scan
   end
 
   // ==========================================================================
+  // West dispatch stage
+  // ==========================================================================
+
+  // Lanes 0 and 1 take their dispatches through a stage of their own, so that
+  // every lane sees its dispatch as many registers after the fetch's
+  // presentation as a page beat takes from page_
+  logic [1:0]    dispatch_near_valid;
+  logic          dispatch_near_buffer;
+  logic [4:0]    dispatch_near_width;
+  logic [1:0]    dispatch_near_column;
+  logic [4:0]    dispatch_near_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset_west) begin
+      dispatch_near_valid <= '0;
+    end else begin
+      dispatch_near_valid <= dispatch_valid[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|dispatch_valid[1:0]) begin
+      dispatch_near_buffer <= dispatch_buffer;
+      dispatch_near_width  <= dispatch_width;
+      dispatch_near_column <= dispatch_column;
+      dispatch_near_slot   <= dispatch_slot;
+    end
+  end
+
+  // ==========================================================================
   // Lanes
   // ==========================================================================
 
@@ -414,11 +447,11 @@ module zone_scan
   assign lane_cfg_addr  = {cfg_far_addr, cfg_far_addr, cfg_addr, cfg_addr};
   assign lane_cfg_data  = {cfg_far_data, cfg_far_data, cfg_data, cfg_data};
 
-  assign lane_dispatch_valid  = {dispatch_far_valid, dispatch_valid[1:0]};
-  assign lane_dispatch_buffer = {dispatch_far_buffer, dispatch_far_buffer, dispatch_buffer, dispatch_buffer};
-  assign lane_dispatch_width  = {dispatch_far_width, dispatch_far_width, dispatch_width, dispatch_width};
-  assign lane_dispatch_column = {dispatch_far_column, dispatch_far_column, dispatch_column, dispatch_column};
-  assign lane_dispatch_slot   = {dispatch_far_slot, dispatch_far_slot, dispatch_slot, dispatch_slot};
+  assign lane_dispatch_valid  = {dispatch_far_valid, dispatch_near_valid};
+  assign lane_dispatch_buffer = {dispatch_far_buffer, dispatch_far_buffer, dispatch_near_buffer, dispatch_near_buffer};
+  assign lane_dispatch_width  = {dispatch_far_width, dispatch_far_width, dispatch_near_width, dispatch_near_width};
+  assign lane_dispatch_column = {dispatch_far_column, dispatch_far_column, dispatch_near_column, dispatch_near_column};
+  assign lane_dispatch_slot   = {dispatch_far_slot, dispatch_far_slot, dispatch_near_slot, dispatch_near_slot};
 
   assign lane_page_valid  = {east_valid, west_valid};
   assign lane_page_buffer = {east_buffer, east_buffer, west_buffer, west_buffer};

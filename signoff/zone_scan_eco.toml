@@ -122,7 +122,7 @@ report = "$build_dir/signoff/bitmap_merge/report.json"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the asynchronous core reset enters a two-flop synchronizer, whose output alone feeds the reset pipeline"
+reason = "the asynchronous core reset enters a two-flop synchronizer, whose output feeds the reset pipeline and stops the start handshake"
 
 [[crossing]]
 scheme = "other"
@@ -138,20 +138,30 @@ reason = "start request and close request, levels held by the fabric until the c
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_bridge.ack"]
-reason = "core acknowledge of the start handshake, a level that falls only after the query has ended"
+reason = "core acknowledge of the start handshake, a level that falls after the query has ended or on a core reset at least four clk cycles after it rose"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.taken"]
+reason = "a request taken by the core and not yet loaded, a level that keeps BUSY high after a fabric reset has cleared req"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.*"]
 to     = ["u_bridge.shadow_*"]
-reason = "configuration holding registers stay still while req is high, and the shadow copy loads once on the synchronized req"
+reason = "configuration holding registers stay still while BUSY is 1, and the shadow copy loads once, on the synchronized req or the request that the core took from it"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from   = ["u_bridge.*_flag", "u_bridge.row_groups_sent_count", "u_bridge.stale_beats_gray",
           "u_scheduler.header_error", "u_scheduler.headers_rejected", "u_scheduler.pages_dropped", "u_scheduler.pages_fetched"]
-to     = ["u_bridge.status_*"]
-reason = "counters and flags stay still while the core's ack is low, and the fabric copies them only while BUSY is 0"
+to     = ["u_bridge.status_sample_*"]
+reason = "counters and flags are sampled on every hclk edge, and a status copy takes a field only while BUSY is 0 and two successive samples of it agree, so it holds a value that the field held; STALE_BEATS is sampled in Gray code, so each of its samples is a count it held"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+reason = "hresetn may fall at any time and rises in step with hclk; it reaches only flops that take it each on its own (the access flag, requests, flags, status copies and read data), never the enable of a holding register, so a configuration word changes only by a whole write"
 
 [[crossing]]
 scheme = "other"
