@@ -340,7 +340,6 @@ include timing.mk
 include eco.mk
 include handoff.mk
 include spares.mk
-include metal.mk
 
 # ----------------------------------------------------------------------------
 # Hold cells by cause
@@ -392,10 +391,11 @@ SIGNOFF_CORES ?= 4
 ECO_CHECKS    := eco-cell-count late-change-timing-eco check-floorplan-eco equiv-eco scan-shift-eco four-state-eco \
                  flat-timing-eco
 
-# Release 1.3's sign-off: the base lane and both tops with it
-.PHONY: signoff-base
-.NOTPARALLEL: signoff-base
-signoff-base: gds abstract eco-gds
+# Every level and the late change's ECO to GDS, each level and revision
+# signed off in one whole recorded run, then the own checks
+.PHONY: signoff
+.NOTPARALLEL: signoff
+signoff: gds abstract eco-gds
 	@status=0; \
 	for level in $(PARTITIONS); do \
 	  signoff run signoff/$$level.toml -D level_dir=$(BUILD)/$$level -j $(SIGNOFF_CORES) --record \
@@ -407,23 +407,4 @@ signoff-base: gds abstract eco-gds
 	done; \
 	$(MAKE) --no-print-directory -k CHECKS_STAGE=final checks flat-timing late-change-timing \
 	  check-floorplan-final check-spares $(ECO_CHECKS) || status=1; \
-	exit $$status
-
-# The release: every level of release 1.3 is built again, the lane gets its
-# metal-only change, and the changed lane, the merge and both tops with the
-# changed lane in all four instances are signed off, with the own checks on
-# the changed lane's build folder (metal.mk)
-.PHONY: signoff
-.NOTPARALLEL: signoff
-signoff: gds abstract eco-gds base-views metal-build
-	@status=0; \
-	signoff run signoff/bitmap_merge.toml -D level_dir=$(BUILD)/bitmap_merge -j $(SIGNOFF_CORES) --record \
-	  --out $(BUILD)/signoff/bitmap_merge || status=1; \
-	signoff run signoff/scan_lane_metal.toml -D level_dir=$(METAL_DIR) -D base_dir=$(BUILD)/scan_lane \
-	  -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/scan_lane_metal || status=1; \
-	for config in zone_scan zone_scan_eco; do \
-	  signoff run signoff/$$config.toml -D build_dir=$(METAL_BUILD) -D design_file=$(METAL_DESIGN) \
-	    -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$$config || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k metal-checks || status=1; \
 	exit $$status

@@ -25,10 +25,10 @@ zone_scan_EARLY    := $(CI_BUILD)/zone_scan/1_synth.v
 
 # Steps run one after another, in this order, even under make -j, since a
 # sign-off run takes the machine's share of cores and memory.
-.NOTPARALLEL: ci ci-bench ci-bench-metal ci-early equiv-lane
+.NOTPARALLEL: ci ci-bench ci-early equiv-lane
 
-ci: ci-bench ci-bench-metal ci-place equiv-lane ci-early ci-floorplan check-floorplan-test
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-bench ci-place equiv-lane ci-early ci-floorplan check-floorplan-test
+	@echo "ci: 6 passed, 0 failed"
 
 # ============================================================================
 # Testbench and design description
@@ -45,15 +45,6 @@ $(foreach l,$(CI_LEVELS),ci-bench-$(l)): ci-bench-%:
 	@echo "== ci: sign-off lock, design and bench of $*"
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j $(CI_CORES) --out $(CI_OUT)/$*-bench
-
-# The bench of release 1.4 on the changed RTL, both patched into a copy
-.PHONY: ci-bench-metal
-ci-bench-metal:
-	@echo "== ci: sign-off lock, design and bench of zone_scan with the lane's change"
-	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory $(METAL_SRC)/patched
-	signoff run signoff/zone_scan.toml -D design_file=$(METAL_DESIGN) --only $(CI_CHECKS) -j $(CI_CORES) \
-	  --out $(CI_OUT)/zone_scan_metal-bench
 
 # ============================================================================
 # Flow through global placement

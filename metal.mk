@@ -2,6 +2,11 @@
 # metal.mk    Metal-only change of the lane on the release 1.3 base
 # ============================================================================
 
+# Release 1.4 only. The RTL and bench hold this change from release 1.5 on,
+# every level is built from them, and the Makefile no longer includes this
+# file; it runs at release 1.4 (tag v1.4, commit a2d29a2), with the patches,
+# script and sign-off configuration that it names.
+#
 # The base's RTL, bench and scripts stay as they are, so make rebuilds the
 # release 1.3 databases first. The change's RTL and bench are patches in
 # eco/, applied to a copy in the change's folder; the change itself is a

@@ -135,6 +135,9 @@ budget_interface $core $bitmap_in_budget  {bmp_tready} {}
 budget_interface $core $bitmap_out_budget {} {bmp_tvalid bmp_tdata[*] bmp_tuser[*] bmp_tlast}
 
 # Fabric interface
+# hresetn is timed for its release, which the AHB system makes in step with
+# hclk. Its assertion can come at any time, and only flops that each take it
+# on their own see it (specification, section 4.3).
 budget_interface $fabric $fabric_budget \
     {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready} \
     {ahb_hreadyout ahb_hrdata[*] ahb_hresp}

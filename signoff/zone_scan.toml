@@ -18,9 +18,8 @@ related_clocks = [["clk", "hclk"]]
 # signoff run signoff/zone_scan.toml --only crossings -D stage=3_2_place
 # A build made in another folder (make BUILD=...) is judged with
 # -D build_dir=FOLDER; the partitions' views and streams come from there too.
-# The tops with the lane's metal-only change are judged with
-# -D build_dir=build/metal -D design_file=designs/zone_scan_metal.json, the
-# changed RTL and bench.
+# Another design description (RTL and bench) is given with
+# -D design_file=FILE.
 [vars]
 stage = "final"
 build_dir = "build"

@@ -17,9 +17,8 @@ related_clocks = [["clk", "hclk"]]
 # The ECO writes its databases beside the base's, in zone_scan_eco. A build
 # made in another folder (make BUILD=...) is judged with -D build_dir=FOLDER.
 # The partitions are the base's, unchanged.
-# The tops with the lane's metal-only change are judged with
-# -D build_dir=build/metal -D design_file=designs/zone_scan_metal.json, the
-# changed RTL and bench.
+# Another design description (RTL and bench) is given with
+# -D design_file=FILE.
 [vars]
 build_dir = "build"
 design_file = "design.json"
