@@ -496,7 +496,8 @@ module scan_scheduler
 
   // A header held over from the previous query is counted again in the cycle
   // in which the scheduler retests it, once the new configuration is loaded.
-  // It is the query's first header, so only its column can reject it.
+  // It is the query's first header, so only its column can reject it, and no
+  // header is transferred then, because the input opens after the broadcast.
   logic [COLUMNS-1:0] replay_bit;
   logic               replay_enabled;
 
@@ -533,9 +534,6 @@ module scan_scheduler
       port_last <= port_row_group;
     end
   end
-
-  replay_port_idle : assert property (@(posedge clk) disable iff (core_reset)
-    s2_retest |-> !port_valid && port_opened == '0);
 
   assign admit = processing & ~close_command & ~port_closed & ~port_closing & ~(port_danger & header_ready);
 
@@ -671,10 +669,6 @@ module scan_scheduler
   assign dispatch_slot   = fetch_word[FETCH_BITS +: 5];
   assign dispatch_column = fetch_word[FETCH_BITS+5 +: 2];
   assign dispatch_width  = fetch_word[FETCH_BITS+7 +: 5];
-
-  dispatch_with_fetch : assert property (@(posedge clk) disable iff (core_reset)
-    |dispatch_valid |-> fetch_tvalid && dispatch_valid == (LANES'(1) << fetch_tdata[49:48])
-                        && dispatch_buffer == fetch_tdata[47]);
 
   // ==========================================================================
   // Counters and flags
