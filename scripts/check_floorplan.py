@@ -51,7 +51,7 @@ TARGETS = {
         "kind": "top",
         "top_layer": "M7",
         "chains": 4,
-        "chain_most_flops": 1382,
+        "chain_most_flops": 1395,
         "pin_sides": [
             ("north", ["hdr_*", "fetch_*"], 0.0, 40.0),
             ("north", ["page_*"], None, None),
@@ -67,7 +67,7 @@ TARGETS = {
         "settings": "zone_scan",
         "top_layer": "M7",
         "chains": 4,
-        "chain_most_flops": 1382,
+        "chain_most_flops": 1395,
         "pin_sides": [
             ("north", ["hdr_*", "fetch_*"], 0.0, 40.0),
             ("north", ["page_*"], None, None),
