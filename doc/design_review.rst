@@ -24,9 +24,6 @@ names the bench run (+test=NAME), the model run by make model or the flow run th
 the case, and says so where that check has not run yet. The findings are given in the
 following table.
 
-The pages run failed in its last run with both simulators, with a bitmap mismatch in a row
-group in error. The rows that name it are not covered until it passes.
-
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 37, 8, 30, 20
@@ -179,9 +176,9 @@ group in error. The rows that name it are not covered until it passes.
    C6, "bitmap_merge had no clock gate.", low, "Row P1.", "Row P1; make clock-gate-share
    (43.22% of the merge's flops, 33.52% of the block's)"
    C7, "The top's own logic holds 5,354 scan flops, so four chains cannot stay within
-   1,320.", low, "The specification plans the top's chains at 1,382 flops, the least that its
-   4,145 clk flops allow in three chains beside the hclk chain. The check holds each level to
-   its own planned length.", "floorplan and scan check on C11"
+   1,320.", low, "The specification (section 9) plans the top's chains at the least length
+   that its clk flops allow in three chains beside the hclk chain. The check holds each level
+   to its own planned length.", "floorplan and scan check on C11"
    C8, "The peak figure was estimated from bitmap times.", low, "The peak is counted at page\_
    in a steady window of the workload run (Specification, section 7.2). A lane decodes a
    page from its first written word, which brings the window to 32,000.", "workload

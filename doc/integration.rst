@@ -52,8 +52,11 @@ clk runs at 1.0 GHz and hclk at 400 MHz, asynchronous to each other. The scan sh
 100 MHz on both. The block's own clock trees are built and balanced inside it, and the chip's
 tree drives one clk pin and one hclk pin on the west edge.
 
-rst_n is asynchronous and is synchronized inside the block. hresetn must be released in step
-with hclk, as the AHB system does, because it is used without a synchronizer. Each reset can
+rst_n is asynchronous and is synchronized inside the block. hresetn can be asserted at any
+time, asynchronously to hclk as AHB-Lite allows, but must be released in step with hclk, as
+the AHB system does, because it is used without a synchronizer. A configuration write whose
+data phase ends on hresetn's first low edge is written whole, and other accesses then are
+lost (Interface specification, section 6.2). Each reset can
 be applied alone or with the other, at any time, for at least the minimum lengths given in
 the Interface specification, section 6.4.
 While the core is in reset every stream tready and tvalid of the block is low. While the
@@ -82,9 +85,10 @@ specification states in full.
   section 7.3. At 8-bit pages an answer time above 30 cycles costs rate.
 * Headers of a row group arrive together, one per enabled column, and row groups arrive in
   increasing order. Headers that break these rules are rejected and counted.
-* Headers of the next query are presented only after the current query's last header or
-  after its CLOSE, because a query whose last row group misses a header would otherwise take
-  or reject them. They are accepted only after the next START has been loaded.
+* Headers of the next query are presented only after the current query's last header, or
+  once its CLOSE has lowered hdr_tready (three or four clk edges after the CLOSE write's data
+  phase ends), because a query whose last row group misses a header would otherwise take or
+  reject them. They are accepted only after the next START has been loaded.
 
 5 Software sequence
 ===================
@@ -277,7 +281,7 @@ views must not be used with the bitmap bus on the south edge.
 9 Spare cells and metal-only fixes
 ==================================
 
-From release 1.3 every level carries spare cells for functional fixes after the base layers
+Every level carries spare cells for functional fixes after the base layers
 are frozen (Specification, section 6.8). No placed standard cell is farther than 30 um from
 a spare. The spares of each level are given in the following table.
 
@@ -301,8 +305,8 @@ flip-flops are all on clk, so a fix that needs a state bit on hclk (the top west
 registers) has no spare on its own clock tree. The late change's top keeps the base's
 spares.
 
-A metal-only fix is made on the routed level by a script in the same way as release 1.4's
-change of the lane: it takes the spares nearest to the logic that it changes, moves their
+A metal-only fix is made on the routed level by a script, as eco/scan_lane_metal.tcl made
+release 1.4's change of the lane: it takes the spares nearest to the logic that it changes, moves their
 inputs from the tie net to the signals, connects their outputs, ties inputs of the logic to
 a spare tie net where a term is removed, and routes only the nets that it touched, on M2 to
 M4. The cells, their places and the fill stay as they are. The fix is judged by sign-off's
@@ -314,10 +318,6 @@ the chip's masks of the layers that the fix changes. A fix of a partition may ch
 M4 and V1 to V3, and keeps M5, M6 and V4 and V5. A fix of the top may also change M5 to M7
 outside the partitions, which the partitions' abstracts block.
 
-Release 1.4 changes the lane in this way (Interface specification, section 4.4): five spare
-gates and one spare tie cell of group 10, near the page buffer's error flags, and the masks
-of M1 to M4 and V1 to V3 only. The four lane instances of the top are the changed lane. The
-lane's GDS, netlist, SPEF and Liberty views change, and with them the tops' merged streams
-and Liberty views. The lane's LEF, the tops' netlists, DEF and SPEF, their spares and every
-pin are those of release 1.3. The figures are in the run record "Metal-only change of the
-lane" (runs/).
+No spare is in use. Every level is built from its RTL, which holds release 1.4's change of
+the lane, so the masks of every layer of the lane and the top differ from release 1.4's, and
+the merge's equal them. Every pin, outline and the lane's LEF are unchanged.

@@ -163,6 +163,7 @@ Higher row_group than the open one, enabled column  Closes the open row group an
 Disabled column, any row_group                      Rejected
 Open row group, column already seen                 Rejected
 Lower row_group than the open one                   Rejected
+Completes a row group (every enabled column seen)   Closes it at once
 Completes the ROW_GROUPS-th row group               Closes it at once, and the input closes
 Would open row group ROW_GROUPS + 1                 Closes the open row group, and the input
                                                     closes. The header is held for the next
@@ -171,23 +172,28 @@ Would open row group ROW_GROUPS + 1                 Closes the open row group, a
 
 When a row group is closed, every enabled column without a header counts as dropped and the
 row group's error flag is set. A header that waits for a slot or a buffer holds the headers
-behind it, and hdr_tready falls when the header FIFO (64 headers) is full.
+behind it, and hdr_tready falls when the header FIFO (64 headers) is full. With fetches
+stalled at fetch\_, the block then holds 68 headers: 64 in the FIFO, one in the zone-map
+test and three whose fetches wait at the fetch port and in its skid buffer.
 
 Headers are assigned to queries in order. Every header up to the one that completes the
 ROW_GROUPS-th row group belongs to the running query. hdr_tready falls on the edge that
 transfers that header, so no later header is transferred in the query. While the next header
 could be that one, hdr_tready is high at most every other cycle. A header that would open
 row group ROW_GROUPS + 1 is transferred, belongs to the next query, and is processed only
-after that query's START has been loaded. The buffer manager presents the next query's
-headers only after this query's last header or after CLOSE, because a query whose last row
-group misses a header would otherwise take or reject them. A query with fewer row groups
+after that query's START has been loaded. hdr_tready also falls on the edge that transfers
+it. The held header is the next query's first header, and the rules above count it there.
+The buffer manager presents the next query's headers only after this query's last header or
+once CLOSE has lowered hdr_tready, because a query whose last row group misses a header
+would otherwise take or reject them. A query with fewer row groups
 than ROW_GROUPS, or whose last row group misses a header, is ended by CLOSE (section 5.4).
 After CLOSE has taken effect, every header transferred before hdr_tready fell belongs to the
 closed query.
 
 hdr_tready is low from a core reset until a START has been loaded and broadcast, and low
-again from the close of the input to the next loaded START. CLOSE lowers it on the next clk
-edge once it has reached the core. The query ends when its input is closed and every closed
+again from the close of the input to the next loaded START. CLOSE lowers it on the third clk
+edge after the hclk edge that ends the CLOSE's data phase (the fourth if the synchronizer
+resolves late). The query ends when its input is closed and every closed
 row group has left at bmp\_ (its last beat transferred).
 
 4.3 Slots and buffers
@@ -198,9 +204,11 @@ start of a query). The header that opens a row group takes the slot at the ring 
 waits while no credit is left. A page that passes the zone-map test takes the lowest free
 buffer index {lane, buffer} of eight in the same cycle as its slot, and its fetch carries
 that index as its tag. When no buffer is free the header waits. A page that fails the test
-takes no buffer and causes no fetch. Slots are freed strictly in ring order, each after its
-row group has left and every page fetched for it has been written. Each free returns one
-credit.
+takes no buffer and causes no fetch. Slots are freed strictly in ring order, each once its
+row group's last beat has entered the output FIFO (eight beats, and one more at the pins)
+and every page fetched for it has been written. Each free returns one credit. With
+bmp_tready held low, 33 one-page row groups can therefore take slots and fetch before any
+row group has left at bmp\_.
 
 A tag is in use from the presentation of its fetch until its page's tlast has been accepted
 and its last word has been read. The block never issues a fetch with a tag in use, so each
@@ -234,9 +242,6 @@ A short page sets PAGE_ERROR and the error flag of its row group. An overlong pa
 ends by count and is followed by surplus beats) sets PAGE_ERROR only. Because a tag is not
 reused before the page's tlast, surplus beats of an overlong page can never land in the next
 page with the same tag.
-
-Up to release 1.3, an overlong page also set its row group's error flag, however late its
-tlast came. Release 1.4 changes the lane by a metal-only fix so that it no longer does.
 
 4.5 Bitmap output
 -----------------
@@ -305,9 +310,11 @@ Bit   Name            Access  Set by
 
 Bits 16 to 18 and the counters are kept by the core. The core clears them when it takes a
 START and on a core reset, counts through the query, and holds them from the end of the
-query. The hclk side copies them while BUSY is 0, and clears its copies on an accepted
-START, so they read 0 while BUSY is 1. A read returns the query's final values once an
-earlier access has read BUSY as 0.
+query. STALE_BEATS and STALE_DATA also count stale beats between queries, so they can change
+while BUSY is 0. The hclk side copies them while BUSY is 0, each field once it has held
+still for two hclk edges, and clears its copies on an accepted START, so they read 0 while
+BUSY is 1. A read returns the query's final values once an earlier access has read BUSY as
+0, and never a value that a field did not hold.
 
 5.3 Access rules
 ----------------
@@ -322,6 +329,7 @@ The AHB-Lite accesses follow these rules.
   read's data phase.
 * A read in the access right after a taken write to the same register returns ahb_hwdata,
   masked to the register's field width. After an ignored write it returns the old value.
+  CONTROL always reads 0.
 * A STATUS read in the access right after an accepted START shows BUSY = 1 and the status
   copies 0. After a write to STATUS it shows the flags as that write left them.
 * Reads of unmapped offsets return 0. Writes to unmapped offsets and to read-only registers
@@ -349,8 +357,10 @@ A write to CONTROL is judged against BUSY as it reads in the write's data phase.
   is refused and the CLOSE is taken.
 * BUSY falls when the query has ended (section 4.2), after the acknowledge has crossed to
   hclk. With the input already closed, the acknowledge falls 4 clk cycles after the
-  transfer of the query's last bmp\_ beat, and BUSY 2 or 3 hclk cycles after that. BUSY also falls after a core reset aborts the query
-  (section 6.1).
+  transfer of the query's last bmp\_ beat. The first STATUS read that shows BUSY 0 is the
+  one whose address phase ends on the third hclk edge after the acknowledge falls (the
+  fourth if the synchronizer resolves late). BUSY also falls after a core reset aborts the
+  query (section 6.1).
 
 6 Resets
 ========
@@ -359,27 +369,35 @@ A write to CONTROL is judged against BUSY as it reads in the write's data phase.
 --------------
 
 A core reset (rst_n alone) reaches the ports through the synchronizer and the reset
-pipeline. Until then the ports work normally. While the core is in reset, hdr_tready,
-page_tready, fetch_tvalid and bmp_tvalid are low, so no stream transfers. The effects are
-these.
+pipeline. Until then the ports work normally. The stream ports are low from the sixth clk
+edge after rst_n falls (the seventh if the synchronizer resolves late), and from the fourth
+in capture mode. While the core is in reset, hdr_tready, page_tready, fetch_tvalid and
+bmp_tvalid are low, so no stream transfers. The effects are these.
 
 * The query is aborted. No further fetch or bitmap beat of it leaves, and a row group cut
   short at bmp\_ ends without bmp_tlast. Headers accepted but not yet processed are lost.
-* BUSY falls if the acknowledge of the START had crossed to hclk before the reset. If it had
-  not, the hclk side still holds the request, the core starts the same query after the quiet
-  time with the configuration held since the START, and BUSY stays 1.
+* A START that the core has loaded on or before the second clk edge after rst_n falls (the
+  third if the synchronizer resolves late) is aborted. Its acknowledge always reaches hclk,
+  and BUSY falls. A START not loaded by then stays requested: the core starts the same query
+  after the quiet time with the configuration held since the START, and BUSY stays 1. The
+  core loads a START on the third clk edge after the hclk edge that ends its data phase (the
+  fourth if the synchronizer resolves late), once it is idle and past its quiet time. A
+  STATUS read after the bound of section 6.3 shows which outcome the START got.
 * After the release page_tready is high, but every beat is dropped and counted until the
   quiet time has passed (section 6.4), and no fetch is issued. hdr_tready stays low until a
-  START has been loaded. A START accepted during the quiet time is taken when it ends.
+  START has been loaded. A START accepted during the quiet time is loaded when it ends.
 * The counters and core flags are cleared, then count the beats dropped in the quiet time.
 * The AHB side is unaffected, and every access works in the first cycle after the release.
 
 6.2 Fabric reset
 ----------------
 
-While hresetn is low, ahb_hreadyout is 1, ahb_hresp is OKAY and an access has no effect.
-ahb_hrdata is 0 from the first hclk edge at which hresetn is low. A write, START or CLOSE
-whose data phase ends on a low edge is lost. The effects are these.
+hresetn can fall at any time and rises in step with hclk, as AHB-Lite allows. While it is
+low, ahb_hreadyout is 1, ahb_hresp is OKAY and an access has no effect. ahb_hrdata is 0 from
+the first hclk edge at which hresetn is low. A configuration write whose data phase ends on
+the first low edge is written whole. A START, CLOSE or STATUS write whose data phase ends on
+a low edge, and a configuration write whose data phase ends on a later one, are lost. The
+effects are these.
 
 * START_REFUSED, WRITE_IGNORED, the start and close requests and the status copies are
   cleared. The status copies read 0 until they are next copied.
@@ -394,8 +412,11 @@ whose data phase ends on a low edge is lost. The effects are these.
 ---------------
 
 With both resets, in any order and overlap, the core behaves as in section 6.1 and the
-fabric side as in section 6.2. BUSY can read 1 after hresetn ends until the core's reset has
-crossed to hclk, at most 7 clk cycles (synchronizer, reset pipeline and acknowledge) and 3
+fabric side as in section 6.2. The core takes an accepted START within four clk cycles of
+the end of its data phase, except from the second clk edge after rst_n falls (the third if
+the synchronizer resolves late) until the core leaves reset. A START whose request hresetn
+clears in that time is lost, and BUSY reads 0 once both resets have crossed. BUSY can read
+1 after hresetn ends until the core's reset has crossed to hclk, at most 7 clk cycles (synchronizer, reset pipeline and acknowledge) and 3
 hclk cycles after rst_n falls. An access judged against BUSY = 1 in that time is handled as
 while busy. Software therefore reads BUSY as 0 before it writes the configuration.
 
@@ -462,16 +483,17 @@ effect                                falls. A header transferred before that ed
                                       to the query and is processed before the close
 CLOSE as the ROW_GROUPS-th row group  The row group is closed once, and the input is closed
 completes                             once. The CLOSE has no further effect
-Core reset during a start handshake   Before the acknowledge has crossed to hclk, the
-                                      request stays high and the same query starts after
-                                      the quiet time, with BUSY 1. After the crossing the
-                                      query is aborted and BUSY falls (section 6.1)
+Core reset during a start handshake   A START that the core loaded before the reset
+                                      passed its synchronizer is aborted and BUSY falls.
+                                      Otherwise the request stays high and the same query
+                                      starts after the quiet time, with BUSY 1 (section
+                                      6.1)
 hresetn during a start handshake      A START accepted before the first low edge runs with
                                       its configuration and BUSY reads 1 after the reset.
                                       A START whose data phase meets a low edge is lost
 Write, then read of the same          The read returns ahb_hwdata, masked to the field
 register in the next access           width, if the write was taken, otherwise the old
-                                      value
+                                      value. CONTROL reads 0
 Beats of different pages in one       Cannot meet, one beat per cycle. Beats of different
 stream                                pages may interleave in any order
 ====================================  =====================================================

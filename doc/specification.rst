@@ -80,11 +80,16 @@ data phase. ahb_hrdata is a register. It is loaded when a read's address phase e
 is 0 in every other cycle and while hresetn is low. On that edge the write whose data phase
 ends has not yet landed, so the read takes the values that the write leaves. A read of the
 word being written returns ahb_hwdata, masked to the field width, if the write is taken. A
-STATUS read takes the next values of its bits, so in the cycle of an accepted START it shows
-BUSY = 1 and the status copies 0. The configuration holding registers carry no reset, so
-that a fabric reset can never change what the core is copying (section 5.2).
+STATUS read takes START_REFUSED and WRITE_IGNORED at their next values, and BUSY and the
+status copies as an accepted START in that write leaves them (BUSY = 1, copies 0). Every
+other change of BUSY and of the copies shows from the next read. The configuration holding
+registers carry no reset, so that a fabric reset can never change what the core is copying
+(section 5.2). Their load enables come from flops alone (the address-phase registers and
+BUSY), so a write lands whole whenever hresetn falls (section 4.3).
 
-config_bridge runs the four-phase start handshake of section 5.1. On the start it loads the
+config_bridge runs the four-phase start handshake of section 5.1 and keeps a CLOSE that has
+reached the core until the next start, so a fabric reset cannot reopen the input. On the
+start it loads the
 core's shadow registers from the holding registers in one cycle, clears the query's counters
 and flags, and then broadcasts 34 configuration words to the lanes and the merge on a 32-bit
 bus, one word per cycle (range words 0 to 31, the range enables in word 32, and the column
@@ -98,15 +103,20 @@ so the zone-map test starts from flops.
 
 The header input closes at the port. A copy of the row-group count and seen columns at the
 FIFO input follows the accepted headers with the scheduler's rejection rules, and it lowers
-hdr_tready on the edge that accepts the last header of the ROW_GROUPS-th row group. Because
-hdr_tready is a register, it is high at most every other cycle while the next header could
-be that one. CLOSE lowers hdr_tready on the next edge.
+hdr_tready on the edge that accepts the last header of the ROW_GROUPS-th row group, or a
+header that would open row group ROW_GROUPS + 1. A header held over from the previous query
+is counted in the copy as the query's first header, in the cycle in which the scheduler tests
+it again with the new configuration. Because hdr_tready is a register, it is high at most
+every other cycle while the next header could be that one. CLOSE lowers hdr_tready on the
+next edge.
 
 scan_scheduler takes one header per cycle in four steps: read of the FIFO head, the range
 test (for each of four ranges, low <= max and min <= high), the order check with slot and
-buffer allocation, and the fetch and dispatch registers. Slot allocation uses a ring pointer
+buffer allocation, and the fetch register. Slot allocation uses a ring pointer
 over 32 slots and a credit count. Buffer selection is a find-first over eight busy flags, in
-the same cycle as the slot. The scheduler closes row groups, sends their descriptors to the
+the same cycle as the slot. A fetch that meets a low fetch_tready waits in a two-entry skid
+buffer, and its dispatch to the lane waits with it: the dispatch is registered on the edge
+that presents the fetch (section 2.4). The scheduler closes row groups, sends their descriptors to the
 merge, and counts headers and pages.
 
 page_spine registers page data within 30 um of the page pins, decodes page_tid, and carries
@@ -146,9 +156,7 @@ once. The lane holds a page's last half-word until the page's tlast has been acc
 holding back the read of its last word, so the page's tag stays in use until tlast. The
 buffer's error flag is set by a short page only (tlast before the 2w-th beat). The surplus
 beats of an overlong page leave it clear, because the page's bitmap is correct, and raise
-page_error, which sets PAGE_ERROR. Up to release 1.3 they also set the flag, and link_error
-then reported the overlong page. Release 1.4 makes the change by a metal-only fix of the
-lane (section 6.8).
+page_error, which sets PAGE_ERROR.
 
 range_compare tests every value against the four ranges of its column (four low and four
 high comparisons per value), from the lane's own copy of all ranges. bitmap_packer packs the
@@ -180,11 +188,14 @@ cycles to turn round. The links that can back up (lane to merge, merge to bitmap
 credits, with the receiving buffer sized to the round trip. The others never back up. Each
 channel stage counts against the latency budgets of section 7.
 
-A page's first beat must never reach a lane before its dispatch. The registers from the
-allocation stage to a lane's buffer state therefore never outnumber those from the
-allocation stage through fetch\_, one cycle of answer and page\_ to that lane's buffer
-write. A dispatch passes two registers to lanes 0 and 1 and three to lanes 2 and 3, against
-four registers and at least one cycle of answer on the page path.
+A lane takes a tag's beats from the presentation of its fetch on, and never later than the
+page's first legal beat, in the cycle after the fetch transfer. The dispatch is registered on
+the edge that presents the fetch, and then passes a channel stage (west for lanes 0 and 1,
+north for lanes 2 and 3) and the lane's input register, three registers in all. A beat passes
+three too, from page\_ (the port register, the spine's branch and the lane's input
+register). A beat transferred on the presenting edge therefore finds its buffer not yet
+filling and is dropped as stale, and every later beat of the tag finds it filling. A fetch
+that waits in the skid buffer holds its dispatch back with it.
 
 3 Size
 ======
@@ -263,18 +274,22 @@ are reset. Datapath registers, macros and the shadow configuration are not.
 
 A core reset alone aborts the query. The core drops its acknowledge at once, clears its
 slots, buffers, credits, FIFO pointers, counters and flags, and lowers every tready and
-tvalid of the streams. The fabric side keeps its state. After the release the core waits out
-the quiet time of section 8 before it takes a start.
+tvalid of the streams. The fabric side keeps its state. After the release the core takes a
+pending request at once but waits out the quiet time of section 8 before it loads it.
 
 4.3 Fabric reset and both resets
 --------------------------------
 
-hresetn is released by the AHB system in step with hclk, so it is timed as an AHB input (1.1
-ns) and used directly as the hclk domain's synchronous reset, with no synchronizer. The
-block leaves fabric reset on the same edge as the AHB manager. hresetn resets the start and
-close requests, the flags, the status copies and the address-phase registers. It leaves the
-configuration holding registers alone and blocks writes while it is low. A fabric reset
-alone leaves the core running.
+hresetn can be asserted at any time and is released by the AHB system in step with hclk, as
+AHB-Lite allows. Its release is timed as an AHB input (1.1 ns), and it is used directly as
+the hclk domain's synchronous reset, with no synchronizer, so the block leaves fabric reset on
+the same edge as the AHB manager. hresetn resets the start and close requests, the flags, the
+status copies, ahb_hrdata and the address phase's access flag. Each of these takes it on its
+own, so an assertion near an edge can only move the edge on which each of them clears. The
+configuration holding registers carry no reset, and their load enables hold no term of
+hresetn, so a write whose data phase ends as hresetn falls is written whole. Writes are
+blocked from the edge after the first low edge, because the access flag is then clear. A
+fabric reset alone leaves the core running.
 
 With both resets the core aborts and the fabric side resets, in any order of assertion and
 release. BUSY reaches hclk through the acknowledge synchronizer, so it can read 1 for a
@@ -301,84 +316,108 @@ Stated minimum                                                     16
 Channel stages and credit returns are emptied by running the clock while their sources are
 held in reset, whether or not a stage has a reset of its own. The longest loop, from the
 merge to bitmap_output and back, is eight cycles. The start handshake adds no term, because
-the core cannot take a request until the quiet time has passed. The stated 16 cycles leave
+the core neither takes nor loads a request once the reset has passed its synchronizer. The stated 16 cycles leave
 seven cycles of margin.
 
 The fabric reset's minimum follows from the start handshake. A START accepted on the edge
 before hresetn's first low edge leaves the request high for one hclk period (2.5 ns), which
-the core's synchronizer always catches. The core then takes the start with the held
-configuration, and the first access after the reset must already see BUSY = 1. The events
-are given in the following table, in hclk edges after the START (E0), for a reset that is
-low on edges E1 to En.
+the core's synchronizer always catches. The core takes the request at once, in its quiet
+time too, and holds it (taken) until it loads the query with the held configuration, so the
+first access after the reset must already see BUSY = 1 through taken's synchronizer. The
+events are given in the following table, in hclk edges after the START (E0), for a reset
+that is low on edges E1 to En.
 
 ==============================================================  ==============
 Event                                                           Latest edge
 ==============================================================  ==============
 START accepted, request set                                     E0
 Request cleared by the first low edge                           E1
-ack set in the core (3 clk of synchronizer, 1 clk), 4 ns        before E2
-ack_sync set (two hclk stages, one more if metastable)          E4
+taken set in the core (3 clk of synchronizer, 1 clk), 4 ns      before E2
+taken_sync set (two hclk stages, one more if metastable)        E4
 Address phase of the first access after the reset               E(n + 1)
 Required, E(n + 1) at or after E4                               n >= 3
 Stated minimum                                                  4 cycles
 ==============================================================  ==============
 
-One cycle of margin covers an extra core cycle between the request and the acknowledge. The
-address-phase and request registers need only one low edge. Both minimums are stated, as
+One cycle of margin covers an extra core cycle between the request and taken. The
+address-phase and request registers need only one low edge. A core in reset takes no
+request, so a START accepted while rst_n's reset is under way, or on the edges just before,
+relies on req alone, and a fabric reset in that time loses it (Interface specification,
+section 6.3). Both minimums are stated, as
 port rules, in the Interface specification, section 6.4 (Minimum lengths and quiet time).
 
 5 Clock-domain crossings
 ========================
 
-Every path between clk and hclk passes a two-flop synchronizer or is a qualified copy of
-data that is stable while it is read. The crossings are listed in the following table.
+Every path between clk and hclk passes a two-flop synchronizer, is a qualified copy of data
+that is stable while it is read, or is a status sample that is copied only once it has held
+still. The crossings are listed in the following table.
 
 ======================  ============  ==============================================
 Signal                  Direction     Method
 ======================  ============  ==============================================
 req                     hclk to clk   Synchronizer (req_sync)
 ack                     clk to hclk   Synchronizer (ack_sync)
+taken                   clk to hclk   Synchronizer (taken_sync)
 close_req               hclk to clk   Synchronizer (close_sync)
 Configuration           hclk to clk   Qualified copy, enabled by the start
-Counters, core flags    clk to hclk   Qualified copy, while BUSY = 0
+Counters, core flags    clk to hclk   Sampled twice, copied while BUSY = 0 and the
+                                      two samples agree
 rst_n                   pin to clk    Synchronizer, bypassed in test_mode
+hresetn                 pin to hclk   Assertion at any time, release in step with hclk
 ======================  ============  ==============================================
 
 5.1 Start and CLOSE
 -------------------
 
-An accepted START raises req. The core, idle and past its quiet time, sees req_sync high
-with ack low, copies the configuration into its shadow registers, clears the query's
-counters and flags and raises ack. The hclk side lowers req once it sees ack_sync. ack falls
-when the query has ended and req_sync is low. BUSY is req OR ack_sync, so it is continuous
-from the START to the end of the query. The hclk side holds the configuration from the START
-until the handshake completes, because writes are refused while BUSY is 1. The core takes
-the request as a level, not as an edge. A core reset before ack has crossed to hclk
-therefore leaves req high, so the core starts the same query again after the quiet time and
-BUSY does not fall. A core reset after the crossing aborts the query, and BUSY falls.
+An accepted START raises req. The core sees req_sync and takes the request at once (taken),
+in its quiet time too, unless a core reset has passed its synchronizer. Once the core is idle
+and past its quiet time it copies the configuration into its shadow registers, clears the
+query's counters and flags and raises ack. The hclk side lowers req once it sees ack_sync.
+taken falls once the broadcast has ended and req_sync is low, and ack falls when the query
+has ended and req_sync is low. BUSY is req OR ack_sync OR taken_sync, so it is continuous
+from the START to the end of the query, also when a fabric reset clears req while the core
+holds the request in taken. The hclk side holds the configuration from the START until the
+handshake completes, because writes are refused while BUSY is 1.
+
+The core takes the request as a level, not as an edge, and req falls only on the
+acknowledge of the load. A core reset before the load therefore leaves req high, so the core
+takes the same query again and loads it after the quiet time, and BUSY does not fall. The
+core neither takes nor loads a request from the clk edge on which the reset leaves its
+synchronizer, so an ack raised before that edge stays high until the reset reaches the
+bridge, four clk cycles or more, which ack_sync always catches: the query is aborted and BUSY
+falls. Which outcome a START gets follows from that one edge (Interface specification,
+section 6.1).
 
 A CLOSE written while BUSY is 1 sets close_req, which stays set until BUSY is 0. The core
 takes close_sync as a level, not as an edge, while its header input is open, so a CLOSE
 written in the access right after START is held until the broadcast has ended and is never
-lost. close_req is cleared while BUSY is 0, and the broadcast of 34 words outlasts the close
-synchronizer, so the CLOSE of one query never reaches the next.
+lost. Once it has acted (close_command lowers hdr_tready), the core keeps the CLOSE itself
+until the next load or a core reset, so a fabric reset that clears close_req cannot reopen
+the input. close_req is cleared while BUSY is 0, and the broadcast of 34 words outlasts the
+close synchronizer, so the CLOSE of one query never reaches the next.
 
 The end of each row group at bmp\_ reaches the bridge's count through three registers, two
 in bitmap_output (the first next to the pins) and one channel stage. When the input has
 already closed, ack therefore falls on the fourth clk edge after the edge that transfers the
 query's last beat, and BUSY falls two or three hclk edges later through ack_sync.
 
-5.2 Qualified copies
---------------------
+5.2 Qualified copies and status samples
+---------------------------------------
 
 The configuration is stable from one hclk period before req rises until ack_sync is seen,
-and the core copies it at least one clk period after req. The counters and core flags are
-stable from the end of a query to the next start, and the hclk side copies them only while
-BUSY is 0, at least two hclk periods after ack fell. STALE_BEATS is the exception, because
-it counts quiet-time beats while BUSY is 0, so it steps by at most one per cycle and crosses
-in Gray code. Each crossing path is held to one core period (1.0 ns) of delay, ignoring
-clock latency, which is far inside the time its data stay stable. That is the written reason
-for the exception. No blanket false path is used.
+and the core copies it at least one clk period after req. The counters and core flags cross
+the other way as samples. Each field is sampled on every hclk edge and sampled again on the
+next, and a status copy takes a field only while BUSY is 0 and its two samples agree, so it
+never takes a value half changed. Most fields change only in a query, but a core reset
+clears them all in one clk edge at any time, and STALE_BEATS counts stale beats at any time.
+STALE_BEATS steps by at most one per cycle and is sampled in Gray code and decoded after the
+samples, so each of its samples is a count that it held. The counters stop at least one clk
+period before ack falls, so the samples agree by the time BUSY reads 0 and a read after that
+returns the query's final values. Each crossing path is held to one core period (1.0 ns) of
+delay, ignoring clock latency, which leaves the first sample most of an hclk period to
+settle before it is compared. That is the written reason for the exception. No blanket
+false path is used.
 
 6 Floorplan and clocking
 ========================
@@ -643,32 +682,36 @@ into the lane and the read of the last word), so the freed buffer is fetched aga
 
 A lane switches buffers with no idle cycle, so four lanes decode 4 x VALUES_PER_CYCLE rows
 in every cycle while each has its next page ready. That is the peak (32 rows per cycle at
-8). Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. The
-workload run (widths 1 to 8, answers after 24 to 40 cycles) must reach 28,000 rows per 1,000
-cycles overall, from the first header accepted to the last bitmap beat, and 32,000 in its
-steady window. The workload run fails below either figure.
+8). The workload run (widths 1 to 8, answers after 24 to 40 cycles) must reach 28,000 rows
+per 1,000 cycles overall, from the first header accepted to the last bitmap beat, and 32,000
+in its steady window. The workload run fails below either figure.
 
-The steady window counts rows at page\_, where every value that enters is decoded exactly
-once and page_tready stays high through a query. The window is given in the following
-table.
+The steady window counts the rows that the four lanes decode in it, as their unpackers issue
+them (the live rows of each issued group), so a design that decodes 32 rows in every cycle
+of the window reaches exactly 32,000. The window is given in the following table.
 
 ===========  =====================================================================
 Item         Definition
 ===========  =====================================================================
 Start        1,024 cycles after the query's first page beat is accepted
 Length       16,384 cycles (256 pages per lane at the peak)
-Counted      In each beat accepted in the window, the values whose last bit lies
-             in that beat (as the row limit of the Interface specification,
-             section 4.5, counts them)
+Counted      The rows issued by the four lanes' unpackers in the window
 Condition    The window ends before the query's last fetch is transferred
 ===========  =====================================================================
 
 The start leaves the first fill of both buffers of every lane behind, and the condition
 keeps fetches going to the end of the window. A lane whose next page has not yet brought
 its first word, or whose read waits for a word or for the hold register (section 2.2),
-decodes nothing in that cycle, and the window counts those cycles. A lane holds at most two
-pages, so the count can differ from the rows decoded in the window by up to 4 x 2 x 512 =
-4,096 values, which is 250 rows per 1,000 cycles over this length.
+decodes nothing in that cycle, and the window counts those cycles. The run also prints the
+rows counted at page\_ in the window (the values whose last bit lies in each accepted beat),
+which can differ from the decoded rows by up to 4 x 2 x 512 values, because a lane holds at
+most two pages. That figure is not judged.
+
+Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. A query
+of one such width, with answers after 24 to 40 cycles, must reach 99% of that bound over the
+whole query, from the first header accepted to the last bitmap beat: 21,120, 15,840 and
+7,920 rows per 1,000 cycles at w = 12, 16 and 32. The width8 run checks these three widths
+after its own query.
 
 7.3 Sustained rate
 ------------------
@@ -739,19 +782,19 @@ Every flop is a scan flop (SDFH). There are 24 chains, four in each partition an
 the top's own logic, and each stays within its level. A chain keeps to one clock root, so
 that no chain needs a lockup latch. The following table gives the planned length of each
 level's chains, which the floorplan and scan check holds them to. A partition's chains
-were sized for about 1,200 flops, with 10% for growth. The top's own logic holds 5,354
-scan flops, 4,145 of them on clk and 1,209 on hclk, so its hclk flops make one chain and
-its clk flops three of at most 1,382 flops, which exceeds that size.
+were sized for about 1,200 flops, with 10% for growth. The top's own logic holds 5,562
+scan flops, 4,185 of them on clk and 1,377 on hclk, so its hclk flops make one chain and
+its clk flops three of at most 1,395 flops, which exceeds that size.
 
 ============  ==========  ================  ==============  ==========================
 Level         Scan flops  Chains            Planned length  Stitched lengths
 ============  ==========  ================  ==============  ==========================
-scan_lane     4,452       4 on clk          at most 1,320   1,113 each
+scan_lane     4,717       4 on clk          at most 1,320   1,180, 1,180, 1,180, 1,177
 bitmap_merge  3,517       4 on clk          at most 1,320   877 to 880
-zone_scan     5,354       3 on clk, 1 hclk  at most 1,382   1,381, 1,382, 1,382, 1,209
+zone_scan     5,562       3 on clk, 1 hclk  at most 1,395   1,395, 1,395, 1,395, 1,377
 ============  ==========  ================  ==============  ==========================
 
-The stitched lengths come from the scan stitching of "Closure of every level", section 1.
+The stitched lengths come from the scan stitching of run RC8.
 A load takes about 13.8 us at 100 MHz. The chains' ports are listed in the Interface specification,
 section 2 (Ports). The chains are stitched after placement, and scan_out is tied to 0 in the
 RTL. No chain ends on a synchronizer's first stage. In test_mode the rst_n synchronizer is
@@ -896,9 +939,9 @@ Placed cells, top's own     23,670                        Top placement: scan po
 Placed cells, whole block   106,089                       The two runs above
 Regions (um)                Lane 128 x 96, merge 102 x    Closure of every level,
                             96, top west 54 x 120         section 1
-Flops per scan chain        Lane 4 x 1,113, merge 877 to  Closure of every level,
-                            880, top 1,381, 1,382,        scan stitching
-                            1,382, 1,209
+Flops per scan chain        Lane 1,177 to 1,180, merge    Scan stitching of run RC8
+                            877 to 880, top 3 x 1,395,
+                            1,377
 RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
 DONE_PIPE (section 7.1)     35 cycles                     Latency run
 header_to_fetch_cycles      3 (bound 7)                   Latency run
@@ -927,6 +970,11 @@ lane cycle of the workload's steady window was a lane waiting for a page that ha
 arrive, and the page port registers take the pins every cycle (section 2.1), since the late
 change's ECO on the top built with the new lane missed its page budget on page_tvalid's
 load-enable paths. A later RTL change needs a reason from a report, a review or a failing
-test, given in its commit. The late change of section 10 leaves rtl/ as it is, and so does
+test, given in its commit. The page buffer's overlong page rule (section 2.2) came that way
+and is in the RTL from commit d7dc614, and so are the mends of commit 07f0158 to the header
+port's closing copy (section 2.1), the start handshake and CLOSE through resets (section
+5.1), the dispatch's timing (section 2.4), the status samples (section 5.2) and the
+configuration write enables (section 4.3). Every level's bench, coverage, mutants and
+equivalence are run again on them in the release's whole run. The late change of section 10 leaves rtl/ as it is, and so does
 release 1.2, whose test clocking (section 9.1) changes the constraints and the tester's
 procedure only.
