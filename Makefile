@@ -67,7 +67,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	$$(call synth_run,$(1),$(BUILD)/$(1),$($(1)_SDC),$(BUILD)/$(1)/1_synth.f,$($(1)_VIEWS))
 
 $(BUILD)/$(1)/2_1_floorplan.sum: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) flow/$(1).tcl \
-                                 $($(1)_SDC_FILES) $($(1)_LEFS) $($(1)_VIEWS) FORCE
+                                 $(wildcard flow/$(1).pins.tcl) $($(1)_SDC_FILES) $($(1)_LEFS) $($(1)_VIEWS) FORCE
 	$$(call update_sum,$$@,$$(filter-out FORCE,$$^),$(1))
 
 $(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.sum

@@ -206,23 +206,43 @@ foreach {name x y} $fixed_pins {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
+# Ports held at the places of an earlier release
+set held_pins {}
+if {[info exists released_pins]} {
+  foreach {name layer x y} $released_pins {
+    if {[llength [get_ports -quiet $name]] != 1} {
+      error "floorplan: released port $name is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    lappend held_pins $name
+  }
+}
+
 set claimed {}
+set free    {}
 foreach {side patterns range} $pin_regions {
   set names {}
+  set matched 0
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
       set name [get_full_name $port]
+      incr matched
       if {$name ni $claimed && [lsearch -exact $fixed_pins $name] < 0} {
-        lappend names $name
         lappend claimed $name
+        if {$name ni $held_pins} {
+          lappend names $name
+        }
       }
     }
   }
-  if {$names eq {}} {
+  if {$matched == 0} {
     error "floorplan: no port matches $patterns"
   }
-  set span [expr {$range eq "*" ? "*" : "[lindex $range 0]-[lindex $range 1]"}]
-  set_io_pin_constraint -pin_names $names -region $side:$span
+  if {$names ne {}} {
+    set span [expr {$range eq "*" ? "*" : "[lindex $range 0]-[lindex $range 1]"}]
+    set_io_pin_constraint -pin_names $names -region $side:$span
+    lappend free {*}$names
+  }
 }
 
 foreach port [get_ports *] {
@@ -237,7 +257,9 @@ foreach {side range} $pin_keepouts {
   lappend excludes -exclude $side:[join $range -]
 }
 
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer {*}$excludes
+if {$free ne {}} {
+  place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer {*}$excludes
+}
 
 # ----------------------------------------------------------------------------
 # Taps and halos

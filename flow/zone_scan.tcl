@@ -99,6 +99,10 @@ foreach {name x} $own_scan_pins {
 set pin_keepouts    [list bottom [list $south_free_from $die_width]]
 set pin_layers      {M4 M5}
 
+# The ports keep the places of release 1.4 (the rules above placed them
+# there), so that chip integration sees the same pins in later releases
+source $flow_dir/zone_scan.pins.tcl
+
 set tap_distance    25
 
 # ----------------------------------------------------------------------------
