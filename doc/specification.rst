@@ -686,26 +686,27 @@ in every cycle while each has its next page ready. That is the peak (32 rows per
 per 1,000 cycles overall, from the first header accepted to the last bitmap beat, and 32,000
 in its steady window. The workload run fails below either figure.
 
-The steady window counts the rows that the four lanes decode in it, as their unpackers issue
-them (the live rows of each issued group), so a design that decodes 32 rows in every cycle
-of the window reaches exactly 32,000. The window is given in the following table.
+The steady window counts rows at page\_, where every value that enters is decoded exactly
+once and page_tready stays high through a query. The window is given in the following
+table.
 
 ===========  =====================================================================
 Item         Definition
 ===========  =====================================================================
 Start        1,024 cycles after the query's first page beat is accepted
 Length       16,384 cycles (256 pages per lane at the peak)
-Counted      The rows issued by the four lanes' unpackers in the window
+Counted      In each beat accepted in the window, the values whose last bit lies
+             in that beat (as the row limit of the Interface specification,
+             section 4.5, counts them)
 Condition    The window ends before the query's last fetch is transferred
 ===========  =====================================================================
 
 The start leaves the first fill of both buffers of every lane behind, and the condition
 keeps fetches going to the end of the window. A lane whose next page has not yet brought
 its first word, or whose read waits for a word or for the hold register (section 2.2),
-decodes nothing in that cycle, and the window counts those cycles. The run also prints the
-rows counted at page\_ in the window (the values whose last bit lies in each accepted beat),
-which can differ from the decoded rows by up to 4 x 2 x 512 values, because a lane holds at
-most two pages. That figure is not judged.
+decodes nothing in that cycle, and the window counts those cycles. A lane holds at most two
+pages, so the count can differ from the rows decoded in the window by up to 4 x 2 x 512 =
+4,096 values, which is 250 rows per 1,000 cycles over this length.
 
 Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. A query
 of one such width, with answers after 24 to 40 cycles, must reach 99% of that bound over the
