@@ -18,7 +18,10 @@ it. Rows V1 to V12 come from the review of release 1.4's change of the overlong 
 and of the spare cell plan of release 1.3, made against the requirements and the
 specification by working three cases through the RTL with the change (an overlong page in a
 row group that also has a short page, an overlong page whose tlast comes late, and an
-overlong page across a core reset) and by simulating them in a scratch bench.
+overlong page across a core reset) and by simulating them in a scratch bench. Rows F1 to F8
+come from simulating release 1.4 at its ports against the Interface specification and from
+reading its crossings against the Specification, section 5; F8 was found by reasoning while
+the start handshake was mended.
 Every fix is part of the Specification and the Interface specification. The last column
 names the bench run (+test=NAME), the model run by make model or the flow run that checks
 the case, and says so where that check has not run yet. The findings are given in the
@@ -269,3 +272,53 @@ following table.
    V12, "The patch kept a page_error term that is now always true without saying why.",
    low, "The patch's header says that page_error keeps the logic of release 1.3 for the
    equivalence of the metal-only change.", "Read only"
+   F1, "The header port's closing copy was cleared at the load and never counted the header
+   held over from the previous query. It missed the completion by the next header, so
+   hdr_tready stayed high and took the next query's header, and it took a lower row group
+   behind the held header for a new one, so the port closed early and the query hung until
+   CLOSE.", high, "The copy counts the held header as the query's first header, in the
+   cycle of its retest (Specification, section 2.1).", "skips (held_header_completes,
+   held_header_lower)"
+   F2, "A fabric reset after CLOSE had lowered hdr_tready cleared close_req, and the core,
+   which took CLOSE as a live level, opened the header input again while accepted headers
+   waited in the FIFO.", high, "The core keeps a CLOSE that has reached it until the next
+   load or a core reset (Specification, section 5.1).", "fabric_reset (close_fabric_reset)"
+   F3, "A START accepted in the quiet time waited there untaken, so a fabric reset cleared
+   req and the START was lost with BUSY 0.", high, "The core takes a request as soon as it
+   crosses and holds it (taken, synchronized into BUSY) until the quiet time has passed;
+   req still falls only on the load's acknowledge, so a second core reset keeps the
+   request.", "both_resets (quiet_start_fabric_reset)"
+   F4, "In the five clk edges from rst_n to the units, the bridge could still load a request
+   and raise ack, which the reset cut to a pulse of one to three cycles that hclk might or
+   might not see. Whether the START was aborted or restarted depended on a race that no port
+   shows.", high, "No request is taken or loaded once the reset has passed its
+   synchronizer, so an ack lasts four clk cycles or more and always crosses. Interface
+   specification, section 6.1 gives the outcome in clk edges after rst_n falls.",
+   "core_reset (start_core_reset, rst_n swept from -3 to +5 ns in 0.25 ns steps)"
+   F5, "The scheduler dispatched to the lane at allocation, while the fetch could still wait
+   in the skid buffer, and lanes 0 and 1 took the dispatch a cycle before the presentation
+   even with no stall. A beat on such a tag landed in the new page.", high, "The skid
+   entries carry the dispatch, which leaves as the fetch is presented, and lanes 0 and 1
+   take it through a west stage like the far lanes' (Specification, section 2.4).", "pages
+   (stale_before_fetch, stale_at_presentation)"
+   F6, "The status copies decoded STALE_BEATS from Gray code before the hclk flops, and
+   loaded every field on every hclk edge while BUSY was 0, so a count stepping between
+   queries or cleared by a core reset near an edge could be copied half changed. The
+   crossing waiver's reason was false in both cases.", medium, "Each field is sampled twice
+   in hclk and copied only when both samples agree; STALE_BEATS is decoded after its
+   samples (Specification, section 5.2). The waiver states this.", "Sign-off crossings
+   check (scheme other, taken on its reason); not shown in simulation, which has no
+   metastability or skew"
+   F7, "hresetn gated the data phase of every write, so an asynchronous assertion in the
+   setup window of the edge that ends a configuration write reached the word's 32 enables
+   through different delays and could tear the word.", medium, "The enables come from flops
+   alone, and only the access flag takes hresetn (Specification, section 4.3). Interface
+   specification, section 6.2 and Integration notes, section 3 state what hresetn may do.",
+   "Sign-off crossings check (hresetn listed as asynchronous, scheme other); not shown in
+   simulation"
+   F8, "With both resets, a START whose request hresetn clears while the core is in reset,
+   or within two clk edges of rst_n's fall, cannot be kept. Only a register that neither
+   reset clears could hold it, and such a register has no defined value at power-up, when
+   both resets are low and no START was made.", low, "Interface specification, section 6.3
+   states that such a START is lost and BUSY reads 0.", "both_resets (start handshake
+   phases)"
