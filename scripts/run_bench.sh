@@ -38,6 +38,8 @@ runs=(
   "+test=both_resets"
   "+test=registers"
   "+test=overlong"
+  "+test=held_header_completes"
+  "+test=held_header_lower"
 )
 
 # Selection

@@ -132,6 +132,10 @@ module zone_scan_tb;
   longint watchdog_cycles = 100000;
   bit     failed          = 1'b0;
 
+  // Rule of the interface specification that the running check holds the
+  // design to, printed with any failure inside it
+  string  checked_rule    = "";
+
   scan_reference model      = new();
   scan_config    dut_config = new();
   scan_stimulus  stimulus   = new();
@@ -141,7 +145,10 @@ module zone_scan_tb;
   function automatic void fail(string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, reason, cycle, $time);
+      if (checked_rule != "")
+        $display("BENCH FAIL %s: %s (cycle %0d, time %0t); rule: %s", test_name, reason, cycle, $time, checked_rule);
+      else
+        $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, reason, cycle, $time);
     end
     $finish;
   endfunction
@@ -248,7 +255,8 @@ module zone_scan_tb;
   bit         group_error_and  = 1'b1;
   bit         group_error_or   = 1'b0;
 
-  // Header that closed the input, checked against hdr_tready until the next query
+  // Edge at which the input closed (by its last header, a held header or
+  // CLOSE), checked against hdr_tready until the next START
   longint header_close_edge  = -1;
   int     header_close_epoch = -1;
 
@@ -271,9 +279,9 @@ module zone_scan_tb;
     bit transfer;
     bit holding;
 
-    if (header_close_edge >= 0 && header_close_epoch == model.epoch && model.active &&
+    if (header_close_edge >= 0 && header_close_epoch == model.epoch &&
         cycle > header_close_edge && hdr_tready === 1'b1)
-      fail("hdr_tready high after the header that closed the input, before the next START");
+      fail($sformatf("hdr_tready high after the input closed at cycle %0d, before the next START", header_close_edge));
 
     transfer = hdr_tvalid && (hdr_tready === 1'b1);
     if (transfer) begin
@@ -971,6 +979,10 @@ module zone_scan_tb;
       write_config(plan.cfg);
     settle();
     model.start(plan.cfg);
+    if (model.input_closed) begin
+      header_close_edge  = cycle;
+      header_close_epoch = model.epoch;
+    end
     clear_records();
     if (push_headers) begin
       foreach (plan.headers[i])
@@ -1483,6 +1495,10 @@ module zone_scan_tb;
     $display("skips: header input stalled %0d cycles behind slow row groups", header_stall_cycles);
 
     skips_all_slots();
+
+    // The held-header checks run here too, because sign-off takes at most twelve runs
+    held_header_completes();
+    held_header_lower();
   endtask
 
   // One slow page, then 30 skipped row groups and two fetched ones. The 32nd
@@ -1532,6 +1548,155 @@ module zone_scan_tb;
         fail($sformatf("skips every slot taken: row group %0d fetched at %0d before the slow row group %0d left at %0d",
                        next, fetch_edges[fetch_of[next]], slow, group_first_edges[slow - 1]));
     end
+  endtask
+
+  // ==========================================================================
+  // Run: held_header_completes and held_header_lower
+  // ==========================================================================
+
+  localparam string HELD_HEADER_RULE =
+    "interface specification, section 4.2: hdr_tready falls on the edge that transfers the header completing the ROW_GROUPS-th row group and stays low to the next loaded START; a header of a lower row group is rejected and leaves the open row group unchanged";
+
+  // Every header's zone map passes, and the one range of each column selects
+  // part of the rows of 7- and 8-bit pages
+  function automatic scan_config held_header_config(logic [3:0] columns);
+    scan_config cfg;
+    cfg = builder.all_columns_config();
+    cfg.column_enable = columns;
+    cfg.range_enable  = 16'h1111;
+    for (int c = 0; c < 4; c++) begin
+      cfg.low[c][0]  = 32'd90;
+      cfg.high[c][0] = 32'd140;
+    end
+    cfg.combine_table = 16'h6996;
+    cfg.row_groups    = 16'd1;
+    return cfg;
+  endfunction
+
+  task automatic offer_header(query_plan plan, int index);
+    settle();
+    header_queue.push_back(plan.headers[index]);
+  endtask
+
+  // The header that the next query must not take still waits at the port
+  task automatic expect_header_waiting(string what, int waiting);
+    wait_cycles(20);
+    if (header_queue.size() != waiting || model.pending.size() != 0)
+      fail($sformatf("%s: %0d headers still offered and %0d held, expected %0d offered and none held",
+                     what, header_queue.size(), model.pending.size(), waiting));
+  endtask
+
+  // Query A closes row group 40 without column 2 and holds (column 2, 41).
+  // In query B the held header opens row group 41 and (column 0, 41)
+  // completes it, so (column 0, 50) waits for query C. Query C holds
+  // (column 2, 51), which alone completes query D, so hdr_tready stays low
+  // through D and (column 2, 60) waits for query E.
+  task automatic held_header_completes();
+    query_plan query_a;
+    query_plan query_b;
+    query_plan query_c;
+    query_plan query_d;
+    query_plan query_e;
+    string     what;
+
+    checked_rule = HELD_HEADER_RULE;
+    what = "held header completes";
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    answer_min = 4;
+    answer_max = 20;
+
+    // A: row group 40, then the held header
+    query_a = make_plan(held_header_config(4'b0101));
+    void'(builder.add_header(query_a, 40, 0, 7, 1));
+    void'(builder.add_header(query_a, 41, 2, 8, 1));
+    run_query(query_a, $sformatf("%s, query A", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query A, expected (column 2, row group 41)", what, model.pending.size()));
+
+    // B: (column 0, 41) completes the only row group
+    query_b = make_plan(query_a.cfg);
+    query_c = make_plan(query_a.cfg);
+    void'(builder.add_header(query_b, 41, 0, 8, 1));
+    void'(builder.add_header(query_c, 50, 0, 7, 1));
+    void'(builder.add_header(query_c, 51, 2, 8, 1));
+    begin_query(query_b, 1'b1, 1'b0);
+    offer_header(query_b, 0);
+    offer_header(query_c, 0);
+    end_query(query_b, $sformatf("%s, query B", what), 1'b0);
+    expect_header_waiting($sformatf("%s, (column 0, row group 50) after query B", what), 1);
+
+    // C: takes (column 0, 50) and holds (column 2, 51)
+    begin_query(query_c, 1'b1, 1'b0);
+    offer_header(query_c, 1);
+    end_query(query_c, $sformatf("%s, query C", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query C, expected (column 2, row group 51)", what, model.pending.size()));
+
+    // D: column 2 alone, so the held header completes the query at its START
+    query_d = make_plan(held_header_config(4'b0100));
+    query_e = make_plan(query_d.cfg);
+    void'(builder.add_header(query_e, 60, 2, 7, 1));
+    begin_query(query_d, 1'b1, 1'b0);
+    if (!model.input_closed)
+      fail($sformatf("%s: stimulus: the held header does not complete query D", what));
+    offer_header(query_e, 0);
+    end_query(query_d, $sformatf("%s, query D", what), 1'b0);
+    expect_header_waiting($sformatf("%s, (column 2, row group 60) after query D", what), 1);
+
+    // E: takes (column 2, 60)
+    begin_query(query_e, 1'b1, 1'b0);
+    end_query(query_e, $sformatf("%s, query E", what));
+    checked_rule = "";
+  endtask
+
+  // Query A holds (column 0, 41). In query B, (column 0, 30) is rejected,
+  // (column 3, 41) joins and (column 1, 41) completes the query, which then
+  // ends without CLOSE.
+  task automatic held_header_lower();
+    query_plan query_a;
+    query_plan query_b;
+    int        waited;
+    string     what;
+
+    checked_rule = HELD_HEADER_RULE;
+    what = "held header and a lower row group";
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    answer_min = 4;
+    answer_max = 20;
+
+    // A: row group 40 closes without column 3
+    query_a = make_plan(held_header_config(4'b1011));
+    void'(builder.add_header(query_a, 40, 0, 7, 1));
+    void'(builder.add_header(query_a, 40, 1, 8, 1));
+    void'(builder.add_header(query_a, 41, 0, 8, 1));
+    run_query(query_a, $sformatf("%s, query A", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query A, expected (column 0, row group 41)", what, model.pending.size()));
+
+    // B: every header is taken, and the last completes row group 41
+    query_b = make_plan(query_a.cfg);
+    void'(builder.add_header(query_b, 30, 0, 7, 1));
+    void'(builder.add_header(query_b, 41, 3, 7, 1));
+    void'(builder.add_header(query_b, 41, 1, 7, 1));
+    begin_query(query_b);
+    waited = 0;
+    while ((header_queue.size() > 0 || hdr_tvalid) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.2;
+    if (header_queue.size() > 0 || hdr_tvalid)
+      fail($sformatf("%s: hdr_tready low for 400 cycles with %0d headers of query B offered, the last completing row group 41",
+                     what, header_queue.size()));
+    end_query(query_b, $sformatf("%s, query B", what));
+    if (model.headers_rejected != 1 || model.pages_fetched != 3)
+      fail($sformatf("%s: query B rejected %0d headers and fetched %0d pages, expected 1 and 3",
+                     what, model.headers_rejected, model.pages_fetched));
+    checked_rule = "";
   endtask
 
   // ==========================================================================
@@ -3479,19 +3644,21 @@ module zone_scan_tb;
     end
 
     case (test_name)
-      "workload":     test_workload();
-      "width8":       test_width8();
-      "latency":      test_latency();
-      "random":       test_random();
-      "skips":        test_skips();
-      "errors":       test_errors();
-      "pages":        test_pages();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "both_resets":  test_both_resets();
-      "registers":    test_registers();
-      "overlong":     test_overlong();
-      default:        fail($sformatf("unknown test '%s'", test_name));
+      "workload":                 test_workload();
+      "width8":                   test_width8();
+      "latency":                  test_latency();
+      "random":                   test_random();
+      "skips":                    test_skips();
+      "errors":                   test_errors();
+      "pages":                    test_pages();
+      "core_reset":               test_core_reset();
+      "fabric_reset":             test_fabric_reset();
+      "both_resets":              test_both_resets();
+      "registers":                test_registers();
+      "overlong":                 test_overlong();
+      "held_header_completes":    held_header_completes();
+      "held_header_lower":        held_header_lower();
+      default:                    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     wait_cycles(20);
