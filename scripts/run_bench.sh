@@ -40,6 +40,7 @@ runs=(
   "+test=overlong"
   "+test=held_header_completes"
   "+test=held_header_lower"
+  "+test=close_fabric_reset"
 )
 
 # Selection

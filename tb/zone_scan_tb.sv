@@ -3083,6 +3083,97 @@ module zone_scan_tb;
       fabric_reset_in_start(offset);
     for (int offset = 0; offset < 6; offset++)
       fabric_reset_in_close(offset);
+
+    // Also run here, because sign-off takes at most twelve runs
+    close_fabric_reset();
+  endtask
+
+  // ==========================================================================
+  // Run: close_fabric_reset
+  // ==========================================================================
+
+  // One column, 40 headers waiting in the FIFO behind fetch_tready held low.
+  // CLOSE lowers hdr_tready, the next query's headers are then offered, and
+  // hresetn falls 100 cycles later. The closed query must take none of them
+  // and must end as CLOSE asked once its fetches are answered.
+  task automatic close_fabric_reset();
+    query_plan plan;
+    query_plan next;
+    longint    close_cycle;
+    string     what;
+
+    checked_rule = "interface specification, sections 4.2, 6.2 and 7: CLOSE takes effect at the edge at which hdr_tready falls, hdr_tready stays low to the next loaded START, and a fabric reset loses only a CLOSE that the core has not acted on";
+    what = "fabric reset after CLOSE took effect";
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    fetch_ready_percent  = 0;
+    page_gap_percent     = 0;
+    answer_min = 10;
+    answer_max = 30;
+
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups    = 16'd60;
+    for (int g = 0; g < 40; g++)
+      void'(builder.add_header(plan, g, 0, stimulus.random_range(1, 8), 1));
+    next = make_plan(builder.all_columns_config());
+    next.cfg.column_enable = 4'b0011;
+    next.cfg.row_groups    = 16'd4;
+    void'(builder.add_groups(next, 4, 100, 1, 1, 8, 70));
+
+    begin_query(plan);
+    wait_headers_taken();
+    wait_cycles(100);
+    if (hdr_tready !== 1'b1)
+      fail($sformatf("%s: stimulus: hdr_tready low before CLOSE", what));
+
+    // CLOSE, and the edge at which hdr_tready falls
+    close_cycle = cycle;
+    model.close_command();
+    ahb_write(REG_CONTROL, 32'h2);
+    settle();
+    while (hdr_tready !== 1'b0) begin
+      if (cycle - close_cycle > 20)
+        fail($sformatf("%s: hdr_tready still high %0d cycles after CLOSE", what, cycle - close_cycle));
+      @(posedge clk);
+      #0.2;
+    end
+    header_close_edge  = cycle - 1;
+    header_close_epoch = model.epoch;
+    close_cycle        = cycle;
+    settle();
+    foreach (next.headers[i])
+      header_queue.push_back(next.headers[i]);
+
+    // hresetn low for the minimum length; the first access after it reads STATUS
+    wait_cycles(100 - int'(cycle - close_cycle));
+    for (int i = 0; i < FABRIC_RESET_CYCLES; i++)
+      ahb_queue_idle();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_reset_assert  = 0;
+    ahb_reset_release = FABRIC_RESET_CYCLES;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b0;
+    if (ahb_read_data[FABRIC_RESET_CYCLES][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after hresetn, expected BUSY 1 while the closed query waits",
+                     what, ahb_read_data[FABRIC_RESET_CYCLES]));
+
+    // hdr_tready is watched by the header source from here on
+    wait_cycles(300);
+    if (header_queue.size() != next.headers.size())
+      fail($sformatf("%s: %0d headers of the next query taken before its START", what,
+                     next.headers.size() - header_queue.size()));
+
+    // Fetches answered: the closed query drains and ends
+    fetch_ready_percent = 100;
+    end_query(plan, what, 1'b0);
+    if (model.row_groups_sent != 40)
+      fail($sformatf("%s: %0d row groups sent, expected 40", what, model.row_groups_sent));
+
+    begin_query(next, 1'b1, 1'b0);
+    end_query(next, $sformatf("%s, next query", what));
+    checked_rule = "";
   endtask
 
   // ==========================================================================
@@ -3658,6 +3749,7 @@ module zone_scan_tb;
       "overlong":                 test_overlong();
       "held_header_completes":    held_header_completes();
       "held_header_lower":        held_header_lower();
+      "close_fabric_reset":       close_fabric_reset();
       default:                    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
