@@ -41,6 +41,7 @@ runs=(
   "+test=held_header_completes"
   "+test=held_header_lower"
   "+test=close_fabric_reset"
+  "+test=quiet_start_fabric_reset"
 )
 
 # Selection

@@ -3285,6 +3285,148 @@ module zone_scan_tb;
       after_both_resets($sformatf("query end phase %0d", offset));
       short_query($sformatf("both_resets after end phase %0d", offset));
     end
+
+    // Also run here, because sign-off takes at most twelve runs
+    quiet_start_sweep();
+  endtask
+
+  // ==========================================================================
+  // Run: quiet_start_fabric_reset
+  // ==========================================================================
+
+  localparam string QUIET_START_RULE =
+    "interface specification, sections 6.1 and 6.2: a START accepted during the quiet time is taken when it ends, and a START accepted before hresetn's first low edge is carried out with the configuration as it stood at the START, with BUSY 1 from the first access after the reset";
+
+  // hdr_tready stays low until the quiet time has passed and the START is loaded
+  task automatic wait_quiet_closed(string what);
+    while (!quiet_done) begin
+      @(posedge clk);
+      if (hdr_tready === 1'b1)
+        fail($sformatf("%s: hdr_tready high within the quiet time", what));
+    end
+    #0.2;
+  endtask
+
+  // Core reset, START `position` cycles into the quiet time, then hresetn
+  // first low `gap` hclk cycles after the START's data phase. The first
+  // access after hresetn reads STATUS, and a write of COMBINE_TABLE after it
+  // must be ignored, so the query runs with the configuration of the START.
+  task automatic quiet_start_fabric_reset(int position, int gap);
+    query_plan   plan;
+    logic [31:0] status;
+    logic [15:0] table_written;
+    int          first;
+    string       what;
+
+    what = $sformatf("START %0d cycles into the quiet time, hresetn %0d hclk cycles after it", position, gap);
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    table_written = (plan.cfg.combine_table ^ 16'hFF00) & 16'hFFFE;
+    pulse_core_reset();
+    wait_cycles(position);
+
+    model.start(plan.cfg);
+    clear_records();
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    first = gap + 1 + FABRIC_RESET_CYCLES;
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    ahb_ops.add(1'b0, REG_STATUS);
+    for (int i = 2; i < first; i++)
+      ahb_queue_idle();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'(table_written));
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b0, REG_COMBINE_TABLE);
+    ahb_reset_assert  = gap + 1;
+    ahb_reset_release = first;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b1;
+
+    if (quiet_done)
+      fail($sformatf("%s: stimulus: the quiet time passed before the reset", what));
+    if (ahb_read_data[1][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h right after START, expected BUSY 1", what, ahb_read_data[1]));
+    if (ahb_read_data[first][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: first access after hresetn reads STATUS %08h, expected BUSY 1", what, ahb_read_data[first]));
+    if (ahb_read_data[first + 2][STATUS_BUSY] !== 1'b1 || ahb_read_data[first + 2][STATUS_WRITE_IGNORED] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after a COMBINE_TABLE write, expected BUSY and WRITE_IGNORED", what,
+                     ahb_read_data[first + 2]));
+    if (ahb_read_data[first + 3] !== 32'(plan.cfg.combine_table))
+      fail($sformatf("%s: COMBINE_TABLE reads %08h after the START, expected %08h", what,
+                     ahb_read_data[first + 3], plan.cfg.combine_table));
+
+    wait_quiet_closed(what);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h once the quiet time passed, expected BUSY 1", what, status));
+    end_query(plan, what);
+    clear_status_flags();
+  endtask
+
+  // START in the quiet time, then a second core reset before it ends: the
+  // request stays, BUSY stays 1 and the query runs after the next quiet time
+  task automatic quiet_start_second_core_reset(int position, int delay);
+    query_plan   plan;
+    logic [31:0] status;
+    string       what;
+
+    what = $sformatf("START %0d cycles into the quiet time, core reset %0d cycles after it", position, delay);
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    pulse_core_reset();
+    wait_cycles(position);
+
+    model.start(plan.cfg);
+    clear_records();
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_burst();
+    if (ahb_read_data[1][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h right after START, expected BUSY 1", what, ahb_read_data[1]));
+
+    // The headers stay offered through the reset, because the query is held
+    wait_cycles(delay);
+    if (quiet_done)
+      fail($sformatf("%s: stimulus: the quiet time passed before the second reset", what));
+    settle();
+    #0.1;
+    hold_core_reset();
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    wait_cycles(8);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after the second reset, expected BUSY 1", what, status));
+
+    wait_quiet_closed(what);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h once the quiet time passed, expected BUSY 1", what, status));
+    end_query(plan, what);
+  endtask
+
+  task automatic quiet_start_sweep();
+    checked_rule = QUIET_START_RULE;
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    page_gap_percent    = 0;
+    answer_min = 4;
+    answer_max = 30;
+    quiet_start_second_core_reset(30, 60);
+    quiet_start_second_core_reset(120, 120);
+    for (int position = 20; position <= 100; position += 20) begin
+      for (int gap = 1; gap <= 4; gap++)
+        quiet_start_fabric_reset(position, gap);
+    end
+    checked_rule = "";
   endtask
 
   // ==========================================================================
@@ -3725,6 +3867,7 @@ module zone_scan_tb;
       "pages":        watchdog_cycles = 40000;
       "random":       watchdog_cycles = 40000;
       "core_reset":   watchdog_cycles = 90000;
+      "both_resets":  watchdog_cycles = 60000;
       default:        watchdog_cycles = 30000;
     endcase
 
@@ -3750,6 +3893,7 @@ module zone_scan_tb;
       "held_header_completes":    held_header_completes();
       "held_header_lower":        held_header_lower();
       "close_fabric_reset":       close_fabric_reset();
+      "quiet_start_fabric_reset": quiet_start_sweep();
       default:                    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
