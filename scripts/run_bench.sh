@@ -42,6 +42,7 @@ runs=(
   "+test=held_header_lower"
   "+test=close_fabric_reset"
   "+test=quiet_start_fabric_reset"
+  "+test=start_core_reset"
 )
 
 # Selection

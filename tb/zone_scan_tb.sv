@@ -157,12 +157,15 @@ module zone_scan_tb;
   // Clocks
   // ==========================================================================
 
+  real core_period = 1.0;
+
   initial begin : core_clock
     real period;
     real half;
     half = 0.5;
     if ($value$plusargs("period_ns=%f", period) && period > 0.0)
       half = period / 2.0;
+    core_period = 2.0 * half;
     forever #(half) clk = ~clk;
   end
 
@@ -179,6 +182,19 @@ module zone_scan_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Times of the last rising edges, for checks placed in nanoseconds
+  realtime clk_edge_time  = 0.0;
+  realtime hclk_edge_time = 0.0;
+  realtime hclk_period    = 2.5;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge hclk) begin
+    hclk_period    = $realtime - hclk_edge_time;
+    hclk_edge_time = $realtime;
+  end
 
   // ==========================================================================
   // Traffic settings
@@ -2776,6 +2792,9 @@ module zone_scan_tb;
 
     core_reset_test_mode();
     core_reset_start_sweep();
+
+    // Also run here, because sign-off takes at most twelve runs
+    start_core_reset_sweep();
   endtask
 
   // Cycles from the fall of rst_n to page_tready low, sampled between edges
@@ -2930,6 +2949,156 @@ module zone_scan_tb;
              last_held, first_aborted);
     if (last_held == -1000 || first_aborted == 1000)
       fail("core_reset: the start sweep did not meet both outcomes");
+  endtask
+
+  // ==========================================================================
+  // Run: start_core_reset
+  // ==========================================================================
+
+  // The core, idle past its quiet time, loads a START on the third clk edge
+  // after t0, the hclk edge that ends the START's data phase. A START loaded
+  // before the fall of rst_n has passed its two-flop synchronizer is aborted,
+  // any other is held and run after the quiet time. In simulation the START is
+  // held when rst_n falls before the first clk edge after t0, and aborted when
+  // it falls one clk period after that edge or later. Falls in between are
+  // not judged, because a real synchronizer can resolve them either way.
+  localparam string START_RESET_RULE =
+    "interface specification, section 6.1: a START that the core loads before the fall of rst_n has passed its synchronizer is aborted and BUSY falls, any other stays requested with BUSY 1 and runs after the quiet time";
+
+  localparam int START_RESET_STEPS_BEFORE = 12;
+  localparam int START_RESET_STEPS_AFTER  = 20;
+  localparam real START_RESET_STEP_NS     = 0.25;
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // rst_n falls `offset` ns after t0 for the minimum length. Outcome 1 is a
+  // held START, 0 an aborted one; expected is -1 where the fall is not judged.
+  task automatic start_meets_reset(real offset, output int expected, output int outcome);
+    query_plan   plan;
+    logic [31:0] status;
+    longint      start_ps;
+    longint      fall_ps;
+    longint      edge_ps;
+    longint      period_ps;
+    int          fetches_before;
+    int          beats_before;
+    string       what;
+
+    what = $sformatf("rst_n falling %0.2f ns after the START's data phase", offset);
+    plan = make_plan(stimulus.random_config(10));
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    settle();
+    model.start(plan.cfg);
+    clear_records();
+    fetches_before = fetches_seen;
+    beats_before   = bitmap_beats;
+
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    fork
+      ahb_burst();
+      begin
+        wait (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === REG_CONTROL);
+        start_ps  = picoseconds(hclk_edge_time + 2.0 * hclk_period);
+        fall_ps   = start_ps + picoseconds(offset);
+        period_ps = picoseconds(core_period);
+        edge_ps   = picoseconds(clk_edge_time);
+        edge_ps   = edge_ps + period_ps * ((start_ps - edge_ps) / period_ps + 1);
+        #((fall_ps - picoseconds($realtime)) / 1000.0);
+        rst_n = 1'b0;
+      end
+    join
+
+    // A fall on the later bound's edge itself is a race in the simulator
+    if (fall_ps < edge_ps)
+      expected = 1;
+    else if (fall_ps > edge_ps + period_ps)
+      expected = 0;
+    else
+      expected = -1;
+
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // BUSY read once the core's reset has crossed to hclk
+    while (picoseconds($realtime) < fall_ps + picoseconds(7.0 * core_period + 3.0 * hclk_period))
+      @(posedge hclk);
+    ahb_read(REG_STATUS, status);
+    if ($isunknown(status[STATUS_BUSY]))
+      fail($sformatf("%s: STATUS %08h, BUSY unknown", what, status));
+    outcome = int'(status[STATUS_BUSY]);
+    $display("start_core_reset: t0 at %0d ps, first clk edge after it at %0d ps, rst_n falls at %0d ps: %s, %s",
+             start_ps, edge_ps, fall_ps, (expected < 0) ? "not judged" : (expected == 1) ? "hold expected" : "abort expected",
+             (outcome == 1) ? "BUSY 1 (held)" : "BUSY 0 (aborted)");
+
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    if (outcome == 1) begin
+      wait_quiet_closed(what);
+      ahb_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1)
+        fail($sformatf("%s: BUSY fell after the quiet time although it read 1 after the reset", what));
+      settle();
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      end_query(plan, $sformatf("%s, START held", what));
+    end
+    else begin
+      abort_query();
+      wait_quiet_closed(what);
+      for (int i = 0; i < 100; i++) begin
+        @(posedge clk);
+        if (hdr_tready === 1'b1)
+          fail($sformatf("%s: hdr_tready high although BUSY read 0", what));
+      end
+      #0.2;
+      check_counters_idle(what, 0);
+      if (fetches_seen != fetches_before || bitmap_beats != beats_before)
+        fail($sformatf("%s: aborted query issued %0d fetches and %0d bitmap beats", what,
+                       fetches_seen - fetches_before, bitmap_beats - beats_before));
+    end
+  endtask
+
+  // Every step from 3 ns before t0 to 5 ns after it; the misses are listed together
+  task automatic start_core_reset_sweep();
+    int    expected;
+    int    outcome;
+    int    judged;
+    int    missed;
+    string misses;
+
+    checked_rule = START_RESET_RULE;
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    page_gap_percent    = 0;
+    answer_min = 4;
+    answer_max = 30;
+    judged = 0;
+    missed = 0;
+    misses = "";
+    for (int step = -START_RESET_STEPS_BEFORE; step <= START_RESET_STEPS_AFTER; step++) begin
+      start_meets_reset(step * START_RESET_STEP_NS, expected, outcome);
+      if (expected < 0)
+        continue;
+      judged++;
+      if (outcome != expected) begin
+        missed++;
+        misses = $sformatf("%s %0.2f", misses, step * START_RESET_STEP_NS);
+      end
+    end
+    $display("start_core_reset: %0d falls judged, %0d against the rule", judged, missed);
+    if (missed != 0)
+      fail($sformatf("START aborted or held against the rule for rst_n falling at%s ns after the START's data phase",
+                     misses));
+    checked_rule = "";
   endtask
 
   // ==========================================================================
@@ -3894,6 +4063,7 @@ module zone_scan_tb;
       "held_header_lower":        held_header_lower();
       "close_fabric_reset":       close_fabric_reset();
       "quiet_start_fabric_reset": quiet_start_sweep();
+      "start_core_reset":         start_core_reset_sweep();
       default:                    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
