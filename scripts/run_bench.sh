@@ -43,6 +43,8 @@ runs=(
   "+test=close_fabric_reset"
   "+test=quiet_start_fabric_reset"
   "+test=start_core_reset"
+  "+test=stale_before_fetch"
+  "+test=stale_at_presentation"
 )
 
 # Selection

@@ -2062,6 +2062,10 @@ module zone_scan_tb;
     pages_surplus_delay_sweep();
     pages_row_limits_meeting();
     pages_row_limits_every_slot();
+
+    // Also run here, because sign-off takes at most twelve runs
+    stale_before_fetch();
+    stale_at_presentation();
   endtask
 
   task automatic release_page(logic [39:0] address);
@@ -2494,6 +2498,157 @@ module zone_scan_tb;
   function automatic int headers_accepted_in_query();
     return model.pages_fetched + model.pages_dropped + model.headers_rejected;
   endfunction
+
+  // ==========================================================================
+  // Run: stale_before_fetch and stale_at_presentation
+  // ==========================================================================
+
+  localparam string STALE_TAG_RULE =
+    "interface specification, sections 4.3 and 4.4: a tag is in use from the presentation of its fetch, and a beat of a tag with no page filling is dropped, counted in STALE_BEATS and sets STALE_DATA";
+
+  // Headers of column 0 pass the zone map, and the range selects part of the
+  // rows of 7- and 8-bit pages
+  function automatic scan_config stale_config(int groups);
+    scan_config cfg;
+    cfg = builder.all_columns_config();
+    cfg.column_enable = 4'b0001;
+    cfg.range_enable  = 16'h0001;
+    cfg.low[0][0]     = 32'd90;
+    cfg.high[0][0]    = 32'd140;
+    cfg.combine_table = 16'h0002;
+    cfg.row_groups    = 16'(groups);
+    return cfg;
+  endfunction
+
+  // Returns just after clk edge `index`, counted as `cycle` counts them
+  task automatic after_edge(longint index);
+    if (index < cycle - 1)
+      fail($sformatf("stimulus: edge %0d has passed (cycle %0d)", index, cycle));
+    repeat (int'(index - (cycle - 1))) @(posedge clk);
+    #0.2;
+  endtask
+
+  // Beat on tag `tag`, transferred at clk edge `index`
+  task automatic stale_beat_at(logic [2:0] tag, longint index);
+    after_edge(index - 2);
+    stale_tags.push_back(tag);
+    stale_lasts.push_back(1'b0);
+    after_edge(index);
+    if (stale_tags.size() != 0)
+      fail($sformatf("stimulus: beat on tag %0d not transferred at edge %0d", tag, index));
+  endtask
+
+  // fetch_tready held low: tag 0's fetch waits at fetch_, and tags 1 and 2
+  // are taken behind it. A beat on tag 1 with page_tlast 0 comes 22 cycles
+  // after the first presentation, and tag 1's fetch is presented 23 cycles
+  // after that beat.
+  task automatic stale_before_fetch();
+    query_plan plan;
+    longint    presented;
+    string     what;
+
+    checked_rule = STALE_TAG_RULE;
+    what = "stale beat on a tag taken behind a stalled fetch";
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_gap_percent     = 0;
+    answer_min = 10;
+    answer_max = 20;
+    plan = make_plan(stale_config(3));
+    for (int g = 0; g < 3; g++)
+      void'(builder.add_header(plan, g, 0, 8, 1));
+
+    fetch_ready_percent = 0;
+    begin_query(plan);
+    do begin
+      @(posedge clk);
+      #0.2;
+    end while (fetch_tvalid !== 1'b1);
+    presented = cycle - 1;
+    if (fetch_tdata[49:47] !== 3'd0)
+      fail($sformatf("%s: stimulus: first fetch took tag %0d", what, fetch_tdata[49:47]));
+
+    stale_beat_at(3'd1, presented + 22);
+    after_edge(presented + 43);
+    fetch_ready_percent = 100;
+    end_query(plan, what);
+    if (model.stale_beats != 1 || fetch_tags.size() != 3 || fetch_tags[1] != 3'd1)
+      fail($sformatf("%s: stimulus: %0d stale beats and %0d fetches, tag 1 second", what, model.stale_beats, fetch_tags.size()));
+    checked_rule = "";
+  endtask
+
+  // Edges from a header's transfer to the first presentation of its fetch, per tag
+  int presentation_latency [8];
+
+  // Tags 0 to 7 taken in turn, each page answered in the first cycle after
+  // its fetch transfer and then paused, so that its tag stays in use while
+  // the next is taken. The first round measures each fetch's latency. The
+  // second sends a beat on each tag on the edge at which its fetch is first
+  // presented, and fails as unable to run if a fetch comes on another edge.
+  task automatic stale_at_presentation_round(bit stale);
+    query_plan   plan;
+    logic [39:0] address;
+    longint      predicted;
+    int          accepted;
+    int          fetches_before;
+    string       what;
+
+    what = stale ? "beat on each tag at its fetch's presentation" : "first beat of each tag at the earliest";
+    answer_min = 2;
+    answer_max = 2;
+    plan = make_plan(stale_config(8));
+    begin_query(plan, 1'b1, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      address = builder.add_header(plan, k, 0, stimulus.random_range(7, 8), 1);
+      delivery_delay[address]        = 2;
+      delivery_pause_index[address]  = 1;
+      delivery_pause_cycles[address] = 200;
+      accepted       = headers_accepted;
+      fetches_before = fetches_seen;
+      offer_header(plan, k);
+      while (headers_accepted == accepted) begin
+        @(posedge clk);
+        #0.2;
+      end
+      if (stale) begin
+        predicted = last_header_edge + presentation_latency[k];
+        if (presentation_latency[k] < 2)
+          fail($sformatf("%s: fetch %0d cycles after its header, too soon to place a beat before it",
+                         what, presentation_latency[k]));
+        stale_beat_at(3'(k), predicted);
+      end
+      wait_fetch(fetches_before, what);
+      if (last_fetch_tag != 3'(k))
+        fail($sformatf("%s: stimulus: fetch took tag %0d with tags 0 to %0d in use", what, last_fetch_tag, k - 1));
+      if (stale && last_fetch_present_edge != predicted)
+        fail($sformatf("%s: tag %0d fetch presented at edge %0d, not at edge %0d as in the first round, so the beat missed it",
+                       what, k, last_fetch_present_edge, predicted));
+      if (!stale)
+        presentation_latency[k] = int'(last_fetch_present_edge - last_header_edge);
+      wait_cycles(10);
+    end
+    end_query(plan, what);
+
+    foreach (first_beat_gaps[i]) begin
+      if (first_beat_gaps[i] != 1)
+        fail($sformatf("%s: stimulus: first beat of tag %0d %0d cycles after its fetch transfer", what,
+                       first_beat_tags[i], first_beat_gaps[i]));
+    end
+    if (model.stale_beats != (stale ? 8 : 0))
+      fail($sformatf("%s: stimulus: %0d stale beats sent", what, model.stale_beats));
+  endtask
+
+  task automatic stale_at_presentation();
+    checked_rule = STALE_TAG_RULE;
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_gap_percent     = 0;
+    stale_at_presentation_round(1'b0);
+    $display("stale_at_presentation: header to fetch presentation %p cycles", presentation_latency);
+    stale_at_presentation_round(1'b1);
+    checked_rule = "";
+  endtask
 
   // ==========================================================================
   // Run: overlong
@@ -4064,6 +4219,8 @@ module zone_scan_tb;
       "close_fabric_reset":       close_fabric_reset();
       "quiet_start_fabric_reset": quiet_start_sweep();
       "start_core_reset":         start_core_reset_sweep();
+      "stale_before_fetch":       stale_before_fetch();
+      "stale_at_presentation":    stale_at_presentation();
       default:                    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
