@@ -196,6 +196,11 @@ module zone_scan_tb;
     hclk_edge_time = $realtime;
   end
 
+  realtime rst_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
+
   // ==========================================================================
   // Traffic settings
   // ==========================================================================
@@ -3120,12 +3125,35 @@ module zone_scan_tb;
   localparam string START_RESET_RULE =
     "interface specification, section 6.1: a START that the core loads before the fall of rst_n has passed its synchronizer is aborted and BUSY falls, any other stays requested with BUSY 1 and runs after the quiet time";
 
+  localparam string BOTH_RESETS_START_RULE =
+    "interface specification, sections 6.1 to 6.3: with both resets, a START accepted before hresetn's first low edge is carried out with BUSY 1 unless the core loaded it before the fall of rst_n passed its synchronizer";
+
   localparam int START_RESET_STEPS_BEFORE = 12;
   localparam int START_RESET_STEPS_AFTER  = 20;
   localparam real START_RESET_STEP_NS     = 0.25;
 
   function automatic longint picoseconds(realtime value);
     return longint'(value * 1000.0);
+  endfunction
+
+  // Waits for the START's address phase, and returns t0 and the first clk edge after it
+  task automatic watch_start(output longint start_ps, output longint edge_ps);
+    longint period_ps;
+    wait (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === REG_CONTROL);
+    start_ps  = picoseconds(hclk_edge_time + 2.0 * hclk_period);
+    period_ps = picoseconds(core_period);
+    edge_ps   = picoseconds(clk_edge_time);
+    edge_ps   = edge_ps + period_ps * ((start_ps - edge_ps) / period_ps + 1);
+  endtask
+
+  // 1 for a START held, 0 for one aborted, -1 where the fall is not judged.
+  // A fall on the later bound's edge itself is a race in the simulator.
+  function automatic int start_reset_outcome(longint fall_ps, longint edge_ps);
+    if (fall_ps < edge_ps)
+      return 1;
+    if (fall_ps > edge_ps + picoseconds(core_period))
+      return 0;
+    return -1;
   endfunction
 
   // rst_n falls `offset` ns after t0 for the minimum length. Outcome 1 is a
@@ -3136,7 +3164,6 @@ module zone_scan_tb;
     longint      start_ps;
     longint      fall_ps;
     longint      edge_ps;
-    longint      period_ps;
     int          fetches_before;
     int          beats_before;
     string       what;
@@ -3156,24 +3183,13 @@ module zone_scan_tb;
     fork
       ahb_burst();
       begin
-        wait (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === REG_CONTROL);
-        start_ps  = picoseconds(hclk_edge_time + 2.0 * hclk_period);
-        fall_ps   = start_ps + picoseconds(offset);
-        period_ps = picoseconds(core_period);
-        edge_ps   = picoseconds(clk_edge_time);
-        edge_ps   = edge_ps + period_ps * ((start_ps - edge_ps) / period_ps + 1);
+        watch_start(start_ps, edge_ps);
+        fall_ps = start_ps + picoseconds(offset);
         #((fall_ps - picoseconds($realtime)) / 1000.0);
         rst_n = 1'b0;
       end
     join
-
-    // A fall on the later bound's edge itself is a race in the simulator
-    if (fall_ps < edge_ps)
-      expected = 1;
-    else if (fall_ps > edge_ps + period_ps)
-      expected = 0;
-    else
-      expected = -1;
+    expected = start_reset_outcome(fall_ps, edge_ps);
 
     fork
       begin
@@ -3504,7 +3520,9 @@ module zone_scan_tb;
   // Run: both_resets
   // ==========================================================================
 
-  task automatic after_both_resets(string what);
+  // BUSY after both resets is `expected` (1 for a START held, 0, or -1 for
+  // either). A held START keeps its configuration, so the write is ignored.
+  task automatic after_both_resets(string what, int expected, output bit held);
     logic [31:0] spare;
     while (!rst_n)
       @(posedge clk);
@@ -3515,12 +3533,23 @@ module zone_scan_tb;
     ahb_ops.add(1'b0, REG_STATUS);
     ahb_burst();
     expect_start_refused = 1'b0;
-    expect_write_ignored = 1'b0;
-    if (ahb_read_data[0][STATUS_BUSY] !== 1'b0 || ahb_read_data[3][STATUS_BUSY] !== 1'b0)
-      fail($sformatf("%s: BUSY after both resets (STATUS %08h, %08h)", what, ahb_read_data[0], ahb_read_data[3]));
-    if (ahb_read_data[2] !== spare || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b0)
-      fail($sformatf("%s: write in the first cycle after both resets lost", what));
-    dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
+    held = (ahb_read_data[0][STATUS_BUSY] === 1'b1);
+    if ((expected >= 0 && ahb_read_data[0][STATUS_BUSY] !== 1'(expected)) || ahb_read_data[3][STATUS_BUSY] !== held)
+      fail($sformatf("%s: STATUS %08h and %08h after both resets, expected BUSY %0s", what,
+                     ahb_read_data[0], ahb_read_data[3], (expected < 0) ? "0 or 1" : $sformatf("%0d", expected)));
+    if (held) begin
+      if (ahb_read_data[2] !== dut_config.high[SPARE_COLUMN][SPARE_RANGE] || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b1)
+        fail($sformatf("%s: write in the first cycle after both resets taken while the START was held", what));
+      expect_write_ignored = 1'b1;
+    end
+    else begin
+      if (ahb_read_data[2] !== spare || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b0)
+        fail($sformatf("%s: write in the first cycle after both resets lost", what));
+      expect_write_ignored = 1'b0;
+      dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
+    end
+    if (held)
+      wait_quiet_closed(what);
     wait_quiet();
   endtask
 
@@ -3535,6 +3564,11 @@ module zone_scan_tb;
   task automatic test_both_resets();
     query_plan plan;
     scan_config cfg;
+    bit        held;
+    int        expected;
+    longint    start_ps;
+    longint    edge_ps;
+    string     what;
 
     randomize_traffic();
     fetch_ready_percent = 100;
@@ -3547,12 +3581,17 @@ module zone_scan_tb;
     stale_tags.push_back(3'(stimulus.random32()));
     stale_lasts.push_back(1'b1);
     power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
-    after_both_resets("power-up");
+    after_both_resets("power-up", 0, held);
     write_config(cfg);
     short_query("both_resets first query");
 
-    // Both resets in each phase of the start handshake
+    // Both resets in each phase of the start handshake. From phase 2 on the
+    // START is accepted before hresetn's first low edge, so rst_n decides as
+    // it does alone: the START is held if rst_n falls before the first clk
+    // edge after t0, the end of the START's data phase.
+    checked_rule = BOTH_RESETS_START_RULE;
     for (int offset = 0; offset < 9; offset++) begin
+      what = $sformatf("start handshake phase %0d", offset);
       plan = make_plan(dut_config.copy());
       void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
       settle();
@@ -3565,10 +3604,29 @@ module zone_scan_tb;
       ahb_reset_assert  = offset;
       ahb_reset_release = offset + FABRIC_RESET_CYCLES;
       ahb_core_reset    = 1'b1;
-      ahb_burst();
-      after_both_resets($sformatf("start handshake phase %0d", offset));
+      fork
+        ahb_burst();
+        watch_start(start_ps, edge_ps);
+      join
+      expected = (offset < 2) ? 0 : start_reset_outcome(picoseconds(rst_fall_time), edge_ps);
+      $display("both_resets: %s, rst_n falls %0d ps after t0, the first clk edge %0d ps after it: BUSY %0s expected",
+               what, picoseconds(rst_fall_time) - start_ps, edge_ps - start_ps,
+               (expected < 0) ? "0 or 1" : $sformatf("%0d", expected));
+      after_both_resets(what, expected, held);
+
+      // The held START runs with the configuration of the START
+      if (held) begin
+        model.start(plan.cfg);
+        clear_records();
+        settle();
+        foreach (plan.headers[i])
+          header_queue.push_back(plan.headers[i]);
+        end_query(plan, $sformatf("both_resets, %s, START held", what));
+        clear_status_flags();
+      end
       short_query($sformatf("both_resets after start phase %0d", offset));
     end
+    checked_rule = "";
 
     // Both resets in each phase of the close handshake
     for (int offset = 0; offset < 6; offset++) begin
@@ -3586,7 +3644,7 @@ module zone_scan_tb;
       ahb_reset_release = offset + FABRIC_RESET_CYCLES;
       ahb_core_reset    = 1'b1;
       ahb_burst();
-      after_both_resets($sformatf("close handshake phase %0d", offset));
+      after_both_resets($sformatf("close handshake phase %0d", offset), 0, held);
       dut_config.row_groups = 16'd2;
       write_config(dut_config);
       short_query($sformatf("both_resets after close phase %0d", offset));
@@ -3606,7 +3664,7 @@ module zone_scan_tb;
       ahb_reset_release = FABRIC_RESET_CYCLES;
       ahb_core_reset    = 1'b1;
       ahb_burst();
-      after_both_resets($sformatf("query end phase %0d", offset));
+      after_both_resets($sformatf("query end phase %0d", offset), 0, held);
       short_query($sformatf("both_resets after end phase %0d", offset));
     end
 
