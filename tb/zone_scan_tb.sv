@@ -35,6 +35,8 @@ module zone_scan_tb;
   localparam int WORKLOAD_GROUPS        = 320;
   localparam int WIDTH8_GROUPS          = 240;
   localparam int WIDTH8_ANSWER_CYCLES   = 40;
+  localparam int WIDE_BOUND_PERCENT     = 99;
+  localparam int WIDE_QUERY_CYCLES      = 24576;
   localparam int SUSTAIN_DONE_BOUND     = 6;
   localparam int SUSTAIN_PIPE_BOUND     = 12;
   localparam int ROW_LIMIT_OFFSET_FIRST = 57;
@@ -1114,6 +1116,9 @@ module zone_scan_tb;
   // Run: width8
   // ==========================================================================
 
+  localparam string WIDE_RATE_RULE =
+    "specification, section 7.2: a query of one width w above 8 bits, answered after 24 to 40 cycles, must reach 99% of the data port's bound of 256 / w rows per cycle from the first header accepted to the last bitmap beat";
+
   task automatic test_width8();
     query_plan plan;
     longint    measured;
@@ -1149,6 +1154,48 @@ module zone_scan_tb;
     $display("width8: sustained %0d rows per 1000 cycles, stated rate %0d (T = %0d cycles)", measured, required, page_time);
     if (measured < required)
       fail($sformatf("width8 rate %0d rows per 1000 cycles below the stated %0d", measured, required));
+
+    // Wide values, bound by the data port
+    checked_rule = WIDE_RATE_RULE;
+    wide_width_query(12);
+    wide_width_query(16);
+    wide_width_query(32);
+    checked_rule = "";
+  endtask
+
+  // One query of a single width, about WIDE_QUERY_CYCLES long at the bound.
+  // The buffer manager is the workload's, with beats of pages interleaved.
+  task automatic wide_width_query(int width);
+    query_plan plan;
+    longint    measured;
+    longint    required;
+    int        groups;
+
+    groups = WIDE_QUERY_CYCLES / (8 * width);
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'(groups);
+    void'(builder.add_groups(plan, groups, 0, 0, width, width, 100));
+
+    page_interleave = 1'b1;
+    answer_min      = 24;
+    answer_max      = 40;
+    answer_sum      = 0;
+    answer_count    = 0;
+    answer_worst    = 0;
+
+    run_query(plan, $sformatf("width8, w = %0d", width));
+    if (model.pages_dropped != 0)
+      fail($sformatf("w = %0d query dropped a page", width));
+
+    required = longint'(256) * 1000 * WIDE_BOUND_PERCENT / (100 * width);
+    measured = rows_per_kilocycle();
+    $display("width8: w = %0d, %0d pages in %0d cycles, answer time mean %0d.%01d worst %0d cycles",
+             width, model.pages_fetched, last_bitmap_edge - first_header_edge,
+             answer_sum / answer_count, (answer_sum * 10 / answer_count) % 10, answer_worst);
+    $display("width8: w = %0d, %0d rows per 1000 cycles, required %0d", width, measured, required);
+    $display("FIGURE wide_rows_per_kilocycle_w%0d %0d", width, measured);
+    if (measured < required)
+      fail($sformatf("w = %0d query reached %0d rows per 1000 cycles, below %0d", width, measured, required));
   endtask
 
   // ==========================================================================
@@ -4244,7 +4291,7 @@ module zone_scan_tb;
 
     case (test_name)
       "workload":     watchdog_cycles = 60000;
-      "width8":       watchdog_cycles = 40000;
+      "width8":       watchdog_cycles = 110000;
       "latency":      watchdog_cycles = 20000;
       "pages":        watchdog_cycles = 40000;
       "random":       watchdog_cycles = 40000;
