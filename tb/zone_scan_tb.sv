@@ -3173,7 +3173,10 @@ module zone_scan_tb;
     "interface specification, section 6.1: a START that the core loads before the fall of rst_n has passed its synchronizer is aborted and BUSY falls, any other stays requested with BUSY 1 and runs after the quiet time";
 
   localparam string BOTH_RESETS_START_RULE =
-    "interface specification, sections 6.1 to 6.3: with both resets, a START accepted before hresetn's first low edge is carried out with BUSY 1 unless the core loaded it before the fall of rst_n passed its synchronizer";
+    "interface specification, sections 6.1 to 6.3: with both resets, a START whose data phase ends on a low hresetn edge is lost, a START that the core loaded on or before the second clk edge after rst_n falls (the third if the synchronizer resolves late) is aborted, and a START whose request hresetn clears from that edge until the core leaves reset is lost; each reads BUSY 0 once both resets have crossed, and no fetch or bitmap beat of its query leaves";
+
+  localparam string HELD_START_RULE =
+    "interface specification, sections 6.1 to 6.3: a START held through a core reset is lost if hresetn clears its request before the core leaves reset, and is carried out with BUSY 1 if hresetn comes after the core has left reset and taken it";
 
   localparam int START_RESET_STEPS_BEFORE = 12;
   localparam int START_RESET_STEPS_AFTER  = 20;
@@ -3567,9 +3570,9 @@ module zone_scan_tb;
   // Run: both_resets
   // ==========================================================================
 
-  // BUSY after both resets is `expected` (1 for a START held, 0, or -1 for
-  // either). A held START keeps its configuration, so the write is ignored.
-  task automatic after_both_resets(string what, int expected, output bit held);
+  // Every case here reads BUSY 0 after both resets, so the configuration
+  // write in the first access after them is taken
+  task automatic after_both_resets(string what);
     logic [31:0] spare;
     while (!rst_n)
       @(posedge clk);
@@ -3580,24 +3583,167 @@ module zone_scan_tb;
     ahb_ops.add(1'b0, REG_STATUS);
     ahb_burst();
     expect_start_refused = 1'b0;
-    held = (ahb_read_data[0][STATUS_BUSY] === 1'b1);
-    if ((expected >= 0 && ahb_read_data[0][STATUS_BUSY] !== 1'(expected)) || ahb_read_data[3][STATUS_BUSY] !== held)
-      fail($sformatf("%s: STATUS %08h and %08h after both resets, expected BUSY %0s", what,
-                     ahb_read_data[0], ahb_read_data[3], (expected < 0) ? "0 or 1" : $sformatf("%0d", expected)));
-    if (held) begin
-      if (ahb_read_data[2] !== dut_config.high[SPARE_COLUMN][SPARE_RANGE] || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b1)
-        fail($sformatf("%s: write in the first cycle after both resets taken while the START was held", what));
-      expect_write_ignored = 1'b1;
-    end
-    else begin
-      if (ahb_read_data[2] !== spare || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b0)
-        fail($sformatf("%s: write in the first cycle after both resets lost", what));
-      expect_write_ignored = 1'b0;
-      dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
-    end
-    if (held)
-      wait_quiet_closed(what);
+    expect_write_ignored = 1'b0;
+    if (ahb_read_data[0][STATUS_BUSY] !== 1'b0 || ahb_read_data[3][STATUS_BUSY] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h and %08h after both resets, expected BUSY 0", what,
+                     ahb_read_data[0], ahb_read_data[3]));
+    if (ahb_read_data[2] !== spare || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b0)
+      fail($sformatf("%s: write in the first cycle after both resets lost", what));
+    dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
     wait_quiet();
+  endtask
+
+  // Which rule decides a START of the start handshake loop, from t0's first
+  // clk edge and the fall of rst_n. The core loads the START on the third clk
+  // edge after t0 (the fourth if its synchronizer resolves late), and stops
+  // taking requests from the second clk edge after rst_n falls (the third).
+  function automatic string both_resets_start_outcome(int offset, longint edge_ps, longint fall_ps);
+    longint period_ps;
+    longint fall_edge_ps;
+    if (offset < 2)
+      return "lost, its data phase ends on a low hresetn edge (section 6.2)";
+    period_ps = picoseconds(core_period);
+    fall_edge_ps = edge_ps;
+    if (fall_ps >= edge_ps)
+      fall_edge_ps = edge_ps + period_ps * ((fall_ps - edge_ps) / period_ps + 1);
+    if (edge_ps + 3 * period_ps <= fall_edge_ps + period_ps)
+      return "aborted, loaded before the reset passed its synchronizer (section 6.1)";
+    if (edge_ps + 2 * period_ps > fall_edge_ps + 2 * period_ps)
+      return "lost, hresetn clears its request while the core is in reset (section 6.3)";
+    return "aborted or lost, as the synchronizers resolve (sections 6.1 and 6.3)";
+  endfunction
+
+  // Counts of fetches and bitmap beats once the stream ports must be low,
+  // from the seventh clk edge after rst_n falls
+  task automatic mark_stream_ports(output int fetches, output int beats);
+    wait (rst_n === 1'b0);
+    repeat (7) @(posedge clk);
+    #0.2;
+    fetches = fetches_seen;
+    beats   = bitmap_beats;
+  endtask
+
+  // After both resets and the quiet time, no START is loaded and nothing of
+  // the lost or aborted query has left since the marks
+  task automatic expect_no_query(string what, int fetch_mark, int beat_mark);
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk);
+      if (hdr_tready === 1'b1)
+        fail($sformatf("%s: hdr_tready high after the quiet time although BUSY read 0", what));
+    end
+    #0.2;
+    if (fetches_seen != fetch_mark || bitmap_beats != beat_mark)
+      fail($sformatf("%s: %0d fetches and %0d bitmap beats of the query left", what,
+                     fetches_seen - fetch_mark, bitmap_beats - beat_mark));
+    check_counters_idle(what, 0);
+  endtask
+
+  // rst_n falls 1 ns before t0, so the core cannot take the START before the
+  // reset passes its synchronizer, and the request is held. hresetn then
+  // falls inside the core reset, or 24 clk cycles after rst_n rises, once the
+  // core has left reset and taken the request.
+  task automatic held_start_fabric_reset(bit in_core_reset);
+    query_plan   plan;
+    logic [31:0] status;
+    logic [15:0] table_written;
+    longint      start_ps;
+    longint      edge_ps;
+    longint      fall_ps;
+    int          fetch_mark;
+    int          beat_mark;
+    int          first;
+    string       what;
+
+    what = in_core_reset ? "START held by a core reset, hresetn inside the reset" :
+                           "START held by a core reset, hresetn after the core left reset";
+    plan = make_plan(dut_config.copy());
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    table_written = (plan.cfg.combine_table ^ 16'hFF00) & 16'hFFFE;
+    settle();
+    model.start(plan.cfg);
+    clear_records();
+    fetch_mark = fetches_seen;
+    beat_mark  = bitmap_beats;
+
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    fork
+      ahb_burst();
+      begin
+        watch_start(start_ps, edge_ps);
+        fall_ps = start_ps - 1000;
+        #((fall_ps - picoseconds($realtime)) / 1000.0);
+        rst_n = 1'b0;
+      end
+    join
+    if (start_reset_outcome(fall_ps, edge_ps) != 1)
+      fail($sformatf("%s: stimulus: rst_n fell at %0d ps, not before the first clk edge after t0 at %0d ps",
+                     what, fall_ps, edge_ps));
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+        if (in_core_reset)
+          abort_query();
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // Lost: hresetn low from the next hclk edge, well inside the core reset
+    if (in_core_reset) begin
+      for (int i = 0; i < FABRIC_RESET_CYCLES; i++)
+        ahb_queue_idle();
+      ahb_reset_assert  = 0;
+      ahb_reset_release = FABRIC_RESET_CYCLES;
+      fork
+        ahb_burst();
+        begin
+          wait (hresetn === 1'b0);
+          if (rst_n !== 1'b0)
+            fail($sformatf("%s: stimulus: hresetn fell after the core reset", what));
+        end
+      join
+      after_both_resets(what);
+      expect_no_query(what, fetch_mark, beat_mark);
+      return;
+    end
+
+    // Carried out: the first access after hresetn reads BUSY 1, and a
+    // COMBINE_TABLE write is ignored, so the query runs with its START's table
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    wait_cycles(24);
+    first = FABRIC_RESET_CYCLES;
+    for (int i = 0; i < first; i++)
+      ahb_queue_idle();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'(table_written));
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b0, REG_COMBINE_TABLE);
+    ahb_reset_assert  = 0;
+    ahb_reset_release = first;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b1;
+    if (quiet_done)
+      fail($sformatf("%s: stimulus: the quiet time passed before hresetn", what));
+    if (ahb_read_data[first][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: first access after hresetn reads STATUS %08h, expected BUSY 1", what, ahb_read_data[first]));
+    if (ahb_read_data[first + 2][STATUS_BUSY] !== 1'b1 || ahb_read_data[first + 2][STATUS_WRITE_IGNORED] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after a COMBINE_TABLE write, expected BUSY and WRITE_IGNORED", what,
+                     ahb_read_data[first + 2]));
+    if (ahb_read_data[first + 3] !== 32'(plan.cfg.combine_table))
+      fail($sformatf("%s: COMBINE_TABLE reads %08h, expected the START's %08h", what,
+                     ahb_read_data[first + 3], plan.cfg.combine_table));
+
+    wait_quiet_closed(what);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h once the quiet time passed, expected BUSY 1", what, status));
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    end_query(plan, what);
+    clear_status_flags();
   endtask
 
   task automatic short_query(string what);
@@ -3609,13 +3755,17 @@ module zone_scan_tb;
   endtask
 
   task automatic test_both_resets();
-    query_plan plan;
+    query_plan  plan;
     scan_config cfg;
-    bit        held;
-    int        expected;
-    longint    start_ps;
-    longint    edge_ps;
-    string     what;
+    longint     start_ps;
+    longint     edge_ps;
+    longint     fall_ps;
+    int         start_fetches;
+    int         start_beats;
+    int         fall_fetches;
+    int         fall_beats;
+    string      outcome;
+    string      what;
 
     randomize_traffic();
     fetch_ready_percent = 100;
@@ -3628,23 +3778,23 @@ module zone_scan_tb;
     stale_tags.push_back(3'(stimulus.random32()));
     stale_lasts.push_back(1'b1);
     power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
-    after_both_resets("power-up", 0, held);
+    after_both_resets("power-up");
     write_config(cfg);
     short_query("both_resets first query");
 
-    // Both resets in each phase of the start handshake. From phase 2 on the
-    // START is accepted before hresetn's first low edge, so rst_n decides as
-    // it does alone: the START is held if rst_n falls before the first clk
-    // edge after t0, the end of the START's data phase.
+    // Both resets in each phase of the start handshake. rst_n and hresetn
+    // fall together, so hresetn's first low edge always lies inside the core
+    // reset, and every phase ends with the START lost or aborted.
     checked_rule = BOTH_RESETS_START_RULE;
     for (int offset = 0; offset < 9; offset++) begin
-      what = $sformatf("start handshake phase %0d", offset);
       plan = make_plan(dut_config.copy());
       void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
       settle();
       model.start(plan.cfg);
       foreach (plan.headers[i])
         header_queue.push_back(plan.headers[i]);
+      start_fetches = fetches_seen;
+      start_beats   = bitmap_beats;
       ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
       for (int i = 0; i < offset + FABRIC_RESET_CYCLES; i++)
         ahb_queue_idle();
@@ -3654,25 +3804,30 @@ module zone_scan_tb;
       fork
         ahb_burst();
         watch_start(start_ps, edge_ps);
+        mark_stream_ports(fall_fetches, fall_beats);
       join
-      expected = (offset < 2) ? 0 : start_reset_outcome(picoseconds(rst_fall_time), edge_ps);
-      $display("both_resets: %s, rst_n falls %0d ps after t0, the first clk edge %0d ps after it: BUSY %0s expected",
-               what, picoseconds(rst_fall_time) - start_ps, edge_ps - start_ps,
-               (expected < 0) ? "0 or 1" : $sformatf("%0d", expected));
-      after_both_resets(what, expected, held);
+      fall_ps = picoseconds(rst_fall_time);
+      outcome = both_resets_start_outcome(offset, edge_ps, fall_ps);
+      what = $sformatf("start handshake phase %0d, START %s", offset, outcome);
+      $display("both_resets: %s; rst_n falls %0d ps after t0, the first clk edge %0d ps after t0: BUSY 0 expected",
+               what, fall_ps - start_ps, edge_ps - start_ps);
+      after_both_resets(what);
 
-      // The held START runs with the configuration of the START
-      if (held) begin
-        model.start(plan.cfg);
-        clear_records();
-        settle();
-        foreach (plan.headers[i])
-          header_queue.push_back(plan.headers[i]);
-        end_query(plan, $sformatf("both_resets, %s, START held", what));
-        clear_status_flags();
-      end
+      // A lost START never reached the core, so nothing of its query leaves
+      if (outcome.substr(0, 3) == "lost")
+        expect_no_query(what, start_fetches, start_beats);
+      else
+        expect_no_query(what, fall_fetches, fall_beats);
       short_query($sformatf("both_resets after start phase %0d", offset));
     end
+
+    // A START held through a core reset, then hresetn inside the reset or
+    // after the core has left it
+    checked_rule = HELD_START_RULE;
+    held_start_fabric_reset(1'b1);
+    short_query("both_resets after a held START lost to hresetn");
+    held_start_fabric_reset(1'b0);
+    short_query("both_resets after a held START carried through hresetn");
     checked_rule = "";
 
     // Both resets in each phase of the close handshake
@@ -3691,7 +3846,7 @@ module zone_scan_tb;
       ahb_reset_release = offset + FABRIC_RESET_CYCLES;
       ahb_core_reset    = 1'b1;
       ahb_burst();
-      after_both_resets($sformatf("close handshake phase %0d", offset), 0, held);
+      after_both_resets($sformatf("close handshake phase %0d", offset));
       dut_config.row_groups = 16'd2;
       write_config(dut_config);
       short_query($sformatf("both_resets after close phase %0d", offset));
@@ -3711,7 +3866,7 @@ module zone_scan_tb;
       ahb_reset_release = FABRIC_RESET_CYCLES;
       ahb_core_reset    = 1'b1;
       ahb_burst();
-      after_both_resets($sformatf("query end phase %0d", offset), 0, held);
+      after_both_resets($sformatf("query end phase %0d", offset));
       short_query($sformatf("both_resets after end phase %0d", offset));
     end
 
