@@ -38,6 +38,13 @@ runs=(
   "+test=both_resets"
   "+test=registers"
   "+test=overlong"
+  "+test=held_header_completes"
+  "+test=held_header_lower"
+  "+test=close_fabric_reset"
+  "+test=quiet_start_fabric_reset"
+  "+test=start_core_reset"
+  "+test=stale_before_fetch"
+  "+test=stale_at_presentation"
 )
 
 # Selection

@@ -35,6 +35,8 @@ module zone_scan_tb;
   localparam int WORKLOAD_GROUPS        = 320;
   localparam int WIDTH8_GROUPS          = 240;
   localparam int WIDTH8_ANSWER_CYCLES   = 40;
+  localparam int WIDE_BOUND_PERCENT     = 99;
+  localparam int WIDE_QUERY_CYCLES      = 24576;
   localparam int SUSTAIN_DONE_BOUND     = 6;
   localparam int SUSTAIN_PIPE_BOUND     = 12;
   localparam int ROW_LIMIT_OFFSET_FIRST = 57;
@@ -132,6 +134,10 @@ module zone_scan_tb;
   longint watchdog_cycles = 100000;
   bit     failed          = 1'b0;
 
+  // Rule of the interface specification that the running check holds the
+  // design to, printed with any failure inside it
+  string  checked_rule    = "";
+
   scan_reference model      = new();
   scan_config    dut_config = new();
   scan_stimulus  stimulus   = new();
@@ -141,7 +147,10 @@ module zone_scan_tb;
   function automatic void fail(string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, reason, cycle, $time);
+      if (checked_rule != "")
+        $display("BENCH FAIL %s: %s (cycle %0d, time %0t); rule: %s", test_name, reason, cycle, $time, checked_rule);
+      else
+        $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, reason, cycle, $time);
     end
     $finish;
   endfunction
@@ -150,12 +159,15 @@ module zone_scan_tb;
   // Clocks
   // ==========================================================================
 
+  real core_period = 1.0;
+
   initial begin : core_clock
     real period;
     real half;
     half = 0.5;
     if ($value$plusargs("period_ns=%f", period) && period > 0.0)
       half = period / 2.0;
+    core_period = 2.0 * half;
     forever #(half) clk = ~clk;
   end
 
@@ -172,6 +184,24 @@ module zone_scan_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Times of the last rising edges, for checks placed in nanoseconds
+  realtime clk_edge_time  = 0.0;
+  realtime hclk_edge_time = 0.0;
+  realtime hclk_period    = 2.5;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge hclk) begin
+    hclk_period    = $realtime - hclk_edge_time;
+    hclk_edge_time = $realtime;
+  end
+
+  realtime rst_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
 
   // ==========================================================================
   // Traffic settings
@@ -248,7 +278,8 @@ module zone_scan_tb;
   bit         group_error_and  = 1'b1;
   bit         group_error_or   = 1'b0;
 
-  // Header that closed the input, checked against hdr_tready until the next query
+  // Edge at which the input closed (by its last header, a held header or
+  // CLOSE), checked against hdr_tready until the next START
   longint header_close_edge  = -1;
   int     header_close_epoch = -1;
 
@@ -271,9 +302,9 @@ module zone_scan_tb;
     bit transfer;
     bit holding;
 
-    if (header_close_edge >= 0 && header_close_epoch == model.epoch && model.active &&
+    if (header_close_edge >= 0 && header_close_epoch == model.epoch &&
         cycle > header_close_edge && hdr_tready === 1'b1)
-      fail("hdr_tready high after the header that closed the input, before the next START");
+      fail($sformatf("hdr_tready high after the input closed at cycle %0d, before the next START", header_close_edge));
 
     transfer = hdr_tvalid && (hdr_tready === 1'b1);
     if (transfer) begin
@@ -971,6 +1002,10 @@ module zone_scan_tb;
       write_config(plan.cfg);
     settle();
     model.start(plan.cfg);
+    if (model.input_closed) begin
+      header_close_edge  = cycle;
+      header_close_epoch = model.epoch;
+    end
     clear_records();
     if (push_headers) begin
       foreach (plan.headers[i])
@@ -1081,6 +1116,9 @@ module zone_scan_tb;
   // Run: width8
   // ==========================================================================
 
+  localparam string WIDE_RATE_RULE =
+    "specification, section 7.2: a query of one width w above 8 bits, answered after 24 to 40 cycles, must reach 99% of the data port's bound of 256 / w rows per cycle from the first header accepted to the last bitmap beat";
+
   task automatic test_width8();
     query_plan plan;
     longint    measured;
@@ -1116,6 +1154,48 @@ module zone_scan_tb;
     $display("width8: sustained %0d rows per 1000 cycles, stated rate %0d (T = %0d cycles)", measured, required, page_time);
     if (measured < required)
       fail($sformatf("width8 rate %0d rows per 1000 cycles below the stated %0d", measured, required));
+
+    // Wide values, bound by the data port
+    checked_rule = WIDE_RATE_RULE;
+    wide_width_query(12);
+    wide_width_query(16);
+    wide_width_query(32);
+    checked_rule = "";
+  endtask
+
+  // One query of a single width, about WIDE_QUERY_CYCLES long at the bound.
+  // The buffer manager is the workload's, with beats of pages interleaved.
+  task automatic wide_width_query(int width);
+    query_plan plan;
+    longint    measured;
+    longint    required;
+    int        groups;
+
+    groups = WIDE_QUERY_CYCLES / (8 * width);
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.row_groups = 16'(groups);
+    void'(builder.add_groups(plan, groups, 0, 0, width, width, 100));
+
+    page_interleave = 1'b1;
+    answer_min      = 24;
+    answer_max      = 40;
+    answer_sum      = 0;
+    answer_count    = 0;
+    answer_worst    = 0;
+
+    run_query(plan, $sformatf("width8, w = %0d", width));
+    if (model.pages_dropped != 0)
+      fail($sformatf("w = %0d query dropped a page", width));
+
+    required = longint'(256) * 1000 * WIDE_BOUND_PERCENT / (100 * width);
+    measured = rows_per_kilocycle();
+    $display("width8: w = %0d, %0d pages in %0d cycles, answer time mean %0d.%01d worst %0d cycles",
+             width, model.pages_fetched, last_bitmap_edge - first_header_edge,
+             answer_sum / answer_count, (answer_sum * 10 / answer_count) % 10, answer_worst);
+    $display("width8: w = %0d, %0d rows per 1000 cycles, required %0d", width, measured, required);
+    $display("FIGURE wide_rows_per_kilocycle_w%0d %0d", width, measured);
+    if (measured < required)
+      fail($sformatf("w = %0d query reached %0d rows per 1000 cycles, below %0d", width, measured, required));
   endtask
 
   // ==========================================================================
@@ -1483,6 +1563,10 @@ module zone_scan_tb;
     $display("skips: header input stalled %0d cycles behind slow row groups", header_stall_cycles);
 
     skips_all_slots();
+
+    // The held-header checks run here too, because sign-off takes at most twelve runs
+    held_header_completes();
+    held_header_lower();
   endtask
 
   // One slow page, then 30 skipped row groups and two fetched ones. The 32nd
@@ -1532,6 +1616,155 @@ module zone_scan_tb;
         fail($sformatf("skips every slot taken: row group %0d fetched at %0d before the slow row group %0d left at %0d",
                        next, fetch_edges[fetch_of[next]], slow, group_first_edges[slow - 1]));
     end
+  endtask
+
+  // ==========================================================================
+  // Run: held_header_completes and held_header_lower
+  // ==========================================================================
+
+  localparam string HELD_HEADER_RULE =
+    "interface specification, section 4.2: hdr_tready falls on the edge that transfers the header completing the ROW_GROUPS-th row group and stays low to the next loaded START; a header of a lower row group is rejected and leaves the open row group unchanged";
+
+  // Every header's zone map passes, and the one range of each column selects
+  // part of the rows of 7- and 8-bit pages
+  function automatic scan_config held_header_config(logic [3:0] columns);
+    scan_config cfg;
+    cfg = builder.all_columns_config();
+    cfg.column_enable = columns;
+    cfg.range_enable  = 16'h1111;
+    for (int c = 0; c < 4; c++) begin
+      cfg.low[c][0]  = 32'd90;
+      cfg.high[c][0] = 32'd140;
+    end
+    cfg.combine_table = 16'h6996;
+    cfg.row_groups    = 16'd1;
+    return cfg;
+  endfunction
+
+  task automatic offer_header(query_plan plan, int index);
+    settle();
+    header_queue.push_back(plan.headers[index]);
+  endtask
+
+  // The header that the next query must not take still waits at the port
+  task automatic expect_header_waiting(string what, int waiting);
+    wait_cycles(20);
+    if (header_queue.size() != waiting || model.pending.size() != 0)
+      fail($sformatf("%s: %0d headers still offered and %0d held, expected %0d offered and none held",
+                     what, header_queue.size(), model.pending.size(), waiting));
+  endtask
+
+  // Query A closes row group 40 without column 2 and holds (column 2, 41).
+  // In query B the held header opens row group 41 and (column 0, 41)
+  // completes it, so (column 0, 50) waits for query C. Query C holds
+  // (column 2, 51), which alone completes query D, so hdr_tready stays low
+  // through D and (column 2, 60) waits for query E.
+  task automatic held_header_completes();
+    query_plan query_a;
+    query_plan query_b;
+    query_plan query_c;
+    query_plan query_d;
+    query_plan query_e;
+    string     what;
+
+    checked_rule = HELD_HEADER_RULE;
+    what = "held header completes";
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    answer_min = 4;
+    answer_max = 20;
+
+    // A: row group 40, then the held header
+    query_a = make_plan(held_header_config(4'b0101));
+    void'(builder.add_header(query_a, 40, 0, 7, 1));
+    void'(builder.add_header(query_a, 41, 2, 8, 1));
+    run_query(query_a, $sformatf("%s, query A", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query A, expected (column 2, row group 41)", what, model.pending.size()));
+
+    // B: (column 0, 41) completes the only row group
+    query_b = make_plan(query_a.cfg);
+    query_c = make_plan(query_a.cfg);
+    void'(builder.add_header(query_b, 41, 0, 8, 1));
+    void'(builder.add_header(query_c, 50, 0, 7, 1));
+    void'(builder.add_header(query_c, 51, 2, 8, 1));
+    begin_query(query_b, 1'b1, 1'b0);
+    offer_header(query_b, 0);
+    offer_header(query_c, 0);
+    end_query(query_b, $sformatf("%s, query B", what), 1'b0);
+    expect_header_waiting($sformatf("%s, (column 0, row group 50) after query B", what), 1);
+
+    // C: takes (column 0, 50) and holds (column 2, 51)
+    begin_query(query_c, 1'b1, 1'b0);
+    offer_header(query_c, 1);
+    end_query(query_c, $sformatf("%s, query C", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query C, expected (column 2, row group 51)", what, model.pending.size()));
+
+    // D: column 2 alone, so the held header completes the query at its START
+    query_d = make_plan(held_header_config(4'b0100));
+    query_e = make_plan(query_d.cfg);
+    void'(builder.add_header(query_e, 60, 2, 7, 1));
+    begin_query(query_d, 1'b1, 1'b0);
+    if (!model.input_closed)
+      fail($sformatf("%s: stimulus: the held header does not complete query D", what));
+    offer_header(query_e, 0);
+    end_query(query_d, $sformatf("%s, query D", what), 1'b0);
+    expect_header_waiting($sformatf("%s, (column 2, row group 60) after query D", what), 1);
+
+    // E: takes (column 2, 60)
+    begin_query(query_e, 1'b1, 1'b0);
+    end_query(query_e, $sformatf("%s, query E", what));
+    checked_rule = "";
+  endtask
+
+  // Query A holds (column 0, 41). In query B, (column 0, 30) is rejected,
+  // (column 3, 41) joins and (column 1, 41) completes the query, which then
+  // ends without CLOSE.
+  task automatic held_header_lower();
+    query_plan query_a;
+    query_plan query_b;
+    int        waited;
+    string     what;
+
+    checked_rule = HELD_HEADER_RULE;
+    what = "held header and a lower row group";
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    answer_min = 4;
+    answer_max = 20;
+
+    // A: row group 40 closes without column 3
+    query_a = make_plan(held_header_config(4'b1011));
+    void'(builder.add_header(query_a, 40, 0, 7, 1));
+    void'(builder.add_header(query_a, 40, 1, 8, 1));
+    void'(builder.add_header(query_a, 41, 0, 8, 1));
+    run_query(query_a, $sformatf("%s, query A", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query A, expected (column 0, row group 41)", what, model.pending.size()));
+
+    // B: every header is taken, and the last completes row group 41
+    query_b = make_plan(query_a.cfg);
+    void'(builder.add_header(query_b, 30, 0, 7, 1));
+    void'(builder.add_header(query_b, 41, 3, 7, 1));
+    void'(builder.add_header(query_b, 41, 1, 7, 1));
+    begin_query(query_b);
+    waited = 0;
+    while ((header_queue.size() > 0 || hdr_tvalid) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.2;
+    if (header_queue.size() > 0 || hdr_tvalid)
+      fail($sformatf("%s: hdr_tready low for 400 cycles with %0d headers of query B offered, the last completing row group 41",
+                     what, header_queue.size()));
+    end_query(query_b, $sformatf("%s, query B", what));
+    if (model.headers_rejected != 1 || model.pages_fetched != 3)
+      fail($sformatf("%s: query B rejected %0d headers and fetched %0d pages, expected 1 and 3",
+                     what, model.headers_rejected, model.pages_fetched));
+    checked_rule = "";
   endtask
 
   // ==========================================================================
@@ -1881,6 +2114,10 @@ module zone_scan_tb;
     pages_surplus_delay_sweep();
     pages_row_limits_meeting();
     pages_row_limits_every_slot();
+
+    // Also run here, because sign-off takes at most twelve runs
+    stale_before_fetch();
+    stale_at_presentation();
   endtask
 
   task automatic release_page(logic [39:0] address);
@@ -2315,6 +2552,157 @@ module zone_scan_tb;
   endfunction
 
   // ==========================================================================
+  // Run: stale_before_fetch and stale_at_presentation
+  // ==========================================================================
+
+  localparam string STALE_TAG_RULE =
+    "interface specification, sections 4.3 and 4.4: a tag is in use from the presentation of its fetch, and a beat of a tag with no page filling is dropped, counted in STALE_BEATS and sets STALE_DATA";
+
+  // Headers of column 0 pass the zone map, and the range selects part of the
+  // rows of 7- and 8-bit pages
+  function automatic scan_config stale_config(int groups);
+    scan_config cfg;
+    cfg = builder.all_columns_config();
+    cfg.column_enable = 4'b0001;
+    cfg.range_enable  = 16'h0001;
+    cfg.low[0][0]     = 32'd90;
+    cfg.high[0][0]    = 32'd140;
+    cfg.combine_table = 16'h0002;
+    cfg.row_groups    = 16'(groups);
+    return cfg;
+  endfunction
+
+  // Returns just after clk edge `index`, counted as `cycle` counts them
+  task automatic after_edge(longint index);
+    if (index < cycle - 1)
+      fail($sformatf("stimulus: edge %0d has passed (cycle %0d)", index, cycle));
+    repeat (int'(index - (cycle - 1))) @(posedge clk);
+    #0.2;
+  endtask
+
+  // Beat on tag `tag`, transferred at clk edge `index`
+  task automatic stale_beat_at(logic [2:0] tag, longint index);
+    after_edge(index - 2);
+    stale_tags.push_back(tag);
+    stale_lasts.push_back(1'b0);
+    after_edge(index);
+    if (stale_tags.size() != 0)
+      fail($sformatf("stimulus: beat on tag %0d not transferred at edge %0d", tag, index));
+  endtask
+
+  // fetch_tready held low: tag 0's fetch waits at fetch_, and tags 1 and 2
+  // are taken behind it. A beat on tag 1 with page_tlast 0 comes 22 cycles
+  // after the first presentation, and tag 1's fetch is presented 23 cycles
+  // after that beat.
+  task automatic stale_before_fetch();
+    query_plan plan;
+    longint    presented;
+    string     what;
+
+    checked_rule = STALE_TAG_RULE;
+    what = "stale beat on a tag taken behind a stalled fetch";
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_gap_percent     = 0;
+    answer_min = 10;
+    answer_max = 20;
+    plan = make_plan(stale_config(3));
+    for (int g = 0; g < 3; g++)
+      void'(builder.add_header(plan, g, 0, 8, 1));
+
+    fetch_ready_percent = 0;
+    begin_query(plan);
+    do begin
+      @(posedge clk);
+      #0.2;
+    end while (fetch_tvalid !== 1'b1);
+    presented = cycle - 1;
+    if (fetch_tdata[49:47] !== 3'd0)
+      fail($sformatf("%s: stimulus: first fetch took tag %0d", what, fetch_tdata[49:47]));
+
+    stale_beat_at(3'd1, presented + 22);
+    after_edge(presented + 43);
+    fetch_ready_percent = 100;
+    end_query(plan, what);
+    if (model.stale_beats != 1 || fetch_tags.size() != 3 || fetch_tags[1] != 3'd1)
+      fail($sformatf("%s: stimulus: %0d stale beats and %0d fetches, tag 1 second", what, model.stale_beats, fetch_tags.size()));
+    checked_rule = "";
+  endtask
+
+  // Edges from a header's transfer to the first presentation of its fetch, per tag
+  int presentation_latency [8];
+
+  // Tags 0 to 7 taken in turn, each page answered in the first cycle after
+  // its fetch transfer and then paused, so that its tag stays in use while
+  // the next is taken. The first round measures each fetch's latency. The
+  // second sends a beat on each tag on the edge at which its fetch is first
+  // presented, and fails as unable to run if a fetch comes on another edge.
+  task automatic stale_at_presentation_round(bit stale);
+    query_plan   plan;
+    logic [39:0] address;
+    longint      predicted;
+    int          accepted;
+    int          fetches_before;
+    string       what;
+
+    what = stale ? "beat on each tag at its fetch's presentation" : "first beat of each tag at the earliest";
+    answer_min = 2;
+    answer_max = 2;
+    plan = make_plan(stale_config(8));
+    begin_query(plan, 1'b1, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      address = builder.add_header(plan, k, 0, stimulus.random_range(7, 8), 1);
+      delivery_delay[address]        = 2;
+      delivery_pause_index[address]  = 1;
+      delivery_pause_cycles[address] = 200;
+      accepted       = headers_accepted;
+      fetches_before = fetches_seen;
+      offer_header(plan, k);
+      while (headers_accepted == accepted) begin
+        @(posedge clk);
+        #0.2;
+      end
+      if (stale) begin
+        predicted = last_header_edge + presentation_latency[k];
+        if (presentation_latency[k] < 2)
+          fail($sformatf("%s: fetch %0d cycles after its header, too soon to place a beat before it",
+                         what, presentation_latency[k]));
+        stale_beat_at(3'(k), predicted);
+      end
+      wait_fetch(fetches_before, what);
+      if (last_fetch_tag != 3'(k))
+        fail($sformatf("%s: stimulus: fetch took tag %0d with tags 0 to %0d in use", what, last_fetch_tag, k - 1));
+      if (stale && last_fetch_present_edge != predicted)
+        fail($sformatf("%s: tag %0d fetch presented at edge %0d, not at edge %0d as in the first round, so the beat missed it",
+                       what, k, last_fetch_present_edge, predicted));
+      if (!stale)
+        presentation_latency[k] = int'(last_fetch_present_edge - last_header_edge);
+      wait_cycles(10);
+    end
+    end_query(plan, what);
+
+    foreach (first_beat_gaps[i]) begin
+      if (first_beat_gaps[i] != 1)
+        fail($sformatf("%s: stimulus: first beat of tag %0d %0d cycles after its fetch transfer", what,
+                       first_beat_tags[i], first_beat_gaps[i]));
+    end
+    if (model.stale_beats != (stale ? 8 : 0))
+      fail($sformatf("%s: stimulus: %0d stale beats sent", what, model.stale_beats));
+  endtask
+
+  task automatic stale_at_presentation();
+    checked_rule = STALE_TAG_RULE;
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    page_gap_percent     = 0;
+    stale_at_presentation_round(1'b0);
+    $display("stale_at_presentation: header to fetch presentation %p cycles", presentation_latency);
+    stale_at_presentation_round(1'b1);
+    checked_rule = "";
+  endtask
+
+  // ==========================================================================
   // Run: overlong
   // ==========================================================================
 
@@ -2611,6 +2999,9 @@ module zone_scan_tb;
 
     core_reset_test_mode();
     core_reset_start_sweep();
+
+    // Also run here, because sign-off takes at most twelve runs
+    start_core_reset_sweep();
   endtask
 
   // Cycles from the fall of rst_n to page_tready low, sampled between edges
@@ -2768,6 +3159,170 @@ module zone_scan_tb;
   endtask
 
   // ==========================================================================
+  // Run: start_core_reset
+  // ==========================================================================
+
+  // The core, idle past its quiet time, loads a START on the third clk edge
+  // after t0, the hclk edge that ends the START's data phase. A START loaded
+  // before the fall of rst_n has passed its two-flop synchronizer is aborted,
+  // any other is held and run after the quiet time. In simulation the START is
+  // held when rst_n falls before the first clk edge after t0, and aborted when
+  // it falls one clk period after that edge or later. Falls in between are
+  // not judged, because a real synchronizer can resolve them either way.
+  localparam string START_RESET_RULE =
+    "interface specification, section 6.1: a START that the core loads before the fall of rst_n has passed its synchronizer is aborted and BUSY falls, any other stays requested with BUSY 1 and runs after the quiet time";
+
+  localparam string BOTH_RESETS_START_RULE =
+    "interface specification, sections 6.1 to 6.3: with both resets, a START whose data phase ends on a low hresetn edge is lost, a START that the core loaded on or before the second clk edge after rst_n falls (the third if the synchronizer resolves late) is aborted, and a START whose request hresetn clears from that edge until the core leaves reset is lost; each reads BUSY 0 once both resets have crossed, and no fetch or bitmap beat of its query leaves";
+
+  localparam string HELD_START_RULE =
+    "interface specification, sections 6.1 to 6.3: a START held through a core reset is lost if hresetn clears its request before the core leaves reset, and is carried out with BUSY 1 if hresetn comes after the core has left reset and taken it";
+
+  localparam int START_RESET_STEPS_BEFORE = 12;
+  localparam int START_RESET_STEPS_AFTER  = 20;
+  localparam real START_RESET_STEP_NS     = 0.25;
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Waits for the START's address phase, and returns t0 and the first clk edge after it
+  task automatic watch_start(output longint start_ps, output longint edge_ps);
+    longint period_ps;
+    wait (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === REG_CONTROL);
+    start_ps  = picoseconds(hclk_edge_time + 2.0 * hclk_period);
+    period_ps = picoseconds(core_period);
+    edge_ps   = picoseconds(clk_edge_time);
+    edge_ps   = edge_ps + period_ps * ((start_ps - edge_ps) / period_ps + 1);
+  endtask
+
+  // 1 for a START held, 0 for one aborted, -1 where the fall is not judged.
+  // A fall on the later bound's edge itself is a race in the simulator.
+  function automatic int start_reset_outcome(longint fall_ps, longint edge_ps);
+    if (fall_ps < edge_ps)
+      return 1;
+    if (fall_ps > edge_ps + picoseconds(core_period))
+      return 0;
+    return -1;
+  endfunction
+
+  // rst_n falls `offset` ns after t0 for the minimum length. Outcome 1 is a
+  // held START, 0 an aborted one; expected is -1 where the fall is not judged.
+  task automatic start_meets_reset(real offset, output int expected, output int outcome);
+    query_plan   plan;
+    logic [31:0] status;
+    longint      start_ps;
+    longint      fall_ps;
+    longint      edge_ps;
+    int          fetches_before;
+    int          beats_before;
+    string       what;
+
+    what = $sformatf("rst_n falling %0.2f ns after the START's data phase", offset);
+    plan = make_plan(stimulus.random_config(10));
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    settle();
+    model.start(plan.cfg);
+    clear_records();
+    fetches_before = fetches_seen;
+    beats_before   = bitmap_beats;
+
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    fork
+      ahb_burst();
+      begin
+        watch_start(start_ps, edge_ps);
+        fall_ps = start_ps + picoseconds(offset);
+        #((fall_ps - picoseconds($realtime)) / 1000.0);
+        rst_n = 1'b0;
+      end
+    join
+    expected = start_reset_outcome(fall_ps, edge_ps);
+
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // BUSY read once the core's reset has crossed to hclk
+    while (picoseconds($realtime) < fall_ps + picoseconds(7.0 * core_period + 3.0 * hclk_period))
+      @(posedge hclk);
+    ahb_read(REG_STATUS, status);
+    if ($isunknown(status[STATUS_BUSY]))
+      fail($sformatf("%s: STATUS %08h, BUSY unknown", what, status));
+    outcome = int'(status[STATUS_BUSY]);
+    $display("start_core_reset: t0 at %0d ps, first clk edge after it at %0d ps, rst_n falls at %0d ps: %s, %s",
+             start_ps, edge_ps, fall_ps, (expected < 0) ? "not judged" : (expected == 1) ? "hold expected" : "abort expected",
+             (outcome == 1) ? "BUSY 1 (held)" : "BUSY 0 (aborted)");
+
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    if (outcome == 1) begin
+      wait_quiet_closed(what);
+      ahb_read(REG_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1)
+        fail($sformatf("%s: BUSY fell after the quiet time although it read 1 after the reset", what));
+      settle();
+      foreach (plan.headers[i])
+        header_queue.push_back(plan.headers[i]);
+      end_query(plan, $sformatf("%s, START held", what));
+    end
+    else begin
+      abort_query();
+      wait_quiet_closed(what);
+      for (int i = 0; i < 100; i++) begin
+        @(posedge clk);
+        if (hdr_tready === 1'b1)
+          fail($sformatf("%s: hdr_tready high although BUSY read 0", what));
+      end
+      #0.2;
+      check_counters_idle(what, 0);
+      if (fetches_seen != fetches_before || bitmap_beats != beats_before)
+        fail($sformatf("%s: aborted query issued %0d fetches and %0d bitmap beats", what,
+                       fetches_seen - fetches_before, bitmap_beats - beats_before));
+    end
+  endtask
+
+  // Every step from 3 ns before t0 to 5 ns after it; the misses are listed together
+  task automatic start_core_reset_sweep();
+    int    expected;
+    int    outcome;
+    int    judged;
+    int    missed;
+    string misses;
+
+    checked_rule = START_RESET_RULE;
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    page_gap_percent    = 0;
+    answer_min = 4;
+    answer_max = 30;
+    judged = 0;
+    missed = 0;
+    misses = "";
+    for (int step = -START_RESET_STEPS_BEFORE; step <= START_RESET_STEPS_AFTER; step++) begin
+      start_meets_reset(step * START_RESET_STEP_NS, expected, outcome);
+      if (expected < 0)
+        continue;
+      judged++;
+      if (outcome != expected) begin
+        missed++;
+        misses = $sformatf("%s %0.2f", misses, step * START_RESET_STEP_NS);
+      end
+    end
+    $display("start_core_reset: %0d falls judged, %0d against the rule", judged, missed);
+    if (missed != 0)
+      fail($sformatf("START aborted or held against the rule for rst_n falling at%s ns after the START's data phase",
+                     misses));
+    checked_rule = "";
+  endtask
+
+  // ==========================================================================
   // Run: fabric_reset
   // ==========================================================================
 
@@ -2918,12 +3473,105 @@ module zone_scan_tb;
       fabric_reset_in_start(offset);
     for (int offset = 0; offset < 6; offset++)
       fabric_reset_in_close(offset);
+
+    // Also run here, because sign-off takes at most twelve runs
+    close_fabric_reset();
+  endtask
+
+  // ==========================================================================
+  // Run: close_fabric_reset
+  // ==========================================================================
+
+  // One column, 40 headers waiting in the FIFO behind fetch_tready held low.
+  // CLOSE lowers hdr_tready, the next query's headers are then offered, and
+  // hresetn falls 100 cycles later. The closed query must take none of them
+  // and must end as CLOSE asked once its fetches are answered.
+  task automatic close_fabric_reset();
+    query_plan plan;
+    query_plan next;
+    longint    close_cycle;
+    string     what;
+
+    checked_rule = "interface specification, sections 4.2, 6.2 and 7: CLOSE takes effect at the edge at which hdr_tready falls, hdr_tready stays low to the next loaded START, and a fabric reset loses only a CLOSE that the core has not acted on";
+    what = "fabric reset after CLOSE took effect";
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    fetch_ready_percent  = 0;
+    page_gap_percent     = 0;
+    answer_min = 10;
+    answer_max = 30;
+
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0001;
+    plan.cfg.row_groups    = 16'd60;
+    for (int g = 0; g < 40; g++)
+      void'(builder.add_header(plan, g, 0, stimulus.random_range(1, 8), 1));
+    next = make_plan(builder.all_columns_config());
+    next.cfg.column_enable = 4'b0011;
+    next.cfg.row_groups    = 16'd4;
+    void'(builder.add_groups(next, 4, 100, 1, 1, 8, 70));
+
+    begin_query(plan);
+    wait_headers_taken();
+    wait_cycles(100);
+    if (hdr_tready !== 1'b1)
+      fail($sformatf("%s: stimulus: hdr_tready low before CLOSE", what));
+
+    // CLOSE, and the edge at which hdr_tready falls
+    close_cycle = cycle;
+    model.close_command();
+    ahb_write(REG_CONTROL, 32'h2);
+    settle();
+    while (hdr_tready !== 1'b0) begin
+      if (cycle - close_cycle > 20)
+        fail($sformatf("%s: hdr_tready still high %0d cycles after CLOSE", what, cycle - close_cycle));
+      @(posedge clk);
+      #0.2;
+    end
+    header_close_edge  = cycle - 1;
+    header_close_epoch = model.epoch;
+    close_cycle        = cycle;
+    settle();
+    foreach (next.headers[i])
+      header_queue.push_back(next.headers[i]);
+
+    // hresetn low for the minimum length; the first access after it reads STATUS
+    wait_cycles(100 - int'(cycle - close_cycle));
+    for (int i = 0; i < FABRIC_RESET_CYCLES; i++)
+      ahb_queue_idle();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_reset_assert  = 0;
+    ahb_reset_release = FABRIC_RESET_CYCLES;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b0;
+    if (ahb_read_data[FABRIC_RESET_CYCLES][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after hresetn, expected BUSY 1 while the closed query waits",
+                     what, ahb_read_data[FABRIC_RESET_CYCLES]));
+
+    // hdr_tready is watched by the header source from here on
+    wait_cycles(300);
+    if (header_queue.size() != next.headers.size())
+      fail($sformatf("%s: %0d headers of the next query taken before its START", what,
+                     next.headers.size() - header_queue.size()));
+
+    // Fetches answered: the closed query drains and ends
+    fetch_ready_percent = 100;
+    end_query(plan, what, 1'b0);
+    if (model.row_groups_sent != 40)
+      fail($sformatf("%s: %0d row groups sent, expected 40", what, model.row_groups_sent));
+
+    begin_query(next, 1'b1, 1'b0);
+    end_query(next, $sformatf("%s, next query", what));
+    checked_rule = "";
   endtask
 
   // ==========================================================================
   // Run: both_resets
   // ==========================================================================
 
+  // Every case here reads BUSY 0 after both resets, so the configuration
+  // write in the first access after them is taken
   task automatic after_both_resets(string what);
     logic [31:0] spare;
     while (!rst_n)
@@ -2937,11 +3585,165 @@ module zone_scan_tb;
     expect_start_refused = 1'b0;
     expect_write_ignored = 1'b0;
     if (ahb_read_data[0][STATUS_BUSY] !== 1'b0 || ahb_read_data[3][STATUS_BUSY] !== 1'b0)
-      fail($sformatf("%s: BUSY after both resets (STATUS %08h, %08h)", what, ahb_read_data[0], ahb_read_data[3]));
+      fail($sformatf("%s: STATUS %08h and %08h after both resets, expected BUSY 0", what,
+                     ahb_read_data[0], ahb_read_data[3]));
     if (ahb_read_data[2] !== spare || ahb_read_data[3][STATUS_WRITE_IGNORED] !== 1'b0)
       fail($sformatf("%s: write in the first cycle after both resets lost", what));
     dut_config.high[SPARE_COLUMN][SPARE_RANGE] = spare;
     wait_quiet();
+  endtask
+
+  // Which rule decides a START of the start handshake loop, from t0's first
+  // clk edge and the fall of rst_n. The core loads the START on the third clk
+  // edge after t0 (the fourth if its synchronizer resolves late), and stops
+  // taking requests from the second clk edge after rst_n falls (the third).
+  function automatic string both_resets_start_outcome(int offset, longint edge_ps, longint fall_ps);
+    longint period_ps;
+    longint fall_edge_ps;
+    if (offset < 2)
+      return "lost, its data phase ends on a low hresetn edge (section 6.2)";
+    period_ps = picoseconds(core_period);
+    fall_edge_ps = edge_ps;
+    if (fall_ps >= edge_ps)
+      fall_edge_ps = edge_ps + period_ps * ((fall_ps - edge_ps) / period_ps + 1);
+    if (edge_ps + 3 * period_ps <= fall_edge_ps + period_ps)
+      return "aborted, loaded before the reset passed its synchronizer (section 6.1)";
+    if (edge_ps + 2 * period_ps > fall_edge_ps + 2 * period_ps)
+      return "lost, hresetn clears its request while the core is in reset (section 6.3)";
+    return "aborted or lost, as the synchronizers resolve (sections 6.1 and 6.3)";
+  endfunction
+
+  // Counts of fetches and bitmap beats once the stream ports must be low,
+  // from the seventh clk edge after rst_n falls
+  task automatic mark_stream_ports(output int fetches, output int beats);
+    wait (rst_n === 1'b0);
+    repeat (7) @(posedge clk);
+    #0.2;
+    fetches = fetches_seen;
+    beats   = bitmap_beats;
+  endtask
+
+  // After both resets and the quiet time, no START is loaded and nothing of
+  // the lost or aborted query has left since the marks
+  task automatic expect_no_query(string what, int fetch_mark, int beat_mark);
+    for (int i = 0; i < 100; i++) begin
+      @(posedge clk);
+      if (hdr_tready === 1'b1)
+        fail($sformatf("%s: hdr_tready high after the quiet time although BUSY read 0", what));
+    end
+    #0.2;
+    if (fetches_seen != fetch_mark || bitmap_beats != beat_mark)
+      fail($sformatf("%s: %0d fetches and %0d bitmap beats of the query left", what,
+                     fetches_seen - fetch_mark, bitmap_beats - beat_mark));
+    check_counters_idle(what, 0);
+  endtask
+
+  // rst_n falls 1 ns before t0, so the core cannot take the START before the
+  // reset passes its synchronizer, and the request is held. hresetn then
+  // falls inside the core reset, or 24 clk cycles after rst_n rises, once the
+  // core has left reset and taken the request.
+  task automatic held_start_fabric_reset(bit in_core_reset);
+    query_plan   plan;
+    logic [31:0] status;
+    logic [15:0] table_written;
+    longint      start_ps;
+    longint      edge_ps;
+    longint      fall_ps;
+    int          fetch_mark;
+    int          beat_mark;
+    int          first;
+    string       what;
+
+    what = in_core_reset ? "START held by a core reset, hresetn inside the reset" :
+                           "START held by a core reset, hresetn after the core left reset";
+    plan = make_plan(dut_config.copy());
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    table_written = (plan.cfg.combine_table ^ 16'hFF00) & 16'hFFFE;
+    settle();
+    model.start(plan.cfg);
+    clear_records();
+    fetch_mark = fetches_seen;
+    beat_mark  = bitmap_beats;
+
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    fork
+      ahb_burst();
+      begin
+        watch_start(start_ps, edge_ps);
+        fall_ps = start_ps - 1000;
+        #((fall_ps - picoseconds($realtime)) / 1000.0);
+        rst_n = 1'b0;
+      end
+    join
+    if (start_reset_outcome(fall_ps, edge_ps) != 1)
+      fail($sformatf("%s: stimulus: rst_n fell at %0d ps, not before the first clk edge after t0 at %0d ps",
+                     what, fall_ps, edge_ps));
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES - 1) @(posedge clk);
+        if (in_core_reset)
+          abort_query();
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // Lost: hresetn low from the next hclk edge, well inside the core reset
+    if (in_core_reset) begin
+      for (int i = 0; i < FABRIC_RESET_CYCLES; i++)
+        ahb_queue_idle();
+      ahb_reset_assert  = 0;
+      ahb_reset_release = FABRIC_RESET_CYCLES;
+      fork
+        ahb_burst();
+        begin
+          wait (hresetn === 1'b0);
+          if (rst_n !== 1'b0)
+            fail($sformatf("%s: stimulus: hresetn fell after the core reset", what));
+        end
+      join
+      after_both_resets(what);
+      expect_no_query(what, fetch_mark, beat_mark);
+      return;
+    end
+
+    // Carried out: the first access after hresetn reads BUSY 1, and a
+    // COMBINE_TABLE write is ignored, so the query runs with its START's table
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    wait_cycles(24);
+    first = FABRIC_RESET_CYCLES;
+    for (int i = 0; i < first; i++)
+      ahb_queue_idle();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'(table_written));
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b0, REG_COMBINE_TABLE);
+    ahb_reset_assert  = 0;
+    ahb_reset_release = first;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b1;
+    if (quiet_done)
+      fail($sformatf("%s: stimulus: the quiet time passed before hresetn", what));
+    if (ahb_read_data[first][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: first access after hresetn reads STATUS %08h, expected BUSY 1", what, ahb_read_data[first]));
+    if (ahb_read_data[first + 2][STATUS_BUSY] !== 1'b1 || ahb_read_data[first + 2][STATUS_WRITE_IGNORED] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after a COMBINE_TABLE write, expected BUSY and WRITE_IGNORED", what,
+                     ahb_read_data[first + 2]));
+    if (ahb_read_data[first + 3] !== 32'(plan.cfg.combine_table))
+      fail($sformatf("%s: COMBINE_TABLE reads %08h, expected the START's %08h", what,
+                     ahb_read_data[first + 3], plan.cfg.combine_table));
+
+    wait_quiet_closed(what);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h once the quiet time passed, expected BUSY 1", what, status));
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    end_query(plan, what);
+    clear_status_flags();
   endtask
 
   task automatic short_query(string what);
@@ -2953,8 +3755,17 @@ module zone_scan_tb;
   endtask
 
   task automatic test_both_resets();
-    query_plan plan;
+    query_plan  plan;
     scan_config cfg;
+    longint     start_ps;
+    longint     edge_ps;
+    longint     fall_ps;
+    int         start_fetches;
+    int         start_beats;
+    int         fall_fetches;
+    int         fall_beats;
+    string      outcome;
+    string      what;
 
     randomize_traffic();
     fetch_ready_percent = 100;
@@ -2971,7 +3782,10 @@ module zone_scan_tb;
     write_config(cfg);
     short_query("both_resets first query");
 
-    // Both resets in each phase of the start handshake
+    // Both resets in each phase of the start handshake. rst_n and hresetn
+    // fall together, so hresetn's first low edge always lies inside the core
+    // reset, and every phase ends with the START lost or aborted.
+    checked_rule = BOTH_RESETS_START_RULE;
     for (int offset = 0; offset < 9; offset++) begin
       plan = make_plan(dut_config.copy());
       void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
@@ -2979,16 +3793,42 @@ module zone_scan_tb;
       model.start(plan.cfg);
       foreach (plan.headers[i])
         header_queue.push_back(plan.headers[i]);
+      start_fetches = fetches_seen;
+      start_beats   = bitmap_beats;
       ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
       for (int i = 0; i < offset + FABRIC_RESET_CYCLES; i++)
         ahb_queue_idle();
       ahb_reset_assert  = offset;
       ahb_reset_release = offset + FABRIC_RESET_CYCLES;
       ahb_core_reset    = 1'b1;
-      ahb_burst();
-      after_both_resets($sformatf("start handshake phase %0d", offset));
+      fork
+        ahb_burst();
+        watch_start(start_ps, edge_ps);
+        mark_stream_ports(fall_fetches, fall_beats);
+      join
+      fall_ps = picoseconds(rst_fall_time);
+      outcome = both_resets_start_outcome(offset, edge_ps, fall_ps);
+      what = $sformatf("start handshake phase %0d, START %s", offset, outcome);
+      $display("both_resets: %s; rst_n falls %0d ps after t0, the first clk edge %0d ps after t0: BUSY 0 expected",
+               what, fall_ps - start_ps, edge_ps - start_ps);
+      after_both_resets(what);
+
+      // A lost START never reached the core, so nothing of its query leaves
+      if (outcome.substr(0, 3) == "lost")
+        expect_no_query(what, start_fetches, start_beats);
+      else
+        expect_no_query(what, fall_fetches, fall_beats);
       short_query($sformatf("both_resets after start phase %0d", offset));
     end
+
+    // A START held through a core reset, then hresetn inside the reset or
+    // after the core has left it
+    checked_rule = HELD_START_RULE;
+    held_start_fabric_reset(1'b1);
+    short_query("both_resets after a held START lost to hresetn");
+    held_start_fabric_reset(1'b0);
+    short_query("both_resets after a held START carried through hresetn");
+    checked_rule = "";
 
     // Both resets in each phase of the close handshake
     for (int offset = 0; offset < 6; offset++) begin
@@ -3029,6 +3869,148 @@ module zone_scan_tb;
       after_both_resets($sformatf("query end phase %0d", offset));
       short_query($sformatf("both_resets after end phase %0d", offset));
     end
+
+    // Also run here, because sign-off takes at most twelve runs
+    quiet_start_sweep();
+  endtask
+
+  // ==========================================================================
+  // Run: quiet_start_fabric_reset
+  // ==========================================================================
+
+  localparam string QUIET_START_RULE =
+    "interface specification, sections 6.1 and 6.2: a START accepted during the quiet time is taken when it ends, and a START accepted before hresetn's first low edge is carried out with the configuration as it stood at the START, with BUSY 1 from the first access after the reset";
+
+  // hdr_tready stays low until the quiet time has passed and the START is loaded
+  task automatic wait_quiet_closed(string what);
+    while (!quiet_done) begin
+      @(posedge clk);
+      if (hdr_tready === 1'b1)
+        fail($sformatf("%s: hdr_tready high within the quiet time", what));
+    end
+    #0.2;
+  endtask
+
+  // Core reset, START `position` cycles into the quiet time, then hresetn
+  // first low `gap` hclk cycles after the START's data phase. The first
+  // access after hresetn reads STATUS, and a write of COMBINE_TABLE after it
+  // must be ignored, so the query runs with the configuration of the START.
+  task automatic quiet_start_fabric_reset(int position, int gap);
+    query_plan   plan;
+    logic [31:0] status;
+    logic [15:0] table_written;
+    int          first;
+    string       what;
+
+    what = $sformatf("START %0d cycles into the quiet time, hresetn %0d hclk cycles after it", position, gap);
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    table_written = (plan.cfg.combine_table ^ 16'hFF00) & 16'hFFFE;
+    pulse_core_reset();
+    wait_cycles(position);
+
+    model.start(plan.cfg);
+    clear_records();
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    first = gap + 1 + FABRIC_RESET_CYCLES;
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    ahb_ops.add(1'b0, REG_STATUS);
+    for (int i = 2; i < first; i++)
+      ahb_queue_idle();
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b1, REG_COMBINE_TABLE, 32'(table_written));
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_ops.add(1'b0, REG_COMBINE_TABLE);
+    ahb_reset_assert  = gap + 1;
+    ahb_reset_release = first;
+    ahb_burst();
+    expect_start_refused = 1'b0;
+    expect_write_ignored = 1'b1;
+
+    if (quiet_done)
+      fail($sformatf("%s: stimulus: the quiet time passed before the reset", what));
+    if (ahb_read_data[1][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h right after START, expected BUSY 1", what, ahb_read_data[1]));
+    if (ahb_read_data[first][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: first access after hresetn reads STATUS %08h, expected BUSY 1", what, ahb_read_data[first]));
+    if (ahb_read_data[first + 2][STATUS_BUSY] !== 1'b1 || ahb_read_data[first + 2][STATUS_WRITE_IGNORED] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after a COMBINE_TABLE write, expected BUSY and WRITE_IGNORED", what,
+                     ahb_read_data[first + 2]));
+    if (ahb_read_data[first + 3] !== 32'(plan.cfg.combine_table))
+      fail($sformatf("%s: COMBINE_TABLE reads %08h after the START, expected %08h", what,
+                     ahb_read_data[first + 3], plan.cfg.combine_table));
+
+    wait_quiet_closed(what);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h once the quiet time passed, expected BUSY 1", what, status));
+    end_query(plan, what);
+    clear_status_flags();
+  endtask
+
+  // START in the quiet time, then a second core reset before it ends: the
+  // request stays, BUSY stays 1 and the query runs after the next quiet time
+  task automatic quiet_start_second_core_reset(int position, int delay);
+    query_plan   plan;
+    logic [31:0] status;
+    string       what;
+
+    what = $sformatf("START %0d cycles into the quiet time, core reset %0d cycles after it", position, delay);
+    plan = make_plan(fabric_config());
+    plan.cfg.row_groups = 16'd2;
+    void'(builder.add_groups(plan, 2, 0, 1, 1, 8, 70));
+    write_config(plan.cfg);
+    pulse_core_reset();
+    wait_cycles(position);
+
+    model.start(plan.cfg);
+    clear_records();
+    foreach (plan.headers[i])
+      header_queue.push_back(plan.headers[i]);
+    ahb_ops.add(1'b1, REG_CONTROL, 32'h1);
+    ahb_ops.add(1'b0, REG_STATUS);
+    ahb_burst();
+    if (ahb_read_data[1][STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h right after START, expected BUSY 1", what, ahb_read_data[1]));
+
+    // The headers stay offered through the reset, because the query is held
+    wait_cycles(delay);
+    if (quiet_done)
+      fail($sformatf("%s: stimulus: the quiet time passed before the second reset", what));
+    settle();
+    #0.1;
+    hold_core_reset();
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+    wait_cycles(8);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h after the second reset, expected BUSY 1", what, status));
+
+    wait_quiet_closed(what);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h once the quiet time passed, expected BUSY 1", what, status));
+    end_query(plan, what);
+  endtask
+
+  task automatic quiet_start_sweep();
+    checked_rule = QUIET_START_RULE;
+    fetch_ready_percent = 100;
+    bmp_ready_percent   = 100;
+    page_gap_percent    = 0;
+    answer_min = 4;
+    answer_max = 30;
+    quiet_start_second_core_reset(30, 60);
+    quiet_start_second_core_reset(120, 120);
+    for (int position = 20; position <= 100; position += 20) begin
+      for (int gap = 1; gap <= 4; gap++)
+        quiet_start_fabric_reset(position, gap);
+    end
+    checked_rule = "";
   endtask
 
   // ==========================================================================
@@ -3464,11 +4446,12 @@ module zone_scan_tb;
 
     case (test_name)
       "workload":     watchdog_cycles = 60000;
-      "width8":       watchdog_cycles = 40000;
+      "width8":       watchdog_cycles = 110000;
       "latency":      watchdog_cycles = 20000;
       "pages":        watchdog_cycles = 40000;
       "random":       watchdog_cycles = 40000;
       "core_reset":   watchdog_cycles = 90000;
+      "both_resets":  watchdog_cycles = 60000;
       default:        watchdog_cycles = 30000;
     endcase
 
@@ -3479,19 +4462,26 @@ module zone_scan_tb;
     end
 
     case (test_name)
-      "workload":     test_workload();
-      "width8":       test_width8();
-      "latency":      test_latency();
-      "random":       test_random();
-      "skips":        test_skips();
-      "errors":       test_errors();
-      "pages":        test_pages();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "both_resets":  test_both_resets();
-      "registers":    test_registers();
-      "overlong":     test_overlong();
-      default:        fail($sformatf("unknown test '%s'", test_name));
+      "workload":                 test_workload();
+      "width8":                   test_width8();
+      "latency":                  test_latency();
+      "random":                   test_random();
+      "skips":                    test_skips();
+      "errors":                   test_errors();
+      "pages":                    test_pages();
+      "core_reset":               test_core_reset();
+      "fabric_reset":             test_fabric_reset();
+      "both_resets":              test_both_resets();
+      "registers":                test_registers();
+      "overlong":                 test_overlong();
+      "held_header_completes":    held_header_completes();
+      "held_header_lower":        held_header_lower();
+      "close_fabric_reset":       close_fabric_reset();
+      "quiet_start_fabric_reset": quiet_start_sweep();
+      "start_core_reset":         start_core_reset_sweep();
+      "stale_before_fetch":       stale_before_fetch();
+      "stale_at_presentation":    stale_at_presentation();
+      default:                    fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     wait_cycles(20);
