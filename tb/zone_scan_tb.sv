@@ -4433,6 +4433,9 @@ module zone_scan_tb;
     join
   endtask
 
+  bit run_started;
+  bit run_finished;
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -4461,28 +4464,10 @@ module zone_scan_tb;
       wait_quiet();
     end
 
-    case (test_name)
-      "workload":                 test_workload();
-      "width8":                   test_width8();
-      "latency":                  test_latency();
-      "random":                   test_random();
-      "skips":                    test_skips();
-      "errors":                   test_errors();
-      "pages":                    test_pages();
-      "core_reset":               test_core_reset();
-      "fabric_reset":             test_fabric_reset();
-      "both_resets":              test_both_resets();
-      "registers":                test_registers();
-      "overlong":                 test_overlong();
-      "held_header_completes":    held_header_completes();
-      "held_header_lower":        held_header_lower();
-      "close_fabric_reset":       close_fabric_reset();
-      "quiet_start_fabric_reset": quiet_start_sweep();
-      "start_core_reset":         start_core_reset_sweep();
-      "stale_before_fetch":       stale_before_fetch();
-      "stale_at_presentation":    stale_at_presentation();
-      default:                    fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    if (!(test_name inside {"workload", "width8", "latency", "random", "skips", "errors", "pages", "core_reset", "fabric_reset", "both_resets", "registers", "overlong", "held_header_completes", "held_header_lower", "close_fabric_reset", "quiet_start_fabric_reset", "start_core_reset", "stale_before_fetch", "stale_at_presentation"}))
+      fail($sformatf("unknown test '%s'", test_name));
+    run_started = 1'b1;
+    wait (run_finished);
 
     wait_cycles(20);
     if (model.expected_beats.size() != 0 || header_queue.size() != 0 || bm_active.size() != 0)
@@ -4493,6 +4478,167 @@ module zone_scan_tb;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Each run starts from an initial block of its own, once the main sequence
+  // has powered up, so that the bench compiles as one small routine per run
+  // rather than one routine holding every run.
+
+  initial begin : run_workload
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_width8
+    wait (run_started);
+    if (test_name == "width8") begin
+      test_width8();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_latency
+    wait (run_started);
+    if (test_name == "latency") begin
+      test_latency();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (run_started);
+    if (test_name == "random") begin
+      test_random();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_skips
+    wait (run_started);
+    if (test_name == "skips") begin
+      test_skips();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_errors
+    wait (run_started);
+    if (test_name == "errors") begin
+      test_errors();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_pages
+    wait (run_started);
+    if (test_name == "pages") begin
+      test_pages();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_fabric_reset
+    wait (run_started);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_both_resets
+    wait (run_started);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_registers
+    wait (run_started);
+    if (test_name == "registers") begin
+      test_registers();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_overlong
+    wait (run_started);
+    if (test_name == "overlong") begin
+      test_overlong();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_held_header_completes
+    wait (run_started);
+    if (test_name == "held_header_completes") begin
+      held_header_completes();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_held_header_lower
+    wait (run_started);
+    if (test_name == "held_header_lower") begin
+      held_header_lower();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_close_fabric_reset
+    wait (run_started);
+    if (test_name == "close_fabric_reset") begin
+      close_fabric_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_quiet_start_fabric_reset
+    wait (run_started);
+    if (test_name == "quiet_start_fabric_reset") begin
+      quiet_start_sweep();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_start_core_reset
+    wait (run_started);
+    if (test_name == "start_core_reset") begin
+      start_core_reset_sweep();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_stale_before_fetch
+    wait (run_started);
+    if (test_name == "stale_before_fetch") begin
+      stale_before_fetch();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_stale_at_presentation
+    wait (run_started);
+    if (test_name == "stale_at_presentation") begin
+      stale_at_presentation();
+      run_finished = 1'b1;
+    end
   end
 
 endmodule
