@@ -136,6 +136,7 @@ def read_pending(path):
 # ============================================================================
 
 SETTINGS_DUMP = r"""
+set flow_dir [file dirname [lindex $argv 0]]
 source [lindex $argv 0]
 foreach name {die_width die_height core_margin macro_halo signal_layers clock_layers
               grid_top_layer grid_pin_layer pin_layers scan_chains} {
