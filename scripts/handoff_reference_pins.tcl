@@ -16,7 +16,8 @@ set output   $::env(HANDOFF_PINS)
 # ----------------------------------------------------------------------------
 
 # The level's cell types, macros and partitions, as the flow reads them
-source [file join [file dirname [info script]] .. flow $level.tcl]
+set flow_dir [file join [file dirname [info script]] .. flow]
+source [file join $flow_dir $level.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $cell_vts {
