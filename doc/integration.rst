@@ -292,7 +292,7 @@ scan_lane     12      360     48         Two each of INVx1, BUFx2, NAND2x1, NOR2
                                          SDFHx1, one each of AOI21x1, OAI21x1, XOR2x1,
                                          AO22x1 and TIEHIx1, twice over
 bitmap_merge  9       270     36         As scan_lane
-zone_scan     59      590     118        One of each kind
+zone_scan     61      610     122        One of each kind
 ============  ======  ======  =========  =============================================
 
 The spares are named spare_gNN_KIND_N, their tie cells spare_gNN_tieN and the tie nets

@@ -637,14 +637,14 @@ tree builder balances them with the other sinks. Their SE and SI inputs are tied
 keeps them out of the scan chains. The gates, the tie cells and the tie nets are marked
 dont_touch, so that no repair sizes, moves or removes them. The flip-flops are left free,
 because a dont_touch sink stops the tree builder. The spares of each level are given in
-the following table, as make check-spares counts them on the routed layouts.
+the following table, as make check-spares counts them on the routed layouts of run RC9.
 
 ============  ======  ====  ======  ==========  ===========================
 Level         Groups  Sets  Spares  Tie cells   Share of placed cells
 ============  ======  ====  ======  ==========  ===========================
-scan_lane     12      2     360     48          1.58% of 22,838
+scan_lane     12      2     360     48          1.57% of 22,865
 bitmap_merge  9       2     270     36          1.54% of 17,478
-zone_scan     59      1     590     118         1.73% of 34,048
+zone_scan     61      1     610     122         1.75% of 34,771
 ============  ======  ====  ======  ==========  ===========================
 
 A metal-only fix takes the spares nearest to the logic that it changes, moves their inputs
