@@ -1567,6 +1567,7 @@ module zone_scan_tb;
     // The held-header checks run here too, because sign-off takes at most twelve runs
     held_header_completes();
     held_header_lower();
+    held_header_disabled();
   endtask
 
   // One slow page, then 30 skipped row groups and two fetched ones. The 32nd
@@ -1764,6 +1765,93 @@ module zone_scan_tb;
     if (model.headers_rejected != 1 || model.pages_fetched != 3)
       fail($sformatf("%s: query B rejected %0d headers and fetched %0d pages, expected 1 and 3",
                      what, model.headers_rejected, model.pages_fetched));
+    checked_rule = "";
+  endtask
+
+  localparam string HELD_DISABLED_RULE =
+    "interface specification, section 4.2: a held header whose column the next query does not enable is rejected there (HEADERS_REJECTED 1, HEADER_ERROR 1), opens no row group and takes no slot; the query's own headers then open and complete its row groups, and hdr_tready falls on the header that completes the ROW_GROUPS-th";
+
+  // Index of the fetch of the query's row group `group` (1 for its first), or -1
+  function automatic int fetch_of_group(int group);
+    foreach (page_groups[k]) begin
+      if (page_groups[k] == group)
+        return k;
+    end
+    return -1;
+  endfunction
+
+  // Query A holds (column 2, row group 41), and query B enables column 0
+  // alone. B's row group 41 has its page held back, 30 skips follow, and
+  // row groups 72 and 73 are fetched. Row group 72 is the 32nd and can fetch
+  // while row group 41 is unsent only if the rejected header took no slot.
+  task automatic held_header_disabled();
+    query_plan   query_a;
+    query_plan   query_b;
+    query_plan   query_c;
+    logic [39:0] blocker;
+    int          waited;
+    string       what;
+
+    checked_rule = HELD_DISABLED_RULE;
+    what = "held header of a disabled column";
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    header_valid_percent = 100;
+    answer_min = 4;
+    answer_max = 20;
+
+    // A: row group 40 closes without column 2
+    query_a = make_plan(held_header_config(4'b0101));
+    void'(builder.add_header(query_a, 40, 0, 7, 1));
+    void'(builder.add_header(query_a, 41, 2, 8, 1));
+    run_query(query_a, $sformatf("%s, query A", what));
+    if (model.pending.size() != 1)
+      fail($sformatf("%s: %0d headers held after query A, expected (column 2, row group 41)", what, model.pending.size()));
+
+    // B: 33 row groups of column 0, the first one blocked
+    query_b = make_plan(held_header_config(4'b0001));
+    query_b.cfg.row_groups = 16'd33;
+    blocker = builder.add_header(query_b, 41, 0, 3, 1);
+    delivery_hold[blocker] = 1'b1;
+    for (int g = 1; g <= 30; g++)
+      void'(builder.add_header(query_b, 41 + g, 0, 1 + g % 4, 0));
+    void'(builder.add_header(query_b, 72, 0, 2, 1));
+    void'(builder.add_header(query_b, 73, 0, 2, 1));
+
+    // C: its header is offered right behind B's last one
+    query_c = make_plan(query_b.cfg);
+    query_c.cfg.row_groups = 16'd1;
+    void'(builder.add_header(query_c, 80, 0, 5, 1));
+
+    begin_query(query_b);
+    if (model.headers_rejected != 1 || !model.header_error)
+      fail($sformatf("%s: stimulus: the model did not reject the held header in query B", what));
+    offer_header(query_c, 0);
+
+    // Row group 72 takes the last free slot while row group 41 waits
+    waited = 0;
+    while (fetch_of_group(32) < 0 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.2;
+    if (fetch_of_group(32) < 0)
+      fail($sformatf("%s: row group 72, the 32nd of query B, not fetched in 600 cycles while row group 41 waits, so fewer than 32 slots were free",
+                     what));
+    wait_cycles(100);
+    if (fetch_of_group(33) >= 0)
+      fail($sformatf("%s: row group 73, the 33rd of query B, fetched while row group 41 holds its slot", what));
+    if (group_edges.size() != 0)
+      fail($sformatf("%s: %0d row groups left ahead of row group 41", what, group_edges.size()));
+    $display("%s: row group 72 fetched at cycle %0d with row group 41 unsent, row group 73 waits for a slot",
+             what, fetch_edges[fetch_of_group(32)]);
+
+    release_page(blocker);
+    end_query(query_b, $sformatf("%s, query B", what), 1'b0);
+    expect_header_waiting($sformatf("%s, (column 0, row group 80) after query B", what), 1);
+
+    begin_query(query_c, 1'b1, 1'b0);
+    end_query(query_c, $sformatf("%s, query C", what));
     checked_rule = "";
   endtask
 
@@ -2997,11 +3085,152 @@ module zone_scan_tb;
     void'(builder.add_groups(plan, 12, 0, 1, 1, 32, 70));
     run_query(plan, "core_reset restart");
 
+    core_reset_idle_copies();
     core_reset_test_mode();
     core_reset_start_sweep();
 
     // Also run here, because sign-off takes at most twelve runs
     start_core_reset_sweep();
+  endtask
+
+  localparam string IDLE_RESET_RULE =
+    "interface specification, sections 5.2 and 6.1: a core reset with BUSY 0 clears the counters and core flags; every read returns, field by field, the value held before the reset or 0, and 0 once the reset has crossed to hclk (section 6.3) and the copies have held still for two hclk edges";
+
+  // One round for STATUS and one for each counter, each with a reset of its
+  // own and that register read in every hclk cycle across it
+  task automatic core_reset_idle_copies();
+    logic [11:0] registers [6];
+    registers = '{REG_STATUS, REG_PAGES_FETCHED, REG_PAGES_DROPPED, REG_ROW_GROUPS_SENT, REG_HEADERS_REJECTED, REG_STALE_BEATS};
+    checked_rule = IDLE_RESET_RULE;
+    foreach (registers[r])
+      core_reset_idle_round(registers[r], r);
+    checked_rule = "";
+  endtask
+
+  // A query that ends with HEADER_ERROR, PAGE_ERROR and three rejected
+  // headers, stale beats once it has ended, then a core reset alone
+  task automatic core_reset_idle_round(logic [11:0] register, int round);
+    localparam int READS      = 40;
+    localparam int RESET_READ = 8;
+    query_plan   plan;
+    logic [11:0] registers [6];
+    logic [31:0] expected [6];
+    logic [31:0] held;
+    logic [31:0] value;
+    realtime     edges[$];
+    realtime     settled;
+    realtime     zero_seen;
+    realtime     held_seen;
+    bit          prior;
+    bit          cleared;
+    int          stale;
+    string       name;
+    string       what;
+
+    name = (register == REG_STATUS) ? "STATUS" : $sformatf("counter %03h", register);
+    what = $sformatf("core reset with BUSY 0, %s", name);
+    header_valid_percent = 100;
+    fetch_ready_percent  = 100;
+    bmp_ready_percent    = 100;
+    page_gap_percent     = 0;
+    answer_min = 4;
+    answer_max = 20;
+    clear_status_flags();
+
+    // Rejected headers: disabled column, repeated column, lower row group
+    plan = make_plan(builder.all_columns_config());
+    plan.cfg.column_enable = 4'b0011;
+    plan.cfg.row_groups = 16'd4;
+    void'(builder.add_header(plan, 10, 0, 6, 1));
+    void'(builder.add_header(plan, 10, 3, 6, 1));
+    void'(builder.add_header(plan, 10, 1, 6, 1, TLAST_EARLY, 5));
+    void'(builder.add_header(plan, 11, 1, 4, 0));
+    void'(builder.add_header(plan, 11, 1, 4, 1));
+    void'(builder.add_header(plan, 11, 0, 4, 1));
+    void'(builder.add_header(plan, 12, 0, 3, 1));
+    void'(builder.add_header(plan, 12, 1, 3, 1));
+    void'(builder.add_header(plan, 11, 0, 3, 1));
+    void'(builder.add_header(plan, 13, 1, 5, 1));
+    void'(builder.add_header(plan, 13, 0, 5, 0));
+    run_query(plan, $sformatf("%s, query", what));
+    if (!model.header_error || !model.page_error || model.headers_rejected != 3)
+      fail($sformatf("%s: stimulus: query ended with HEADER_ERROR %0b, PAGE_ERROR %0b and %0d rejected headers, expected 1, 1 and 3",
+                     what, model.header_error, model.page_error, model.headers_rejected));
+
+    // Stale beats while idle, so that every field holds a value
+    stale = 3 + round;
+    inject_stale(stale);
+    repeat (8) @(posedge hclk);
+    registers = '{REG_STATUS, REG_PAGES_FETCHED, REG_PAGES_DROPPED, REG_ROW_GROUPS_SENT, REG_HEADERS_REJECTED, REG_STALE_BEATS};
+    foreach (registers[r]) begin
+      expected[r] = model.counter(registers[r]);
+      if (registers[r] == REG_STATUS) begin
+        expected[r] = expected_status(1'b0);
+        expected[r][STATUS_STALE_DATA] = 1'b1;
+      end
+      if (registers[r] == REG_STALE_BEATS)
+        expected[r] = expected[r] + 32'(stale);
+      if (registers[r] == register)
+        held = expected[r];
+      ahb_ops.add(1'b0, registers[r]);
+    end
+    ahb_burst();
+    foreach (registers[r]) begin
+      if (ahb_read_data[r] !== expected[r])
+        fail($sformatf("%s: register %03h reads %08h before the reset, expected %08h", what, registers[r], ahb_read_data[r], expected[r]));
+    end
+
+    // Reads in every hclk cycle, rst_n falling after the eighth edge
+    repeat (READS)
+      ahb_ops.add(1'b0, register);
+    @(negedge hclk);
+    fork
+      ahb_burst();
+      repeat (READS + 1) begin
+        @(posedge hclk);
+        edges.push_back($realtime);
+      end
+      begin
+        repeat (RESET_READ) @(posedge hclk);
+        pulse_core_reset();
+      end
+    join
+
+    // Read i has its address phase from edges[i] to edges[i + 1]
+    settled   = rst_fall_time + 7 * core_period + 5 * hclk_period;
+    zero_seen = -1.0;
+    held_seen = -1.0;
+    for (int i = 0; i < READS; i++) begin
+      value   = ahb_read_data[i];
+      prior   = edges[i + 1] < rst_fall_time;
+      cleared = edges[i] >= settled;
+      if (register == REG_STATUS) begin
+        if ((value & ~held) !== 32'd0)
+          fail($sformatf("%s: STATUS reads %08h %0.1f ns after rst_n fell, with a bit set that was 0 before the reset (%08h)",
+                         what, value, edges[i] - rst_fall_time, held));
+      end
+      else if (value !== held && value !== 32'd0) begin
+        fail($sformatf("%s: %s reads %0d %0.1f ns after rst_n fell, neither its value before the reset (%0d) nor 0",
+                       what, name, value, edges[i] - rst_fall_time, held));
+      end
+      if (prior && value !== held)
+        fail($sformatf("%s: %s reads %08h in an access that ended before rst_n fell, expected %08h",
+                       what, name, value, held));
+      if (cleared && value !== 32'd0)
+        fail($sformatf("%s: %s reads %08h %0.1f ns after rst_n fell, expected 0 from %0.1f ns, once the reset has crossed and the copies have settled",
+                       what, name, value, edges[i] - rst_fall_time, settled - rst_fall_time));
+      if (!prior && value === held)
+        held_seen = edges[i] - rst_fall_time;
+      if (value === 32'd0 && zero_seen < 0.0)
+        zero_seen = edges[i] - rst_fall_time;
+    end
+    if (edges[READS] < settled + 10 * hclk_period)
+      fail($sformatf("%s: stimulus: the reads end %0.1f ns after rst_n fell, before the copies have settled",
+                     what, edges[READS] - rst_fall_time));
+    $display("%s: %0d reads, value %08h until %0.1f ns after rst_n fell, 0 from %0.1f ns (bound %0.1f ns)",
+             what, READS, held, held_seen, zero_seen, settled - rst_fall_time);
+
+    check_after_core_reset(what);
   endtask
 
   // Cycles from the fall of rst_n to page_tready low, sampled between edges
