@@ -124,3 +124,14 @@ RC7,scan_lane_metal,final (commit a2d29a2; clean clone; make signoff; SIGNOFF PA
 RC7,bitmap_merge,final (SIGNOFF PASS; release 1.3's layout rebuilt; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
 RC7,zone_scan,final (SIGNOFF PASS with the changed lane; release 1.3's layout; slack and area from sign-off),34.2,0,7.3,0,0,4648.6
 RC7,zone_scan_eco,final (SIGNOFF PASS with the changed lane; release 1.3's layout; slack and area from sign-off),11.5,0,7.1,,0,4646.0
+D1,scan_lane,final (commit 07f0158; make signoff in the working folder; SIGNOFF FAIL on gatesim: two scheduler assertions fired from a random start),35.5,0,12.6,0,0,3726.7
+D1,bitmap_merge,final (as scan_lane; layout equal to release 1.4's),34.4,0,13.5,0,0,2699.2
+D1,zone_scan,final (SIGNOFF FAIL: hold -1.0 ps at bmp_tready to u_output/count[3]; chains 1395 over the plan's 1382),20.3,0,-1.0,0,0,4956.1
+D1,zone_scan_eco,final (SIGNOFF FAIL on levels only),18.1,0,2.8,,0,4952.0
+H1,zone_scan,final (commit 5d7be66; hold swap after the routed repair; sign-off slack check only),18.7,0,2.0,0,,
+H2,zone_scan,final (commit e6e0ec3; ports at release 1.4's places; sign-off slack check only),23.8,0,6.3,0,,4780.7
+RC8,all,stopped in the lane's sign-off after 48 minutes (commit 9f691e4; bench builds of 15 to 22 minutes),,,,,,
+RC9,scan_lane,final (commit bb4e799; clean clone; make signoff; SIGNOFF PASS; release 1.5; slack and area from sign-off),35.5,0,12.6,0,0,3726.7
+RC9,bitmap_merge,final (SIGNOFF PASS; layout equal to release 1.4's; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
+RC9,zone_scan,final (SIGNOFF PASS; ports at release 1.4's places; slack and area from sign-off),23.8,0,6.3,0,0,4780.7
+RC9,zone_scan_eco,final (SIGNOFF PASS; 154 cells changed (0.43%); slack and area from sign-off),22.9,0,4.7,,0,4786.8

@@ -19,65 +19,49 @@ scan_lane,bench_done_to_dispatch_cycles,3
 scan_lane,bench_header_to_fetch_cycles,3
 scan_lane,bench_peak_rows_per_kilocycle,32000
 scan_lane,bench_rows_per_kilocycle,31858
-scan_lane,cell_area_um2,3681.65
+scan_lane,cell_area_um2,3726.69
 scan_lane,core_area_um2,11788.1
 scan_lane,die_area_um2,12288
 scan_lane,excepted_endpoints,0
 scan_lane,exceptions,6
-scan_lane,hold_slack_ns,0.010499
+scan_lane,hold_slack_ns,0.012646
 scan_lane,period_ns,1
-scan_lane,power_mw,19.1264
-scan_lane,setup_slack_ns,0.04607
-scan_lane,synth_cells,17760
+scan_lane,power_mw,19.2688
+scan_lane,setup_slack_ns,0.035534
+scan_lane,synth_cells,17831
 scan_lane,timed_endpoints,30135
-scan_lane,wire_length_um,151506
-scan_lane_metal,bench_done_to_dispatch_cycles,3
-scan_lane_metal,bench_header_to_fetch_cycles,3
-scan_lane_metal,bench_peak_rows_per_kilocycle,32000
-scan_lane_metal,bench_rows_per_kilocycle,31858
-scan_lane_metal,cell_area_um2,3738.57
-scan_lane_metal,core_area_um2,11788.1
-scan_lane_metal,die_area_um2,12288
-scan_lane_metal,excepted_endpoints,0
-scan_lane_metal,exceptions,6
-scan_lane_metal,hold_slack_ns,0.012516
-scan_lane_metal,period_ns,1
-scan_lane_metal,power_mw,19.395
-scan_lane_metal,setup_slack_ns,0.049587
-scan_lane_metal,synth_cells,17831
-scan_lane_metal,timed_endpoints,30135
-scan_lane_metal,wire_length_um,151645
+scan_lane,wire_length_um,152887
 zone_scan,bench_done_to_dispatch_cycles,3
 zone_scan,bench_header_to_fetch_cycles,3
 zone_scan,bench_peak_rows_per_kilocycle,32000
 zone_scan,bench_rows_per_kilocycle,31858
-zone_scan,cell_area_um2,4648.61
+zone_scan,cell_area_um2,4780.72
 zone_scan,core_area_um2,84502
 zone_scan,die_area_um2,86400
-zone_scan,excepted_endpoints,6982
+zone_scan,excepted_endpoints,6988
 zone_scan,exceptions,18
-zone_scan,hold_slack_ns,0.007336
+zone_scan,hold_slack_ns,0.006273
 zone_scan,max_delays_ns,3.5
 zone_scan,period_ns,1
-zone_scan,power_mw,156.2
-zone_scan,setup_slack_ns,0.03415
-zone_scan,synth_cells,17542
-zone_scan,timed_endpoints,37855
-zone_scan,wire_length_um,394023
+zone_scan,power_mw,155.766
+zone_scan,setup_slack_ns,0.023753
+zone_scan,synth_cells,17943
+zone_scan,timed_endpoints,39103
+zone_scan,wire_length_um,411960
 zone_scan_eco,bench_done_to_dispatch_cycles,3
 zone_scan_eco,bench_header_to_fetch_cycles,3
 zone_scan_eco,bench_peak_rows_per_kilocycle,32000
 zone_scan_eco,bench_rows_per_kilocycle,31858
-zone_scan_eco,cell_area_um2,4646.05
+zone_scan_eco,cell_area_um2,4786.79
 zone_scan_eco,core_area_um2,84502
 zone_scan_eco,die_area_um2,86400
-zone_scan_eco,excepted_endpoints,6982
+zone_scan_eco,excepted_endpoints,6988
 zone_scan_eco,exceptions,18
-zone_scan_eco,hold_slack_ns,0.007143
+zone_scan_eco,hold_slack_ns,0.004723
 zone_scan_eco,max_delays_ns,3.5
 zone_scan_eco,period_ns,1
-zone_scan_eco,power_mw,156.178
-zone_scan_eco,setup_slack_ns,0.011475
-zone_scan_eco,synth_cells,17542
-zone_scan_eco,timed_endpoints,37855
-zone_scan_eco,wire_length_um,405850
+zone_scan_eco,power_mw,155.764
+zone_scan_eco,setup_slack_ns,0.022901
+zone_scan_eco,synth_cells,17943
+zone_scan_eco,timed_endpoints,39103
+zone_scan_eco,wire_length_um,424047
