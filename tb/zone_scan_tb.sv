@@ -31,8 +31,9 @@ module zone_scan_tb;
   localparam int WORKLOAD_ROWS_LIMIT    = 28000;
   localparam int PEAK_ROWS_LIMIT        = 32000;
   localparam int PEAK_WINDOW_START      = 1024;
-  localparam int PEAK_WINDOW_CYCLES     = 16384;
-  localparam int WORKLOAD_GROUPS        = 320;
+  localparam int PEAK_WINDOW_CYCLES     = 65536;
+  localparam int PEAK_COUNT_SLACK       = 4 * 2 * 512;
+  localparam int WORKLOAD_GROUPS        = 1100;
   localparam int WIDTH8_GROUPS          = 240;
   localparam int WIDTH8_ANSWER_CYCLES   = 40;
   localparam int WIDE_BOUND_PERCENT     = 99;
@@ -1061,7 +1062,8 @@ module zone_scan_tb;
   endfunction
 
   // Values accepted at page_ in the steady window. Each lane holds at most
-  // two pages, so the count tracks the decoded rows only over a long window.
+  // two pages, so the count can differ from the rows decoded in the window
+  // by up to PEAK_COUNT_SLACK values (specification, section 7.2).
   function automatic longint peak_rows_per_kilocycle();
     longint window_end;
     window_end = first_page_edge + PEAK_WINDOW_START + PEAK_WINDOW_CYCLES;
@@ -1108,8 +1110,10 @@ module zone_scan_tb;
 
     if (average < WORKLOAD_ROWS_LIMIT)
       fail($sformatf("workload reached %0d rows per 1000 cycles, below %0d", average, WORKLOAD_ROWS_LIMIT));
-    if (peak < PEAK_ROWS_LIMIT)
-      fail($sformatf("workload's steady window reached %0d rows per 1000 cycles, below %0d", peak, PEAK_ROWS_LIMIT));
+    // Section 7.2: the peak less the count's slack
+    if ((longint'(peak_values) + PEAK_COUNT_SLACK) * 1000 < longint'(PEAK_ROWS_LIMIT) * PEAK_WINDOW_CYCLES)
+      fail($sformatf("workload's steady window reached %0d values in %0d cycles (%0d rows per 1000 cycles), below %0d less the count's slack of %0d values",
+                     peak_values, PEAK_WINDOW_CYCLES, peak, PEAK_ROWS_LIMIT, PEAK_COUNT_SLACK));
   endtask
 
   // ==========================================================================
@@ -4677,7 +4681,7 @@ module zone_scan_tb;
     model.verbose = $test$plusargs("verbose");
 
     case (test_name)
-      "workload":     watchdog_cycles = 60000;
+      "workload":     watchdog_cycles = 100000;
       "width8":       watchdog_cycles = 110000;
       "latency":      watchdog_cycles = 20000;
       "pages":        watchdog_cycles = 40000;
