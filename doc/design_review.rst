@@ -317,8 +317,9 @@ following table.
    "Sign-off crossings check (hresetn listed as asynchronous, scheme other); not shown in
    simulation"
    F8, "With both resets, a START whose request hresetn clears while the core is in reset,
-   or within two clk edges of rst_n's fall, cannot be kept. Only a register that neither
-   reset clears could hold it, and such a register has no defined value at power-up, when
-   both resets are low and no START was made.", low, "Interface specification, section 6.3
-   states that such a START is lost and BUSY reads 0.", "both_resets (start handshake
-   phases)"
+   or within two clk edges of rst_n's fall, cannot be kept, nor one that waits for the end
+   of the quiet time when hresetn clears its request and rst_n then falls before it is
+   loaded. Only a register that neither reset clears could hold it, and such a register has
+   no defined value at power-up, when both resets are low and no START was made.", low,
+   "Interface specification, section 6.3 states that such a START is lost and BUSY reads
+   0.", "both_resets (start handshake phases); the quiet-time case is not simulated"

@@ -415,10 +415,13 @@ With both resets, in any order and overlap, the core behaves as in section 6.1 a
 fabric side as in section 6.2. The core takes an accepted START within four clk cycles of
 the end of its data phase, except from the second clk edge after rst_n falls (the third if
 the synchronizer resolves late) until the core leaves reset. A START whose request hresetn
-clears in that time is lost, and BUSY reads 0 once both resets have crossed. BUSY can read
-1 after hresetn ends until the core's reset has crossed to hclk, at most 7 clk cycles (synchronizer, reset pipeline and acknowledge) and 3
-hclk cycles after rst_n falls. An access judged against BUSY = 1 in that time is handled as
-while busy. Software therefore reads BUSY as 0 before it writes the configuration.
+clears in that time is lost. A START that waits for the end of the quiet time is also lost
+if, after hresetn has cleared its request, rst_n falls before it is loaded. In both cases
+BUSY reads 0 once both resets have crossed. BUSY can read 1 after hresetn ends until the
+core's reset has crossed to hclk, at most 7 clk cycles (synchronizer, reset pipeline and
+acknowledge) and 3 hclk cycles after rst_n falls. An access judged against BUSY = 1 in
+that time is handled as while busy. Software therefore reads BUSY as 0 before it writes
+the configuration.
 
 6.4 Minimum lengths and quiet time
 ----------------------------------

@@ -682,9 +682,10 @@ into the lane and the read of the last word), so the freed buffer is fetched aga
 
 A lane switches buffers with no idle cycle, so four lanes decode 4 x VALUES_PER_CYCLE rows
 in every cycle while each has its next page ready. That is the peak (32 rows per cycle at
-8). The workload run (widths 1 to 8, answers after 24 to 40 cycles) must reach 28,000 rows
-per 1,000 cycles overall, from the first header accepted to the last bitmap beat, and 32,000
-in its steady window. The workload run fails below either figure.
+8). The workload run (widths 1 to 8, answers after 24 to 40 cycles, 1,100 row groups) must
+reach 28,000 rows per 1,000 cycles overall, from the first header accepted to the last
+bitmap beat, and 31,937.5 in its steady window, the peak less the window count's slack given
+below. The workload run fails below either figure.
 
 The steady window counts rows at page\_, where every value that enters is decoded exactly
 once and page_tready stays high through a query. The window is given in the following
@@ -694,7 +695,7 @@ table.
 Item         Definition
 ===========  =====================================================================
 Start        1,024 cycles after the query's first page beat is accepted
-Length       16,384 cycles (256 pages per lane at the peak)
+Length       65,536 cycles (1,024 pages per lane at the peak)
 Counted      In each beat accepted in the window, the values whose last bit lies
              in that beat (as the row limit of the Interface specification,
              section 4.5, counts them)
@@ -706,7 +707,8 @@ keeps fetches going to the end of the window. A lane whose next page has not yet
 its first word, or whose read waits for a word or for the hold register (section 2.2),
 decodes nothing in that cycle, and the window counts those cycles. A lane holds at most two
 pages, so the count can differ from the rows decoded in the window by up to 4 x 2 x 512 =
-4,096 values, which is 250 rows per 1,000 cycles over this length.
+4,096 values, which is 62.5 rows per 1,000 cycles over this length. Lanes that each lose one
+cycle in every page decode 64 of every 65 cycles, 31,508 rows per 1,000 cycles, and fail.
 
 Widths above 8 bits are bound by the 256-bit data port, at 256 / w rows per cycle. A query
 of one such width, with answers after 24 to 40 cycles, must reach 99% of that bound over the
@@ -947,9 +949,9 @@ RESET_STAGES (section 4.2)  3 stages                      RTL, reset_control
 DONE_PIPE (section 7.1)     35 cycles                     Latency run
 header_to_fetch_cycles      3 (bound 7)                   Latency run
 done_to_dispatch_cycles     3 (bound 6)                   Latency run
-Workload rate               31,858 rows per 1,000         Workload run, Verilator
+Workload rate               31,958 rows per 1,000         Workload run, Verilator, seed 1
                             cycles (required 28,000)
-Workload steady window      32,000 (required 32,000)      Workload run, Verilator
+Workload steady window      32,001 (required 31,937.5)    Workload run, Verilator, seed 1
 width8 rate                 31,676 (stated 27,675)        width8 run
 ==========================  ============================  ==================================
 

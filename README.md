@@ -119,7 +119,7 @@ The open items are given in the following table.
 |---|---|---|
 | Late change budgets on the base (late-change-timing, `signoff/pending`) | bmp_tready -81.5 ps at its late site (bitmap outputs +73.6 ps, page inputs +21.1 ps) | the bitmap bus keeps its east pins and paths in the base; moved to the south edge's east fifth without repair, bmp_tready's net is too long. The late change's ECO buffers the moved nets and meets it |
 | The steady-window figure (Specification, section 7.2) | 32,000 at page_ in RC9's workload run, 31,980 in the simulator's plan of the same seed | the count at page_ can differ from the rows decoded in the window by up to 250 per 1,000 cycles, so the verdict at exactly 32,000 rests on that slack. A count of the rows decoded in the lanes needs the bench to reach into the design, which sign-off's design check refuses, and no exact count at the ports was found. A probe outside the repository read 31,993.7 to 32,000.0 decoded rows per 1,000 cycles over eight seeds, with lanes idle for 0 to 9 cycles of the window |
-| START and both resets (design review, row F8) | a START whose request hresetn clears while the core is in reset, or within two clk edges of rst_n's fall, is lost | only a register that neither reset clears could keep it, and such a register has no defined value at power-up. Interface specification, section 6.3 states the outcome |
+| START and both resets (design review, row F8) | a START whose request hresetn clears while the core is in reset, or within two clk edges of rst_n's fall, is lost, and so is a START waiting for the end of the quiet time if hresetn clears its request and rst_n falls before it is loaded | only a register that neither reset clears could keep it, and such a register has no defined value at power-up. Interface specification, section 6.3 states the outcome |
 | Branch coverage of the release below release 1.4's | 451 of 455 branches (99.1%) in RC9, against 100% in release 1.4 | no run of bb4e799's bench reaches four branches of the new RTL: a status copy whose HEADER_ERROR, PAGE_ERROR or HEADERS_REJECTED sample changes while BUSY is 0 (a core reset alone after a query that set them), and a held header whose column the next query does not enable. Commit 3e0fbc8 adds both cases to the core_reset and skips runs (sign-off's coverage check on it: 1,299 of 1,299 lines, 455 of 455 branches); no whole sign-off run has taken it yet |
 | Bench plans in the two simulators | the simulator builds other plans than Verilator from the same seed | the bench draws several random values inside one expression, whose order of evaluation the language leaves open. The workload run passes in Verilator, which sign-off uses, and misses the steady-window figure in the simulator (31,980) |
 
