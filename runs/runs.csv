@@ -135,3 +135,7 @@ RC9,scan_lane,final (commit bb4e799; clean clone; make signoff; SIGNOFF PASS; re
 RC9,bitmap_merge,final (SIGNOFF PASS; layout equal to release 1.4's; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
 RC9,zone_scan,final (SIGNOFF PASS; ports at release 1.4's places; slack and area from sign-off),23.8,0,6.3,0,0,4780.7
 RC9,zone_scan_eco,final (SIGNOFF PASS; 154 cells changed (0.43%); slack and area from sign-off),22.9,0,4.7,,0,4786.8
+RC10,scan_lane,final (commit 863c0df; clean clone; make signoff; SIGNOFF PASS; layout equal to RC9's; slack and area from sign-off),35.5,0,12.6,0,0,3726.7
+RC10,bitmap_merge,final (SIGNOFF PASS; layout equal to RC9's; slack and area from sign-off),34.4,0,13.5,0,0,2699.2
+RC10,zone_scan,final (SIGNOFF PASS; layout equal to RC9's; branches 455 of 455; slack and area from sign-off),23.8,0,6.3,0,0,4780.7
+RC10,zone_scan_eco,final (SIGNOFF PASS; layout equal to RC9's; slack and area from sign-off),22.9,0,4.7,,0,4786.8
