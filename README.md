@@ -128,7 +128,7 @@ The open items are given in the following table.
 | Item | Figure | Cause |
 |---|---|---|
 | Late change budgets on the base (late-change-timing, `signoff/pending`) | bmp_tready -81.5 ps at its late site (bitmap outputs +73.6 ps, page inputs +21.1 ps) | the bitmap bus keeps its east pins and paths in the base; moved to the south edge's east fifth without repair, bmp_tready's net is too long. The late change's ECO buffers the moved nets and meets it |
-| Rate losses inside the steady window's slack | lane mutant 100 (the unpacker's last buffer taken on every issue) and top mutant 107 (lane 3 starts a page only once its buffer has ended) survive RC10; RC9's bench (a window of 16,384 cycles judged at 32,000, 320 row groups) caught both. Probes outside the repository, Verilator, seeds 1 to 4: mutant 100 reads 31,976 to 32,005 in the window and 31,941 to 31,953 overall, mutant 107 31,977 to 31,986 and 31,931 to 31,938, against 31,984 to 32,007 and 31,955 to 31,962 unmutated (seeds 1 to 8) | a loss under 62.5 rows per 1,000 cycles lies inside the count's slack, and the overall figure's limit is 28,000. A check that judges them needs a finer measure than section 7.2 defines (each lane's window, or the order in which a lane's buffers are fetched again); none is written |
+| Rate losses inside the steady window's slack | lane mutant 100 (the unpacker's last buffer set at every group of an open page instead of at its start) and top mutant 107 (lane 3 starts a page only once its buffer has ended) survive RC10; RC9's bench (a window of 16,384 cycles judged at 32,000, 320 row groups) caught both. Probes outside the repository, Verilator, seeds 1 to 4: mutant 100 reads 31,976 to 32,005 in the window and 31,941 to 31,953 overall, mutant 107 31,977 to 31,986 and 31,931 to 31,938, against 31,984 to 32,007 and 31,955 to 31,962 unmutated (seeds 1 to 8) | a loss under 62.5 rows per 1,000 cycles lies inside the count's slack, and the overall figure's limit is 28,000. A check that judges them needs a finer measure than section 7.2 defines (each lane's window, or the order in which a lane's buffers are fetched again); none is written |
 | Sign-off's peak goal and the count's slack | the goal compares the window count with 32,000, without the slack; seed 1, which sign-off runs, reads 32,001, and seeds 2, 4, 5, 7 and 8 read 31,984 to 31,998 in Verilator | the goal (at least 32,000) is the specification's limit on the peak, and the bench can only count at page_, where the count differs from the rows decoded by up to 62.5 per 1,000 cycles either way. A seed whose count falls below 32,000 inside the slack would fail the goal while the run meets section 7.2 |
 | START and both resets (design review, row F8) | a START whose request hresetn clears while the core is in reset, or within two clk edges of rst_n's fall, is lost, and so is a START waiting for the end of the quiet time if hresetn clears its request and rst_n falls before it is loaded | only a register that neither reset clears could keep it, and such a register has no defined value at power-up. Interface specification, section 6.3 states the outcome |
 | Bench plans in the two simulators | the simulator builds other plans than Verilator from the same seed | the bench draws several random values inside one expression, whose order of evaluation the language leaves open. The workload run passes in both (seed 1: 32,001 in Verilator, 32,003 in the simulator; record "Steady window and run RC10", section 2) |
